@@ -1,0 +1,127 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst: review findings on the Apapane-MSTG plan
+.. ----------------------------------------------------------------------------
+
+=================================
+Apapane-MSTG plan review
+=================================
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete
+cases through it. Findings R1 to R10 came from the first review and were fixed in the plan.
+R11 to R16 came from a second review of the plan and were fixed in the specification. Each
+finding is listed below with its failing case, severity, fix and the test or run that covers it.
+A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+
+1 Findings
+==========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A two-vector match loop at full rate uses port 1 in every cycle, so the post-loop vector
+       can only be read after the exit decision and reaches the sites a cycle late, with a gap.
+     - High
+     - Banks interleaved on address bit 0, a post-loop queue of four vectors filled from free
+       port-1 slots, one-vector bodies held in the issue register, tag and timing set applied at
+       M6.
+     - ``loops``
+   * - R2
+     - Matches still in flight from an earlier loop end the next loop before any of its own
+       compares.
+     - High
+     - Each site returns the compared vector's tag, and the sequencer ignores matches older than
+       the loop's first vector.
+     - ``loops``
+   * - R3
+     - The top's port-skew check counts the site clock pins, at the taps, against link registers
+       deep in a subtree, 1.5 ns apart at ss.
+     - High
+     - Link port registers clocked at tap level, within 500 ps of the site clock pins.
+     - Top sign-off, timing group (next phase)
+   * - R4
+     - An edge pushed past its slot by deskew never fires.
+     - Medium
+     - A carry register per channel and edge fires a next-slot edge in the next code cycle.
+     - ``edges``
+   * - R5
+     - A 16-entry expect line reaches a compare latency of 13 only, and the window, log and tag
+       bits are not delayed.
+     - Medium
+     - The line covers latencies 1 to 16 and carries the window, log and tag bits.
+     - ``compare``
+   * - R6
+     - After match loops of unknown length a 20-bit tag no longer maps to its source vector.
+     - Medium
+     - A 32-bit count restored at the top in every fail record, and a loop record at every
+       match-loop exit.
+     - ``faillog``; the run past 2^20 vectors is ``make bench-long``
+   * - R7
+     - Four macros 40 um apart leave an east channel too narrow for the write path.
+     - Medium
+     - Top about 3,040 um wide, 60 um between macros, an 80 um east channel, side pins toward a
+       channel.
+     - Global route of the top floorplan; floorplan check
+   * - R8
+     - Top taps in the boundary strip reach sinks 1,270 to 1,690 um away, against 900 um inside a
+       site, and skew nears 0.7 ns.
+     - Medium
+     - Top taps at the centroids of their sink groups, matched delay on the site-tap branches.
+     - Insertion, skew and tap-spread scripts (next phase)
+   * - R9
+     - The site's Liberty hold arcs carry its insertion without the late derate, so top-side hold
+       repair sees half the boundary OCV.
+     - Medium
+     - Top-to-site hold repaired with an extra margin of 5% of the site's insertion.
+     - Flat timing script against the top's report (next phase)
+   * - R10
+     - A timing set written as two words is used torn between the writes.
+     - Medium
+     - The first word is staged and the set loads whole on the second; the post-loop queue holds
+       selects only.
+     - ``tsets``
+   * - R11
+     - One compare latency per site checks a carried strobe against the next vector's expect
+       code, so a good device fails on alternating data.
+     - High
+     - Each strobe's slot bit travels with its expect code; the compare is one cycle later and
+       takes the previous return for own-slot strobes. The match path becomes 8 cycles.
+     - ``compare``
+   * - R12
+     - A match in the first pass of a long match loop finds the post-loop queue empty, because
+       the loop's end is read only at the end of the first pass.
+     - High
+     - The receiver records each loop's end as it is written; a match loop becomes readable only
+       when its end and the next four vectors are buffered, and the exit waits for a full queue.
+     - ``loops``
+   * - R13
+     - The modular tag filter rejects valid matches once a loop has run for 2^19 cycles.
+     - Medium
+     - The tag filter applies only in the first 64 cycles of a loop.
+     - ``loops``; the 600,000-cycle case is ``make bench-long``
+   * - R14
+     - Any constant period other than 128 places edges at the wrong real time with no flag.
+     - Medium
+     - The slot must advance by exactly one per vector, else overrun; the model checks edges in
+       absolute time.
+     - ``edges``
+   * - R15
+     - After a mid-body exit the loop record cannot tell where the post-loop vectors start.
+     - Medium
+     - The loop record holds the issued count of the first post-loop vector.
+     - ``faillog``
+   * - R16
+     - Link registers clocked at tap level sit 1.0 ns or more from the flip-flops at 4.0 ns,
+       against the 0.6 ns core skew limit.
+     - Medium
+     - Subtrees held to 0.9 ns at ss, link registers clocked 0.4 to 0.5 ns after the taps and
+       counted in the core skew.
+     - Skew and port-skew figures after the clock tree (next phase)

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# mstg_top.toml: sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include  = "signoff/mstg_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/mstg_top/1_synth.v"
+odb   = "build/mstg_top/6_final.odb"
+gds   = "build/mstg_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "mstg_site"
+lef  = "build/mstg_site/mstg_site.lef"
+gds  = "build/mstg_site/6_final.gds"
+lib  = { slow = "build/mstg_site/mstg_site_ss.lib", typical = "build/mstg_site/mstg_site_tt.lib", fast = "build/mstg_site/mstg_site_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mstg_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mstg_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the flow after synthesis; the RTL ties the top's scan_out low"
