@@ -1,0 +1,80 @@
+// ----------------------------------------------------------------------------
+// mstg_site_acc.sv: period accumulator and slot time base
+// ----------------------------------------------------------------------------
+
+module mstg_site_acc (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  // S1 vector
+  input  logic        input_valid,
+  input  logic        input_restart,
+
+  // S2 vector
+  input  logic        vector_valid,
+  input  logic        vector_restart,
+  input  logic [15:0] vector_period,
+
+  // S3 time base for the columns
+  output logic        time_valid,
+  output logic [6:0]  time_fine,
+
+  output logic        slot_overrun
+);
+
+  localparam logic [15:0] CYCLE_UNITS = 16'd128;
+
+  logic [15:0] acc;
+  logic [15:0] acc_step;
+  logic [15:0] acc_sum;
+  logic [8:0]  slot_expected;
+  logic        slot_skipped;
+
+  // ==========================================================================
+  // S2 accumulator
+  // ==========================================================================
+
+  assign acc_step = vector_valid ? vector_period : CYCLE_UNITS;
+  assign acc_sum  = acc + acc_step;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      acc <= '0;
+    end else if (input_valid && input_restart) begin
+      acc <= '0;
+    end else begin
+      acc <= acc_sum;
+    end
+  end
+
+  // ==========================================================================
+  // Slot advance check
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_expected <= '0;
+    end else begin
+      slot_expected <= acc[15:7] + 9'd1;
+    end
+  end
+
+  assign slot_skipped = vector_valid && !vector_restart && (acc[15:7] != slot_expected);
+
+  // ==========================================================================
+  // S3 time base
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      time_valid   <= 1'b0;
+      time_fine    <= '0;
+      slot_overrun <= 1'b0;
+    end else begin
+      time_valid   <= vector_valid;
+      time_fine    <= acc[6:0];
+      slot_overrun <= slot_skipped;
+    end
+  end
+
+endmodule
