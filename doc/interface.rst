@@ -200,7 +200,8 @@ Bit    Name            Function
 
 START begins playback at the oldest committed vector that has not been played, clears ISSUED, DONE
 and the timeout and fail-limit masks, and is ignored while RUNNING is set. ABORT stops playback,
-empties the pattern buffer and its loop descriptors, and must be written with the link idle.
+empties the pattern buffer and its loop descriptors, and must be written with the link idle. It
+keeps ISSUED, DONE, the sticky flags and the masks.
 CLEAR_LOG empties the log and clears LOG_DROPPED. CLEAR_COUNTS clears FAIL_COUNT and DROPPED.
 
 5.3 Timing sets

@@ -260,7 +260,8 @@ of vectors issued before it since START. Every issue of a repeated vector or of 
 The address generator reads one vector per cycle on port 1, following the descriptors: at a
 counted loop's end it returns to the start until the passes are done, and at a match loop's end it
 always returns to the start. When no committed vector is left, the sites receive cycles with no
-valid vector and the sticky underrun flag is set. After a HALT vector is issued, playback stops
+valid vector and the sticky underrun flag is set (the four cycles after START, before the first
+vector can arrive, do not count). After a HALT vector is issued, playback stops
 and DONE is set.
 
 Inside a match-loop body every issued vector has the match-window bit set and the log-enable bit
@@ -279,10 +280,16 @@ A site's match counts when it comes from a window vector, the site is not masked
 first 64 cycles of the loop, its tag is not older than the loop's first vector (older means
 ``(tag - first_tag) mod 2^20`` is 2^19 or more). After 64 cycles every window match counts, since
 no result from before the loop can still be in flight. A site that has matched stays matched
-until the loop exits.
+until the loop exits. Every tag that can be in flight in the first 64 cycles lies within 64
+above or 30 below the first tag, so the filter compares the low 8 bits of the tags, which gives
+the same answer there.
 
 The loop exits when the post-loop queue is full and every unmasked site has matched, or when the
-loop has run for MATCH_TIMEOUT cycles (0 disables the timeout). A timeout masks every unmasked
+loop has run for MATCH_TIMEOUT cycles (0 disables the timeout). Both the 64 cycles and the timeout
+count from the cycle in which the loop's first vector is issued, so a timeout of T issues exactly
+T loop vectors. The queue is full within 11 cycles of the loop's start, before any match can
+return, so only a timeout shorter than that can be delayed by it. When causes meet, the exit
+cause is "no unmasked site" first, then match, then timeout. A timeout masks every unmasked
 site that has not matched. The exit takes effect at M6 in the cycle after the decision, in mid-body
 if need be. The post-loop vector P and the three after it come from the queue, the address
 generator restarts at P + 4, and the stream keeps one vector per cycle. A loop record (section
@@ -315,8 +322,9 @@ the 32-bit issued count of the failing vector from its 20-bit tag:
 where ``issued`` is the count of vectors issued so far. This is exact while a record is younger
 than 2^19 cycles. Loop records from the sequencer take priority over fail records. A record that
 finds its site's FIFO full is dropped and counted in that site's DROPPED register; one that finds
-the log full is dropped and counted in LOG_DROPPED. FAIL_COUNT counts every fail result of an
-unmasked site, logged or not.
+the log full is dropped and counted in LOG_DROPPED. FAIL_COUNT counts every fail result (``fail_valid``) of an
+unmasked site, logged or not. The fail that brings the count to FAIL_LIMIT is counted and logged,
+and masks the site for later ones; START clears the mask but not the count.
 
 The log is a FIFO of 256 records of 64 bits, the low word in one 256x32 macro and the high word in
 the other. The merge writes through port 0. A register read of the log takes port 0 ahead of a
