@@ -1,7 +1,7 @@
 {
   "top": "mstg_site",
   "files": [
-    "rtl/lib/*.sv",
+    "rtl/lib/mstg_clock_gate.sv",
     "rtl/site/*.sv"
   ],
   "inc": [],
@@ -20,6 +20,9 @@
   "bench": {
     "top": "mstg_tb",
     "files": [
+      "rtl/lib/mstg_reset_sync.sv",
+      "rtl/lib/mstg_sram.sv",
+      "rtl/lib/mstg_sync.sv",
       "rtl/top/*.sv",
       "model/*.sv",
       "tb/*.sv"
@@ -30,9 +33,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=loops",
+      "+test=tags",
+      "+test=edges",
+      "+test=compare",
+      "+test=locate +seed=3",
+      "+test=tsets",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=random +seed=2"
     ],
-    "instance": "dut.u_site0"
+    "instance": "dut.u_site0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/*.sv",

@@ -21,12 +21,14 @@ The design has two levels. The site partition ``mstg_site`` is hardened once and
 layout. The top level ``mstg_top`` holds the pattern buffer, loop sequencer, timing-set table,
 broadcast, fail merge and register port.
 
-The main sizes are listed below.
+The main sizes are listed below. ``TIMING_SETS`` is 8, the accepted value whose top level comes
+nearest the planned 11,000 cells: the first synthesis gave 12,851 top cells at 16 sets, about 155
+cells a set, so even the smallest accepted count lies above the plan.
 
 =========================  ========  ===========================================================
 Parameter                  Value     Note
 =========================  ========  ===========================================================
-``TIMING_SETS``            16        top parameter, accepted 8 to 24; changes only the top level
+``TIMING_SETS``            8         top parameter, accepted 8 to 24; changes only the top level
 Sites                      4
 Channels per site          16
 Edges per channel          3         A, B and C

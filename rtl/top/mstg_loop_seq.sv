@@ -393,6 +393,9 @@ module mstg_loop_seq (
       running_q    <= 1'b0;
       first_q      <= 1'b0;
       start_wait_q <= '0;
+      if (issuing) begin
+        issued_q <= issued_q + 32'd1;
+      end
     end else if (start) begin
       running_q    <= 1'b1;
       done_q       <= 1'b0;
