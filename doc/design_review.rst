@@ -40,7 +40,7 @@ The findings are listed below.
      - High
      - Each site returns the compared vector's tag, and the sequencer ignores matches older than
        the loop's first vector.
-     - ``loops``
+     - ``tags``
    * - R3
      - The top's port-skew check counts the site clock pins, at the taps, against link registers
        deep in a subtree, 1.5 ns apart at ss.
@@ -63,7 +63,7 @@ The findings are listed below.
      - Medium
      - A 32-bit count restored at the top in every fail record, and a loop record at every
        match-loop exit.
-     - ``faillog``; the run past 2^20 vectors is ``make bench-long``
+     - ``locate``; the run past 2^20 vectors is ``make bench-long``
    * - R7
      - Four macros 40 um apart leave an east channel too narrow for the write path.
      - Medium
@@ -101,12 +101,12 @@ The findings are listed below.
      - High
      - The receiver records each loop's end as it is written; a match loop becomes readable only
        when its end and the next four vectors are buffered, and the exit waits for a full queue.
-     - ``loops``
+     - ``loops`` (a 64-vector body matched in its first pass)
    * - R13
      - The modular tag filter rejects valid matches once a loop has run for 2^19 cycles.
      - Medium
      - The tag filter applies only in the first 64 cycles of a loop.
-     - ``loops``; the 600,000-cycle case is ``make bench-long``
+     - ``tags`` (a match later than 64 cycles after the start); the 600,000-cycle case is ``make bench-long``
    * - R14
      - Any constant period other than 128 places edges at the wrong real time with no flag.
      - Medium
@@ -117,7 +117,7 @@ The findings are listed below.
      - After a mid-body exit the loop record cannot tell where the post-loop vectors start.
      - Medium
      - The loop record holds the issued count of the first post-loop vector.
-     - ``faillog``
+     - ``locate``
    * - R16
      - Link registers clocked at tap level sit 1.0 ns or more from the flip-flops at 4.0 ns,
        against the 0.6 ns core skew limit.

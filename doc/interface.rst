@@ -153,29 +153,29 @@ Registers are 32-bit words at 16-bit word addresses, listed below. Unlisted addr
 ignore writes. Core reset sets every register to its reset value; the pattern buffer and fail log
 are emptied but their macros are not cleared.
 
-===================  ================  ====  =======  ==========================================
-Address              Name              Type  Reset    Function
-===================  ================  ====  =======  ==========================================
-0x0000               ID                R     4D530001 design identifier
-0x0001               CONTROL           W     --       bit 0 START, bit 1 ABORT, bit 2 CLEAR_LOG,
-                                                      bit 3 CLEAR_COUNTS; reads 0
-0x0002               STATUS            R     0        section 5.1
-0x0003               CONFIG            RW    1F       bits [3:0] SITE_ENABLE, bit 4 LOG_ENABLE
-0x0004               MATCH_TIMEOUT     RW    0        bits [23:0], cycles; 0 disables the timeout
-0x0005               FAIL_LIMIT        RW    0        bits [15:0]; 0 disables the limit
-0x0006               BUFFER_LEVEL      R     0        bits [10:0]: vectors held in the buffer
-0x0007               ISSUED            R     0        vectors issued since START
-0x0008 + s           FAIL_COUNT        R     0        fail results of site s
-0x000C + s           DROPPED           R     0        fail records of site s lost at its FIFO
-0x0010               LOG_LEVEL         R     0        bits [8:0]: records in the log
-0x0011               LOG_DROPPED       R     0        records lost at a full log
-0x0012               LOG_LOW           R     0        low word of the oldest record
-0x0013               LOG_HIGH          R     0        high word of the oldest record; the read
-                                                      removes the record
-0x0100 + 2t          TSET_LOW          RW    0        set t: bits [15:0] period, [31:16] edge A
-0x0101 + 2t          TSET_HIGH         RW    0        set t: bits [15:0] edge B, [31:16] edge C
-0x1000 + 64s + a     SITE_CFG          RW    0        site s configuration register a, bits [15:0]
-===================  ================  ====  =======  ==========================================
+===================  ================  ====  ========  ==========================================
+Address              Name              Type  Reset     Function
+===================  ================  ====  ========  ==========================================
+0x0000               ID                R     4D530001  design identifier
+0x0001               CONTROL           W     --        bit 0 START, bit 1 ABORT, bit 2 CLEAR_LOG,
+                                                       bit 3 CLEAR_COUNTS; reads 0
+0x0002               STATUS            R     0         section 5.1
+0x0003               CONFIG            RW    1F        bits [3:0] SITE_ENABLE, bit 4 LOG_ENABLE
+0x0004               MATCH_TIMEOUT     RW    0         bits [23:0], cycles; 0 disables the timeout
+0x0005               FAIL_LIMIT        RW    0         bits [15:0]; 0 disables the limit
+0x0006               BUFFER_LEVEL      R     0         bits [10:0]: vectors held in the buffer
+0x0007               ISSUED            R     0         vectors issued since START
+0x0008 + s           FAIL_COUNT        R     0         fail results of site s
+0x000C + s           DROPPED           R     0         fail records of site s lost at its FIFO
+0x0010               LOG_LEVEL         R     0         bits [8:0]: records in the log
+0x0011               LOG_DROPPED       R     0         records lost at a full log
+0x0012               LOG_LOW           R     0         low word of the oldest record
+0x0013               LOG_HIGH          R     0         high word of the oldest record; the read
+                                                       removes the record
+0x0100 + 2t          TSET_LOW          RW    0         set t: bits [15:0] period, [31:16] edge A
+0x0101 + 2t          TSET_HIGH         RW    0         set t: bits [15:0] edge B, [31:16] edge C
+0x1000 + 64s + a     SITE_CFG          RW    0         site s configuration register a, bits [15:0]
+===================  ================  ====  ========  ==========================================
 
 5.1 STATUS
 ----------

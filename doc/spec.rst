@@ -435,16 +435,16 @@ The clock budget at the slow corner is listed below. The subtrees are held to 0.
 pattern link's port registers, clocked 0.4 to 0.5 ns after the taps, stay within 500 ps of the site
 clock pins and within the core skew limit together.
 
-===================================================  ==========  =========
-Item                                                 Plan        Limit
-===================================================  ==========  =========
-Port to taps (trunk and H-tree)                      2.5 ns
-Tap to flip-flops, site and top subtrees             0.9 ns
-Link port registers after the taps                   0.4-0.5 ns
-Insertion to any flip-flop                           3.4 ns      6.0 ns
-Tap-to-tap spread (all taps), extracted, ss and ff   50 ps       100 ps
-Skew across the core domain, port registers included 0.5 ns      0.6 ns
-===================================================  ==========  =========
+=====================================================  ==========  =========
+Item                                                   Plan        Limit
+=====================================================  ==========  =========
+Port to taps (trunk and H-tree)                        2.5 ns
+Tap to flip-flops, site and top subtrees               0.9 ns
+Link port registers after the taps                     0.4-0.5 ns
+Insertion to any flip-flop                             3.4 ns      6.0 ns
+Tap-to-tap spread (all taps), extracted, ss and ff     50 ps       100 ps
+Skew across the core domain, port registers included   0.5 ns      0.6 ns
+=====================================================  ==========  =========
 
 The ``reg_clk`` tree is a small tree at the west end. Clock gates are instances of a wrapper around
 ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
