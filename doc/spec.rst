@@ -316,6 +316,9 @@ site. The broadcast word is given in the interface specification, section 3.
 ----------------------
 
 Each site's fail results are captured at M4 and pushed into a FIFO of four records for that site.
+A FIFO is full when it holds four records at the start of a cycle, so a record that arrives in
+the cycle its FIFO gives one up is still dropped, and a record can be taken at the earliest in
+the cycle after its capture.
 A round-robin arbiter takes one record per cycle from the four FIFOs, and the formatter restores
 the 32-bit issued count of the failing vector from its 20-bit tag:
 

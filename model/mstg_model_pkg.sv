@@ -17,6 +17,8 @@ package mstg_model_pkg;
   localparam int TAG_MODULUS   = 1 << 20;
   localparam int TAG_HALF      = 1 << 19;
   localparam int FILTER_CYCLES = 64;
+  localparam int FIFO_RECORDS  = 4;
+  localparam int LOG_RECORDS   = 256;
 
   // Cycles from a match return at cmp_ret to the post-loop vector's edge codes
   localparam int MATCH_TO_PINS = 13;
@@ -407,6 +409,13 @@ package mstg_model_pkg;
     int      cause;
   } candidate_t;
 
+  // A fail record as its site reports it, with the cycle of its own-slot returns
+  typedef struct {
+    longint      cycle;
+    int          site;
+    logic [63:0] record;
+  } fail_event_t;
+
   class stream_model;
 
     // pattern in link order since the last core reset
@@ -468,6 +477,7 @@ package mstg_model_pkg;
     int unsigned  fail_count [SITES];
     logic [15:0]  site_fail_mask [SITES];
     logic [63:0]  records [$];
+    fail_event_t  fail_events [$];
 
     function new();
       core_reset();
@@ -477,6 +487,7 @@ package mstg_model_pkg;
     function void core_reset();
       pattern.delete();
       records.delete();
+      fail_events.delete();
       next_unplayed    = 0;
       mode             = MODE_STOPPED;
       aborting         = 0;
@@ -530,6 +541,7 @@ package mstg_model_pkg;
       loop_active    = 0;
       timeout_mask   = '0;
       limit_mask     = '0;
+      fail_events.delete();
     endfunction
 
     function void abort();
@@ -911,6 +923,7 @@ package mstg_model_pkg;
       if (issue.log && fail_mask != 0 && !site_masked(site)) begin
         fail_count[site]++;
         records.push_back(fail_record(site, fail_mask, issue.count));
+        fail_events.push_back('{match_cycle, site, fail_record(site, fail_mask, issue.count)});
         // a count already past the limit, which START leaves, masks again at the next fail
         if (fail_limit != 0 && fail_count[site] >= fail_limit) begin
           limit_mask[site] = 1;
@@ -919,6 +932,62 @@ package mstg_model_pkg;
       end
     endfunction
   endclass
+
+  // ==========================================================================
+  // Fail merge without log reads
+  // ==========================================================================
+
+  // Fail records in the order the merge takes them, and the records lost at each site's
+  // FIFO. A record enters its FIFO in the cycle after its capture and can be taken from
+  // the next cycle on. One record is taken per cycle, round robin from the site after
+  // last_site. A record that arrives in the cycle of a pop still finds a full FIFO full.
+  function automatic void merge_fail_records(fail_event_t events [$], int last_site,
+                                             ref logic [63:0] taken [$], ref int unsigned dropped [SITES]);
+    logic [63:0] fifo [SITES][$];
+    bit          full [SITES];
+    bit          waiting;
+    int          next;
+    int          pick;
+    int          site;
+    longint      cycle;
+    taken.delete();
+    for (int s = 0; s < SITES; s++)
+      dropped[s] = 0;
+    if (events.size() == 0)
+      return;
+    cycle = events[0].cycle;
+    next  = 0;
+    do begin
+      for (int s = 0; s < SITES; s++)
+        full[s] = fifo[s].size() >= FIFO_RECORDS;
+
+      // one record taken
+      pick = -1;
+      for (int step = 1; step <= SITES; step++)
+        if (pick < 0 && fifo[(last_site + step) % SITES].size() > 0)
+          pick = (last_site + step) % SITES;
+      if (pick >= 0) begin
+        taken.push_back(fifo[pick].pop_front());
+        last_site = pick;
+      end
+
+      // arrivals
+      while (next < events.size() && events[next].cycle <= cycle) begin
+        site = events[next].site;
+        if (full[site])
+          dropped[site]++;
+        else
+          fifo[site].push_back(events[next].record);
+        next++;
+      end
+
+      waiting = next < events.size();
+      for (int s = 0; s < SITES; s++)
+        if (fifo[s].size() > 0)
+          waiting = 1;
+      cycle++;
+    end while (waiting);
+  endfunction
 
   // ==========================================================================
   // Host replay, from issued count to pattern address with loop records alone

@@ -37,12 +37,12 @@
       reg_expect(REG_TSET + 16'(r), expected_register(REG_TSET + 16'(r)), $sformatf("TSET word %0d", r),
                  "interface specification 5.3");
     for (int s = 0; s < SITES; s++) begin
-      for (int i = 0; i < 5; i++)
-        site_write(s, rng.range(0, 47), 16'(rng.next()));
+      for (int r = 0; r < 3 * CHANNELS; r++)
+        site_write(s, r, 16'(rng.next()));
       set_latency(s, rng.range(1, 16));
     end
     for (int s = 0; s < SITES; s++)
-      for (int r = 0; r < 51; r += 1 + (r % 7))
+      for (int r = 0; r < 52; r++)
         reg_expect(site_cfg_address(s, r), expected_register(site_cfg_address(s, r)),
                    $sformatf("site %0d register %0d", s, r), "interface specification 4");
 
@@ -224,6 +224,128 @@
     note($sformatf("%0d records read while the merge wrote", log_seen.size()));
     stream.records.delete();
     check_playback(0);
+  endtask
+
+  // ==========================================================================
+  // Fail merge under load
+  // ==========================================================================
+
+  // Strobes on channels 0 to 9, so that every planned channel fails
+  function logic [47:0] strobe_codes(int address);
+    logic [47:0] codes;
+    codes = '0;
+    for (int c = 0; c < 10; c++)
+      codes = set_code(codes, c, strobe_code(int'(rng.next())));
+    return identity_codes(address, codes);
+  endfunction
+
+  function logic [15:0] random_channels();
+    logic [15:0] channels;
+    channels = 16'(rng.next()) & 16'h03FF;
+    return channels == 0 ? 16'h0200 : channels;
+  endfunction
+
+  // Without log reads the merge is exact, and the log holds the first 256 records taken.
+  task test_merge_full_log();
+    logic [63:0] taken [$];
+    int unsigned dropped [SITES];
+    logic [31:0] status;
+    logic [3:0]  site_mask;
+    int          lost;
+    step("four sites failing into a full log");
+    control(CONTROL_CLEAR_LOG | CONTROL_CLEAR_COUNTS);
+    set_latencies(3, 9, 5, 14);
+
+    // a lone fail at site 3 leaves the round robin at site 3
+    add_plain(2);
+    plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0), 4'b1000, 16'h0001);
+    add_plain(12);
+    for (int n = 0; n < 300; n++) begin
+      do
+        site_mask = rng.chance(60) ? 4'hF : 4'(rng.next());
+      while (site_mask == 0);
+      plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0), site_mask, random_channels());
+    end
+    add_plain(4);
+    void'(add_halt());
+    link_wait_idle();
+    clear_statistics();
+    control(CONTROL_START);
+    wait_playback();
+
+    merge_fail_records(stream.fail_events, 3, taken, dropped);
+    if (taken.size() <= LOG_RECORDS)
+      fail($sformatf("bench: only %0d records reach the log, which should overflow", taken.size()));
+    lost = taken.size() > LOG_RECORDS ? taken.size() - LOG_RECORDS : 0;
+    reg_expect(REG_LOG_LEVEL, LOG_RECORDS, "LOG_LEVEL of a full log", "specification 5.6");
+    reg_expect(REG_LOG_DROPPED, lost, "LOG_DROPPED with four sites failing", "specification 5.6");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_LOG_FULL])
+      fail("STATUS LOG_FULL clear with 256 records in the log (interface specification 5.1)");
+    for (int s = 0; s < SITES; s++) begin
+      reg_expect(REG_FAIL_COUNT + 16'(s), stream.fail_count[s], $sformatf("FAIL_COUNT site %0d", s),
+                 "specification 5.6");
+      reg_expect(REG_DROPPED + 16'(s), dropped[s], $sformatf("DROPPED site %0d", s), "specification 5.6");
+      if (dropped[s] == 0)
+        fail($sformatf("bench: no record dropped at site %0d", s));
+    end
+    log_seen.delete();
+    read_log(LOG_RECORDS);
+    for (int i = 0; i < LOG_RECORDS && i < taken.size(); i++)
+      if (log_seen[i] !== taken[i])
+        fail($sformatf("log record %0d: expected %s, seen %s (specification 5.6)", i, describe_record(taken[i]),
+                       describe_record(log_seen[i])));
+    reg_expect(REG_LOG_LEVEL, 0, "LOG_LEVEL after reading the full log", "interface specification 5.4");
+    stream.records.delete();
+  endtask
+
+  // A log read holds a record in the formatter, which must then be neither lost nor
+  // doubled.
+  task test_merge_log_reads();
+    logic [31:0] level;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] count;
+    logic [31:0] dropped;
+    int          logged [SITES];
+    step("log reads while four sites fail every cycle");
+    control(CONTROL_CLEAR_LOG | CONTROL_CLEAR_COUNTS);
+    add_plain(2);
+    for (int n = 0; n < 200; n++)
+      plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0), 4'hF, random_channels());
+    add_plain(4);
+    void'(add_halt());
+    link_wait_idle();
+    clear_statistics();
+    log_seen.delete();
+    control(CONTROL_START);
+    level = 0;
+    while (!stream.done || level != 0) begin
+      reg_read(REG_LOG_LEVEL, level);
+      if (level != 0) begin
+        reg_read(REG_LOG_LOW, low);
+        reg_read(REG_LOG_HIGH, high);
+        log_seen.push_back({high, low});
+      end
+    end
+    core_cycles(DRAIN_CYCLES);
+    reg_read(REG_LOG_LEVEL, level);
+    read_log(int'(level));
+    compare_with_drops(log_seen, stream.records, logged);
+    reg_expect(REG_LOG_DROPPED, 0, "LOG_DROPPED", "specification 5.6");
+    for (int s = 0; s < SITES; s++) begin
+      reg_read(REG_FAIL_COUNT + 16'(s), count);
+      reg_read(REG_DROPPED + 16'(s), dropped);
+      check_value($sformatf("FAIL_COUNT site %0d", s), count, stream.fail_count[s], "specification 5.6");
+      if (count != logged[s] + dropped)
+        fail($sformatf("site %0d: FAIL_COUNT %0d is not logged %0d plus DROPPED %0d (specification 5.6)", s, count,
+                       logged[s], dropped));
+      if (dropped == 0)
+        fail($sformatf("site %0d: no record dropped with four fails per cycle (specification 5.6)", s));
+    end
+    note($sformatf("%0d records read while four sites failed", log_seen.size()));
+    stream.records.delete();
+    control(CONTROL_CLEAR_COUNTS);
   endtask
 
   // ==========================================================================
@@ -432,5 +554,7 @@
     test_fifo_drops();
     test_log_full();
     test_log_read_race();
+    test_merge_full_log();
+    test_merge_log_reads();
     test_pattern_rules();
   endtask

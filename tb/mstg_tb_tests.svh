@@ -435,6 +435,110 @@
     for (int s = 0; s < SITES; s++)
       if (sites[s].overrun_events == 0)
         fail("model: a constant period of 130 should overrun every site");
+
+    // Every edge sits at offset 0 here, so that only the slot check can set overrun.
+    tset_program(1, make_tset(0, 0, 0, 0));
+    tset_program(2, make_tset(256, 0, 0, 0));
+    tset_program(3, make_tset(300, 0, 0, 0));
+    tset_program(4, make_tset(128, 0, 0, 0));
+    stream.tset_settle(bus.cycle + 1000);
+    for (int s = 0; s < SITES; s++)
+      sites[s].overrun_events = 0;
+    for (int n = 0; n < 120; n++)
+      void'(pattern_add(random_codes(), n % 30 == 10 ? 1 + n / 30 % 3 : 4, n == 119 ? OP_HALT : OP_NOP));
+    run_playback("illegal periods, every edge in its own slot");
+    for (int s = 0; s < SITES; s++)
+      if (model_dropped[s] != 0 || sites[s].overrun_events == 0)
+        fail($sformatf("model: site %0d should overrun through the slot check alone", s));
+
+    test_wide_deskew();
+  endtask
+
+  // ==========================================================================
+  // Deskew and edges over the whole 16-bit range
+  // ==========================================================================
+
+  function logic [47:0] random_codes();
+    logic [47:0] codes;
+    codes = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      codes = set_code(codes, c, any_code());
+    return codes;
+  endfunction
+
+  // Kind 0 puts the offset in the own or the next slot, kind 1 in the next slot or beyond,
+  // and kind 2 below zero, so that the offset wraps past 65,535.
+  function logic [15:0] deskew_target(int kind);
+    case (kind)
+      0:       return 16'(rng.range(0, 63));
+      1:       return 16'(rng.range(128, 191));
+      default: return 16'(rng.range(-128, -65));
+    endcase
+  endfunction
+
+  // Every timing set holds the base of each edge plus 0 to 127, so that a deskew of
+  // target - base puts the offset near its target.
+  task program_wide_deskew(int round, logic [15:0] base [EDGES]);
+    logic [15:0] value;
+    for (int s = 0; s < SITES; s++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int e = 0; e < EDGES; e++) begin
+          if (rng.chance(10))
+            value = 16'(rng.next());
+          else
+            value = deskew_target((c + e + s + round) % 3) - base[e];
+          site_write(s, 3 * c + e, value);
+        end
+  endtask
+
+  task check_all_deskew(string when);
+    for (int s = 0; s < SITES; s++)
+      for (int r = 0; r < 3 * CHANNELS; r++)
+        reg_expect(site_cfg_address(s, r), expected_register(site_cfg_address(s, r)),
+                   $sformatf("site %0d DESKEW %0d %s", s, r, when), "interface specification 4");
+  endtask
+
+  // The log is disabled while every channel takes random codes, because a dropped strobe
+  // leaves its compare undefined.
+  task test_wide_deskew();
+    logic [15:0] base [EDGES];
+    int          period [TIMING_SETS];
+    int          phase;
+    int          choice;
+    int          select;
+    configure(4'hF, 0);
+    set_latencies(7, 2, 16, 11);
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < EDGES; e++)
+        case (round)
+          0:       base[e] = 16'(rng.range(256, 32767));
+          1:       base[e] = 16'(rng.range(33024, 65279));
+          default: base[e] = 16'(rng.next());
+        endcase
+      for (int t = 0; t < TIMING_SETS; t++) begin
+        period[t] = t == 0 ? 128 : rng.range(1, 255);
+        tset_program(t, make_tset(period[t], base[0] + 16'(rng.range(0, 127)), base[1] + 16'(rng.range(0, 127)),
+                                  base[2] + 16'(rng.range(0, 127))));
+      end
+      stream.tset_settle(bus.cycle + 1000);
+      program_wide_deskew(round, base);
+      check_all_deskew($sformatf("in round %0d", round));
+
+      // Legal period walk. Set 0 holds period 128, which fits every phase.
+      phase = 0;
+      for (int n = 0; n < 400; n++) begin
+        do
+          choice = rng.range(0, TIMING_SETS - 1);
+        while (choice != 0 && (phase + period[choice] < 128 || phase + period[choice] > 255));
+        select = choice == 0 && rng.chance(25) ? rng.range(TIMING_SETS, 31) : choice;
+        void'(pattern_add(random_codes(), select, n == 399 ? OP_HALT : OP_NOP));
+        phase = (phase + period[choice]) % 128;
+      end
+      run_playback($sformatf("deskew over the full range, round %0d", round));
+      note($sformatf("round %0d: %0d enabled edges at site 0, %0d dropped, %0d fired", round, model_enabled[0],
+                     model_dropped[0], dut_fires[0]));
+    end
+    configure(4'hF, 1);
   endtask
 
   // ==========================================================================
