@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# mstg_top.tcl: top level settings by flow stage
+# ----------------------------------------------------------------------------
+
+set design_name             mstg_top
+set hardened_blocks         {mstg_site}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set synth_blackboxes        {mstg_site}
+set synth_parameters        {}
+set abc_target_ps           8000
+set repeater_port           bcast
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The die height follows from the bands and the site's height. The core's
+# edges lie on the placement grid (0.46 x 2.72 um).
+set die_width               3040.0
+set core_x0                 19.78
+set core_x1                 3019.90
+set core_y0                 5.44
+set core_top_margin         5.44
+
+set min_layer               met1
+set max_layer               met5
+set pin_layer_ns            met2
+set pin_layer_we            met3
+set pin_size                {0.30 1.00}
+set scan_max_length         1000
+
+# Bands above the core's south edge (um)
+set io_strip_height         20.0
+set boundary_height         80.0
+set core_band_height        440.0
+set north_strip_height      80.0
+
+# Site row: u_siteK at x = site_x0 + K * site_pitch
+set site_instances          {u_site0 u_site1 u_site2 u_site3}
+set site_x0                 20.0
+set site_pitch              620.0
+set site_halo               2.0
+set max_channel             25.0
+
+# SRAMs
+set pattern_master          sky130_sram_2kbyte_1rw1r_32x512_8
+set pattern_gap             60.0
+set log_master              sky130_sram_1kbyte_1rw1r_32x256_8
+set log_gap                 60.0
+set log_west_column         60.0
+set macro_halo              10.0
+set min_side_channel        20.0
+
+# West edge pins, south and north of the core clock
+set west_pins_south         {scan_en test_mode scan_in* scan_out*}
+set west_pins_north         {core_rst_n reg_clk reg_rst_n rp_req rp_we rp_addr* rp_wdata* rp_ack rp_rdata*}
+set west_pin_step           2.72
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width              0.48
+set strap_width             1.60
+set strap4_pitch            40.0
+set strap4_offset           10.0
+set strap5_pitch            60.0
+set strap5_offset           20.0
+set tap_distance            14
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density           0.55
+set place_pad               1
+set repair_slew_margin      20
+set repair_cap_margin       20
+set repair_setup            1
+set repair_setup_margin     0.0
+
+# Gain-based buffering first builds trees on the high-fanout reset nets,
+# where plain repair strings buffers in a chain across the core.
+set repair_gain_buffering   1
+
+# Cells, taps, SRAMs and sites over the core
+set max_placed_utilization  0.75
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+set wns_goal                -0.6
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set route_adjustment        {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
