@@ -231,3 +231,15 @@ bench-long:
 	$(BENCH_LONG)/obj/bench +test=long +period_ns=12 | tee $(BENCH_LONG)/run.log | grep -E '^(BENCH|FIGURE)'
 	tail -n 5 $(BENCH_LONG)/run.log | grep -q '^BENCH PASS'
 
+
+# ============================================================================
+# Layout pictures (doc/images, committed; made by this target)
+# ============================================================================
+
+.PHONY: pictures
+pictures: $(SITE)/5_placed.odb $(TOP)/5_placed.odb
+	@mkdir -p doc/images
+	LEVEL=mstg_site DB=$(SITE)/5_placed.odb BOXES=$(SITE)/picture.boxes $(OPENROAD) flow/picture.tcl > $(SITE)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SITE)/picture.boxes -rd png=doc/images/mstg_site_placed.png
+	LEVEL=mstg_top DB=$(TOP)/5_placed.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl > $(TOP)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP)/picture.boxes -rd png=doc/images/mstg_top_placed.png -rd width=1200

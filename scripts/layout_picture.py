@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # layout_picture.py: PNG of a placed level, units in colours
 # ----------------------------------------------------------------------------
-# Run as: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd png=FILE
+# Run by make pictures, from the boxes that flow/picture.tcl writes.
 
 import pya
 
@@ -35,7 +35,7 @@ view.set_config("background-color", "#ffffff")
 view.max_hier()
 for number, unit in enumerate(sorted(layers, key=lambda name: layers[name])):
     properties = pya.LayerPropertiesNode()
-    properties.source = f"{layers[unit]}/0@{index + 1}" if False else f"{len([u for u in layers if layers[u] < layers[unit]])}/0"
+    properties.source = f"{number}/0"
     colour = 0x000000 if unit == "outline" else 0x555555 if unit == "macro" else PALETTE[number % len(PALETTE)]
     properties.fill_color = colour
     properties.frame_color = colour
