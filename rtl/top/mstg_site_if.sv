@@ -40,6 +40,28 @@ module mstg_site_if (
 
   logic [1:0] read_stage;
 
+  // Each site interface keeps its own copy of the request fields, which are equal at the
+  // four sites, so that synthesis does not merge them into one register driving the die.
+  (* keep *) logic        request_we_q;
+  (* keep *) logic [5:0]  request_address_q;
+  (* keep *) logic [15:0] request_wdata_q;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_we_q      <= 1'b0;
+      request_address_q <= 6'd0;
+      request_wdata_q   <= 16'd0;
+    end else begin
+      request_we_q      <= request_write;
+      request_address_q <= request_address;
+      request_wdata_q   <= request_wdata;
+    end
+  end
+
+  assign cfg_we    = request_we_q;
+  assign cfg_addr  = request_address_q;
+  assign cfg_wdata = request_wdata_q;
+
   // result capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,18 +86,12 @@ module mstg_site_if (
     if (!rst_n) begin
       site_en    <= 1'b0;
       cfg_valid  <= 1'b0;
-      cfg_we     <= 1'b0;
-      cfg_addr   <= 6'd0;
-      cfg_wdata  <= 16'd0;
       read_stage <= 2'b00;
       read_done  <= 1'b0;
       read_data  <= 16'd0;
     end else begin
       site_en    <= site_enable;
       cfg_valid  <= request;
-      cfg_we     <= request_write;
-      cfg_addr   <= request_address;
-      cfg_wdata  <= request_wdata;
       read_stage <= {read_stage[0], cfg_valid && !cfg_we};
       read_done  <= read_stage[1];
       if (read_stage[1]) begin
