@@ -399,9 +399,11 @@ Macro                                  Count  Size (um)        Use
 8.1 Site
 --------
 
-The site is near-square at 52% utilization, first sized at about 600 x 600 um and fixed at the
-first synthesis. Its 416 vernier pins sit on the south edge in the vernier pin order at about
-1.4 um pitch, so each channel has a 37 um slice of the edge with its column directly above it. The
+The site is near-square at 52% utilization of its synthesized cell area. The first synthesis
+gave 195,998 um2, so the outline is 599.84 x 641.92 um: the width is held to 600 um so that the
+sites keep their 20 um channels at a pitch of 620 um, and the height takes the rest. Scan flip-flops
+and taps bring the floorplan to 62.8%, and placement with repair to 66.6%. Its 416 vernier pins sit on the south edge in the vernier pin order at a pitch of
+1.38 um, so each channel has a 37 um slice of the edge with its column directly above it. The
 136-bit broadcast, the clock tap (at the centre), control, configuration, results and scan sit on
 the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
 
