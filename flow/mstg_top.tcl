@@ -33,9 +33,12 @@ set pin_layer_we            met3
 set pin_size                {0.30 1.00}
 set scan_max_length         1000
 
-# Bands above the core's south edge (um)
+# Bands above the core's south edge (um). The log macros block met1 to met4
+# in the west half of the core band, so about 600 to 800 nets between the west
+# end and the centre cross x = 700 to 1,300 um in the boundary strip or on met5
+# alone. The strip is three times the first height to carry them.
 set io_strip_height         20.0
-set boundary_height         80.0
+set boundary_height         240.0
 set core_band_height        440.0
 set north_strip_height      80.0
 
@@ -54,6 +57,18 @@ set log_gap                 60.0
 set log_west_column         60.0
 set macro_halo              10.0
 set min_side_channel        20.0
+
+# Unit regions: registers by name, site k's patterns with K for the index.
+# Repair buffers join no group and are legalized within 100 rows, so every
+# fence leaves a free lane beside it: the receiver the foot of its column for
+# the link's port buffers, the site interfaces and repeaters the upper
+# boundary strip, and the write pipeline the top of the north strip.
+set receiver_units          {{^u_playback\.u_rx\.}}
+set site_units              {{^g_site_if\[K\]\.} {^u_bcast\.g_repeater\[K\]\.}}
+set write_units             {{^u_playback\.u_pbuf\.(write_|g_bank\[\d\]\.u_\w+\.p0_)}}
+set receiver_region_height  320.0
+set site_region_height      80.0
+set write_region_height     40.0
 
 # West edge pins, south and north of the core clock
 set west_pins_south         {scan_en test_mode scan_in* scan_out*}

@@ -449,6 +449,38 @@ if {$design_name eq "mstg_top"} {
   check channels:blockages [expr {![llength $misses]}] "[llength $channels] channels have soft blockages [lrange $misses 0 2]"
   check channels:logic [expr {![llength $intruders]}] "[llength $intruders] logic cells in halos and channels [lrange $intruders 0 4]"
 
+  # Unit fences: receiver, one above each site, write pipeline
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set expected [concat receiver [lmap inst $sites {format site_if%d [lsearch $sites $inst]}] write]
+  set misses {}
+  set strays {}
+  foreach name $expected {
+    set region [$block findRegion $name]
+    if {$region eq "NULL" || [llength [$region getGroups]] != 1} {
+      lappend misses "$name missing"
+      continue
+    }
+    set box [box_um [lindex [$region getBoundaries] 0]]
+    set cells [[lindex [$region getGroups] 0] getInsts]
+    if {![llength $cells]} {
+      lappend misses "$name empty"
+    }
+    foreach inst $cells {
+      if {![contains $box [box_um [$inst getBBox]]]} {
+        lappend strays [$inst getName]
+      }
+    }
+    if {[string match site_if* $name]} {
+      lassign [box_um [[lindex $sites [string range $name 7 end]] getBBox]] sx0 sy0 sx1 sy1
+      lassign $box rx0 ry0 rx1 ry1
+      if {$rx0 < $sx0 - 0.5 || $rx1 > $sx1 + 0.5 || $ry0 < $sy1 || $ry0 > $sy1 + $site_halo + $row_height} {
+        lappend misses "$name not above its site"
+      }
+    }
+  }
+  check regions:fences [expr {![llength $misses]}] "[llength $expected] unit fences $misses"
+  check regions:members [expr {![llength $strays]}] "[llength $strays] fenced cells outside their fence [lrange $strays 0 4]"
+
   # South edge: vernier pins under the matching site pins, then the link
   check_pin_row south $top_south_pins south $pin_layer_ns
   set site_master [[ord::get_db] findMaster mstg_site]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# bad_floorplan_top.tcl: placed top level with macro and channel faults
+# bad_floorplan_top.tcl: placed top level with macro, channel and fence faults
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
@@ -39,5 +39,16 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# A receiver cell moved out of its fence, and the write fence removed
+set receiver [$block findRegion receiver]
+set stray [lindex [[lindex [$receiver getGroups] 0] getInsts] 0]
+lassign [$stray getLocation] x y
+$stray setLocation [expr {$x - round(400 * $dbu)}] $y
+set write [$block findRegion write]
+foreach group [$write getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $write
 
 write_db $::env(OUT)
