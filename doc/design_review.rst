@@ -2,9 +2,9 @@
 .. design_review.rst: review findings on the Apapane-MSTG plan
 .. ----------------------------------------------------------------------------
 
-=================================
+========================
 Apapane-MSTG plan review
-=================================
+========================
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete
 cases through it. Findings R1 to R10 came from the first review and were fixed in the plan.

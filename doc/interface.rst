@@ -2,9 +2,9 @@
 .. interface.rst: Apapane-MSTG ports, registers and protocols
 .. ----------------------------------------------------------------------------
 
-=========================================
+====================================
 Apapane-MSTG interface specification
-=========================================
+====================================
 
 This document gives what is seen at the ports and registers of ``mstg_top`` and ``mstg_site``,
 fully enough to verify the design from. Function, formats and latencies are given in the

@@ -2,9 +2,9 @@
 .. spec.rst: Apapane-MSTG specification
 .. ----------------------------------------------------------------------------
 
-===============================
+==========================
 Apapane-MSTG specification
-===============================
+==========================
 
 Apapane-MSTG is the timing ASIC of a parallel-test pin card. One pattern stream is played from an
 on-chip pattern buffer and broadcast, one vector per core cycle, to four identical site partitions.
@@ -410,23 +410,30 @@ the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
 8.2 Top
 -------
 
-The top is about 3,040 x 1,670 um. Its width is set by the pattern-buffer row (four 683.1 um
-macros with 60 um between them) and an east channel of about 80 um for the write route. The bands
-are listed from south to north.
+The top is 3,040 x 1,852 um. Its width is set by the pattern-buffer row (four 683.1 um macros
+with 60 um between them) and an east channel of about 80 um for the write route. The boundary
+strip is 240 um high rather than the plan's 80 um: the log macros block met1 to met4 over the west
+half of the core band, and 600 to 830 nets cross there between the register file, the fail merge
+and the site interfaces, more than the tracks of an 80 or 160 um strip hold (runs 04 and 05). The
+bands are listed from south to north.
 
 =====================  ===========  =================================================================
 Band                   Height (um)  Content
 =====================  ===========  =================================================================
 South I/O strip        20           port buffers for the vernier and link pins
 Site row               600          ``u_site0`` to ``u_site3`` at x = 20 + 620 k; receiver column east
-Boundary strip         80           H-tree leaves, per-site interfaces above each site
+Boundary strip         240          H-tree leaves, per-site interfaces above each site
 Core band              440          fail-log macros at the west end, sequencer, timing sets, merge
 Pattern-buffer row     417          four 512x32 macros, flipped (FS), 60 um apart
 North strip            80           pattern-buffer write pipeline
 =====================  ===========  =================================================================
 
-Channels between partitions are at most 25 um. Every macro has a halo, and the channels between
-macros carry soft placement blockages. Routing uses met1 to met5, with met5 over the sites.
+Exclusive placement fences hold the pattern receiver in its column east of the site row, each
+site interface and repeater bank in the boundary strip above its site, and the pattern-buffer
+write pipeline in the north strip; the sequencer, timing sets, central broadcast register, fail
+merge and register file are placed freely in the core band. Channels between partitions are at
+most 25 um. Every macro has a halo, and the channels between macros carry soft placement
+blockages. Routing uses met1 to met5, with met5 over the sites.
 
 9 Clocking
 ==========

@@ -2,9 +2,9 @@
 .. 01_site_first_placement.rst: first synthesis and placement of the site
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Run 01: site, first synthesis and placement
-==========================================
+===========================================
 
 The site RTL was synthesized by ``make site`` and taken through floorplan, power grid, global
 and detailed placement with scan flops swapped in, then timed at ss_100C_1v60 with ideal clocks,
@@ -41,6 +41,9 @@ flip-flops and 16 clock-gate enables, so the reset tree uses the rest of the per
      -0.068    9  rst_n       g_column[13].u_column.own_code[7]_reg/D
      -0.017    9  rst_n       g_column[2].u_column.carry_fire[2]_reg/D
 
-The miss is within the 0.6 ns that the trial netlist allows. Registering ``rst_n`` at the north
-edge would remove it at the cost of one cycle of reset latency; it is left for the clock-tree
-phase, where the reset tree is built anyway. Hold was not judged with a clock tree.
+The miss is within the 0.6 ns that the trial netlist allows. Setup repair was then added to the
+placement stage (``repair_timing`` after ``repair_design``), which buffers the reset tree and gave
+WNS +0.420 ns and TNS 0 at the same corner, the worst path still from ``rst_n``. Registering
+``rst_n`` at the north edge would free about 5 ns at the cost of one cycle of reset latency; it is
+left for the clock-tree phase, where the reset tree is built anyway. Hold was not judged with a
+clock tree.

@@ -2,9 +2,9 @@
 .. 02_top_first_synthesis.rst: top-level cell count and TIMING_SETS
 .. ----------------------------------------------------------------------------
 
-=========================================================
+===========================================================
 Run 02: top level, first synthesis and the timing-set count
-=========================================================
+===========================================================
 
 The top level was synthesized by ``make top`` with ``mstg_site`` and the SRAMs as black boxes,
 first with ``TIMING_SETS`` at its planned 16 and then at 8. The count sets ``TIMING_SETS``: the
@@ -20,6 +20,7 @@ TIMING_SETS    Top cells        Note
 16             12,851           first flow synthesis, earlier playback RTL
 16             13,067           flow synthesis with the final playback RTL
 8              11,879           the same RTL; chosen value
+8              11,925           site interfaces keep their configuration registers (run 05)
 =============  ===============  =========================================================
 
 Even at 8 sets the top lies about 900 cells above the plan, so 8 is the value nearest

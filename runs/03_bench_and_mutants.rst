@@ -2,9 +2,9 @@
 .. 03_bench_and_mutants.rst: testbench on the RTL, and mutants at both levels
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run 03: testbench and mutants at both levels
-===========================================
+============================================
 
 The twelve runs of the top-level testbench were run by ``signoff run CONFIG --only
 lock,design,bench`` on ``mstg_top`` and on ``mstg_site`` (tested where it stands, as

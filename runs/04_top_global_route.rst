@@ -2,9 +2,9 @@
 .. 04_top_global_route.rst: first global route of the top floorplan
 .. ----------------------------------------------------------------------------
 
-============================================
+==========================================
 Run 04: top level, first global route (R7)
-============================================
+==========================================
 
 The placed top (``TIMING_SETS`` at 16, the four sites from the site's placed abstract, the six
 SRAMs placed by script) was routed globally by ``make top`` with layer adjustments of 0.45,
