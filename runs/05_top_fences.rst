@@ -50,8 +50,8 @@ last congestion at the west end with 52 long detours, all between pins at x = 10
 y = 720 to 910 um under the log macros, where the timing-set table (about 860 cells) settled
 between the register file and the log port. The worst path runs from the register file's address
 register through the read multiplexer into ``response_rdata``; one 300 um two-pin net was routed
-over about 3.4 mm. The next run fences the timing-set table and the sequencer at the centre of
-the core band. The placed top's own floorplan check still fails ``macros:side_pins`` (the west
+over about 3.4 mm. Run 06 tried a fence for the timing-set table and the sequencer at the centre
+of the core band. The placed top's own floorplan check still fails ``macros:side_pins`` (the west
 pattern-buffer macro has pins on both sides, and the plan puts it flush with the core's west
 edge) and ``channels:logic`` (9 tie and buffer cells legalized into halos and the mouth of the
 log-macro channel).

@@ -18,8 +18,9 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 03    bench and mutants          RTL           --          --          --         --           --     --
 04    mstg_top global route      global route  -9.965      -1189.073   --         80,955       --     --
 05    mstg_top fences, 240 um    global route  -20.231     -1107.297   +0.192     12           --     167,085 synth
+06    mstg_top centre fence      placed        -0.020      -0.020      +0.189     stopped      --     --
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
-are after global route; at placement it gave +0.093 ns and 0. Detailed
-routing and DRC have not been run on either level, so the DRC column is empty.
+are after global route; at placement it gave +0.093 ns and 0. Run 06 stopped in global route and was
+withdrawn. Detailed routing and DRC have not been run on either level, so the DRC column is empty.

@@ -43,7 +43,8 @@ checkout of that commit.
 
 ## Known misses and open items
 
-- Top timing after global route: 52 nets detour under the log macros (run 05).
+- Top timing after global route: 52 nets detour under the log macros (run 05); a centre fence for the
+  sequencer and timing sets did not converge in global route and was withdrawn (run 06).
 - The top's floorplan check fails `macros:side_pins` and `channels:logic` (run 05).
 - The top die is 3,040 x 1,852 um against the plan's 1,670, for a 240 um boundary strip (run 05).
 - Site cells do not yet stand in columns above their pin slices (doc/images/mstg_site_placed.png).
