@@ -6,7 +6,8 @@
 Apapane-MSTG plan review
 ========================
 
-The plan was reviewed before design work by working concrete cases through it. Findings R1 to R10 came from the first review and were fixed in the plan.
+The plan was reviewed before design work by working concrete cases through it. Findings R1 to
+R10 came from the first review and were fixed in the plan.
 R11 to R16 came from a second review of the plan and were fixed in the specification. Each
 finding is listed below with its failing case, severity, fix and the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
