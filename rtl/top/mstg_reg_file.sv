@@ -81,11 +81,12 @@ module mstg_reg_file (
   localparam logic [15:0] ADDR_LOG_LEVEL     = 16'h0010;
   localparam logic [15:0] ADDR_LOG_DROPPED   = 16'h0011;
 
-  typedef enum logic [1:0] {
-    IDLE      = 2'd0,
-    EXECUTE   = 2'd1,
-    WAIT_READ = 2'd2,
-    COMPLETE  = 2'd3
+  typedef enum logic [2:0] {
+    IDLE      = 3'd0,
+    LOOKUP    = 3'd1,
+    EXECUTE   = 3'd2,
+    WAIT_READ = 3'd3,
+    COMPLETE  = 3'd4
   } state_t;
 
   state_t      state;
@@ -179,8 +180,13 @@ module mstg_reg_file (
             access_write   <= request_write;
             access_address <= request_address;
             access_wdata   <= request_wdata;
-            state          <= EXECUTE;
+            state          <= LOOKUP;
           end
+        end
+        // The timing-set table registers its read-back word, which spends
+        // this cycle crossing the core band.
+        LOOKUP: begin
+          state <= EXECUTE;
         end
         EXECUTE: begin
           if (slow_read) begin

@@ -70,7 +70,8 @@ module mstg_tset_table #(
 
   // lookup and read-back
   // Both are written as AND-OR over decoded selects, which maps to fewer cells than an indexed
-  // multiplexer tree. A read-back index past the table selects nothing and reads 0.
+  // multiplexer tree. A read-back index past the table selects nothing and reads 0. The
+  // read-back word is registered, so the register file waits one cycle for it.
   assign lookup_index = lookup_select < 5'(TIMING_SETS) ? lookup_select : 5'd0;
 
   always_comb begin
@@ -82,6 +83,9 @@ module mstg_tset_table #(
     end
   end
 
-  assign rdata = read_high ? read_set[63:32] : read_set[31:0];
+  // read-back register
+  always_ff @(posedge clk) begin
+    rdata <= read_high ? read_set[63:32] : read_set[31:0];
+  end
 
 endmodule
