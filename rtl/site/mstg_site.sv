@@ -39,10 +39,17 @@ module mstg_site (
   // Reset and scan
   // ==========================================================================
 
+  logic reset_q;
   logic site_rst_n;
 
-  // Scan controls every register while test_mode is high, so the reset pin is ignored.
-  assign site_rst_n = rst_n || test_mode;
+  // The reset is registered at the north edge, so that its fan-out to every register of the
+  // site has a whole cycle. Scan controls every register while test_mode is high, so the
+  // reset is then ignored.
+  always_ff @(posedge core_clk) begin
+    reset_q <= rst_n;
+  end
+
+  assign site_rst_n = reset_q || test_mode;
 
   // Chains are stitched after synthesis, which connects scan_in and drives scan_out.
   assign scan_out = 4'h0;
@@ -81,8 +88,8 @@ module mstg_site (
     .site_enabled   (site_enabled)
   );
 
-  logic        time_valid;
-  logic [6:0]  time_fine;
+  logic [15:0]      time_valid;
+  logic [15:0][6:0] time_fine;
   logic        slot_overrun;
 
   mstg_site_acc u_acc (
@@ -108,6 +115,7 @@ module mstg_site (
   logic [15:0]  write_data;
   logic [255:0] deskew_read;
   logic [3:0]   cmp_latency;
+  logic [15:0][3:0] column_latency;
   logic [15:0]  edge_overrun;
   logic         fail_mask_clear;
   logic [15:0]  fail_mask_sticky;
@@ -126,6 +134,7 @@ module mstg_site (
     .write_data       (write_data),
     .deskew_read      (deskew_read),
     .cmp_latency      (cmp_latency),
+    .column_latency   (column_latency),
     .slot_overrun     (slot_overrun),
     .edge_overrun     (edge_overrun),
     .fail_mask_clear  (fail_mask_clear),
@@ -146,14 +155,14 @@ module mstg_site (
       .site_enabled   (site_enabled),
       .code           (vector_codes[3*c +: 3]),
       .edges          (vector_edges),
-      .time_valid     (time_valid),
-      .time_fine      (time_fine),
+      .time_valid     (time_valid[c]),
+      .time_fine      (time_fine[c]),
       .deskew_select  (deskew_select[c]),
       .deskew_write   (deskew_write),
       .deskew_edge    (deskew_edge),
       .write_data     (write_data),
       .read_data      (deskew_read[16*c +: 16]),
-      .cmp_latency    (cmp_latency),
+      .cmp_latency    (column_latency[c]),
       .cmp_ret        (cmp_ret[2*c +: 2]),
       .edge_code      (edge_code[24*c +: 24]),
       .overrun        (edge_overrun[c]),

@@ -2,7 +2,9 @@
 // mstg_site_acc.sv: period accumulator and slot time base
 // ----------------------------------------------------------------------------
 
-module mstg_site_acc (
+module mstg_site_acc #(
+  parameter int COPIES = 16
+) (
   input  logic        core_clk,
   input  logic        rst_n,
 
@@ -15,9 +17,9 @@ module mstg_site_acc (
   input  logic        vector_restart,
   input  logic [15:0] vector_period,
 
-  // S3 time base for the columns
-  output logic        time_valid,
-  output logic [6:0]  time_fine,
+  // S3 time base, one copy for each column
+  output logic [COPIES-1:0]      time_valid,
+  output logic [COPIES-1:0][6:0] time_fine,
 
   output logic        slot_overrun
 );
@@ -67,14 +69,31 @@ module mstg_site_acc (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      time_valid   <= 1'b0;
-      time_fine    <= '0;
       slot_overrun <= 1'b0;
     end else begin
-      time_valid   <= vector_valid;
-      time_fine    <= acc[6:0];
       slot_overrun <= slot_skipped;
     end
+  end
+
+  // Each column gets its own copy, placed beside its adders. The copies hold
+  // the same data and would be merged into one register that drives the whole
+  // site, so the keep attribute holds them apart.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *) logic       copy_valid;
+    (* keep *) logic [6:0] copy_fine;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        copy_valid <= 1'b0;
+        copy_fine  <= '0;
+      end else begin
+        copy_valid <= vector_valid;
+        copy_fine  <= acc[6:0];
+      end
+    end
+
+    assign time_valid[c] = copy_valid;
+    assign time_fine[c]  = copy_fine;
   end
 
 endmodule

@@ -21,6 +21,7 @@ module mstg_site_cfg (
   input  logic [255:0] deskew_read,
 
   output logic [3:0]   cmp_latency,
+  output logic [15:0][3:0] column_latency,
 
   // status sources
   input  logic         slot_overrun,
@@ -100,6 +101,23 @@ module mstg_site_cfg (
     end else if (write_request && (request_addr == ADDR_CMP_LATENCY)) begin
       cmp_latency <= write_data[3:0];
     end
+  end
+
+  // Each column's expect line reads its own copy of the compare latency. The
+  // copies load with the register and are kept apart, since one merged
+  // register would drive every column's tap multiplexer across the site.
+  for (genvar c = 0; c < 16; c++) begin : g_latency
+    (* keep *) logic [3:0] copy;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        copy <= '0;
+      end else if (write_request && (request_addr == ADDR_CMP_LATENCY)) begin
+        copy <= write_data[3:0];
+      end
+    end
+
+    assign column_latency[c] = copy;
   end
 
   // An overrun in the cycle of a clear sets the flag again.
