@@ -233,8 +233,10 @@ Reset           Minimum length             What it resets
 ==============  =========================  ============================================================
 
 The sites' ``rst_n`` is driven by one top register and held low from the assertion of
-``core_rst_n`` until the third ``core_clk`` rising edge after its release, so all four sites leave
-reset in the same cycle.
+``core_rst_n`` until the third ``core_clk`` rising edge after its release. Each site registers it
+once more at its north edge, so its logic is reset from the rising edge after ``rst_n`` falls
+until the fourth rising edge after ``core_rst_n`` is released, and all four sites leave reset in
+the same cycle.
 
 6.1 Core reset alone
 --------------------
