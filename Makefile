@@ -28,15 +28,15 @@ SRAM_LIBS    := $(foreach master,$(SRAM_MASTERS),$(LIB)/$(master)_TT_1p8V_25C.li
 SITE_SDC     := $(wildcard constraints/mstg_site*.sdc)
 TOP_SDC      := $(wildcard constraints/mstg_top*.sdc)
 
-.PHONY: all site top ci check-floorplan check-floorplan-top check-floorplan-bad check-floorplan-bad-top pin-order check-pin-order clean-site clean-top FORCE
+.PHONY: all site top ci power-sources check-power-sources check-floorplan check-floorplan-top check-floorplan-bad check-floorplan-bad-top pin-order check-pin-order clean-site clean-top FORCE
 all: site top
 
 # ============================================================================
 # Entry points
 # ============================================================================
 
-site: $(SITE)/5_timing.rpt $(SITE)/mstg_site.lef
-top: $(TOP)/5_timing.rpt $(TOP)/6_groute.rpt
+site: $(SITE)/5_timing.rpt $(SITE)/9_timing.rpt $(SITE)/mstg_site.lef
+top: $(TOP)/5_timing.rpt $(TOP)/9_timing.rpt
 
 # CI: bench and mutants at both levels, the site through placement with its
 # views, the early sign-off of both levels, the pin order against its table,
@@ -88,11 +88,62 @@ $(LIB)/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_
 	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
 	awk '/^ *bus *\(/ { name = $$0; sub(/.*\(/, "", name); sub(/\).*/, "", name) } /^ *max_transition *: *0\.04/ { print "$*/" name }' $< > $(LIB)/$*.slew_pins
 
+# The SRAM LEFs have no antenna values, so the copies give every input pin
+# the gate area that flow/platform.tcl also gives the site's abstract.
+ANTENNA_GATE_AREA := 0.06
+$(LIB)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(LIB)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA $(ANTENNA_GATE_AREA) ;/' $< > $@
+
+SRAM_LEFS    := $(foreach master,$(SRAM_MASTERS),$(LIB)/$(master).lef)
+KIT_VIEWS    := $(SRAM_LIBS) $(SRAM_LEFS)
+GDS_LYT      := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+TECH_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# ============================================================================
+# Stages after placement, the same at both levels
+# ============================================================================
+
+# $(1): level variable (SITE or TOP), $(2): level name, $(3): further inputs
+define route_stages
+$$($(1))/6_cts.key: FORCE $$($(1))/5_placed.odb flow/cts.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+	@$$(KEY) $$@ -- $$^
+
+$$($(1))/6_cts.odb: $$($(1))/6_cts.key
+	LEVEL=$(2) $$(OPENROAD) flow/cts.tcl > $$($(1))/6_cts.log
+
+$$($(1))/7_groute.key: FORCE $$($(1))/6_cts.odb flow/groute.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+	@$$(KEY) $$@ -- $$^
+
+$$($(1))/7_groute.odb: $$($(1))/7_groute.key
+	LEVEL=$(2) $$(OPENROAD) flow/groute.tcl > $$($(1))/7_groute.log
+
+$$($(1))/8_route.key: FORCE $$($(1))/7_groute.odb flow/droute.tcl flow/$(2).tcl $$(PLATFORM)
+	@$$(KEY) $$@ -- $$^
+
+$$($(1))/8_route.odb: $$($(1))/8_route.key
+	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl > $$($(1))/8_route.log
+
+$$($(1))/final.odb: $$($(1))/8_route.odb flow/final.tcl
+	LEVEL=$(2) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
+
+$$($(1))/final.gds: $$($(1))/final.odb scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def_file=$$(abspath $$($(1))/final.def) -rd lyt=$$(GDS_LYT) -rd top=$(2) -rd out=$$@ \
+	  -rd lefs="$$(abspath $$(TECH_LEFS) $$(SRAM_LEFS) $$(if $$(filter TOP,$(1)),$$(SITE)/mstg_site.lef))" \
+	  -rd gds="$$(abspath $$(CELL_GDS) $$(SRAM_GDS) $$(if $$(filter TOP,$(1)),$$(SITE)/final.gds))" > $$($(1))/final_gds.log
+
+$$($(1))/9_timing.rpt: $$($(1))/final.odb $$($(1))/final.gds flow/timing.tcl $(3)
+	for mode in func shift; do STAGE=9 LEVEL=$(2) MODE=$$$$mode $$(OPENROAD) flow/timing.tcl > $$($(1))/9_timing_$$$$mode.log; done
+	cat $$($(1))/9_timing_func.summary $$($(1))/9_timing_shift.summary > $$@
+endef
+
 # ============================================================================
 # Site partition
 # ============================================================================
 
-$(SITE)/1_synth.key: FORCE $(SITE_RTL) $(SRAM_LIBS) flow/synth.tcl flow/mstg_site.tcl $(PLATFORM)
+$(SITE)/1_synth.key: FORCE $(SITE_RTL) $(KIT_VIEWS) flow/synth.tcl flow/mstg_site.tcl $(PLATFORM)
 	@mkdir -p $(SITE)
 	@$(KEY) $@ RTL="$(SITE_RTL)" -- $^
 
@@ -100,7 +151,7 @@ $(SITE)/1_synth.v: $(SITE)/1_synth.key
 	LEVEL=mstg_site RTL_FILES="$(SITE_RTL)" $(YOSYS) flow/synth.tcl > $(SITE)/1_synth.log
 	@grep -E 'Number of cells|Chip area' $(SITE)/1_synth_stat.rpt | tail -2
 
-$(SITE)/2_floorplan.key: FORCE $(SITE)/1_synth.v flow/floorplan_site.tcl flow/pins.tcl flow/mstg_site.tcl $(PLATFORM) $(PIN_ORDER)
+$(SITE)/2_floorplan.key: FORCE $(SITE)/1_synth.v flow/floorplan_site.tcl flow/fences.tcl flow/pins.tcl flow/mstg_site.tcl $(PLATFORM) $(PIN_ORDER)
 	@$(KEY) $@ -- $^
 
 $(SITE)/2_floorplan.odb: $(SITE)/2_floorplan.key
@@ -112,11 +163,13 @@ $(SITE)/3_pdn.key: FORCE $(SITE)/2_floorplan.odb flow/pdn_site.tcl flow/mstg_sit
 $(SITE)/3_pdn.odb: $(SITE)/3_pdn.key
 	LEVEL=mstg_site $(OPENROAD) flow/pdn_site.tcl > $(SITE)/3_pdn.log
 
-$(SITE)/4_global.key: FORCE $(SITE)/3_pdn.odb flow/place.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
+$(SITE)/4_global.key: FORCE $(SITE)/3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
 	@$(KEY) $@ -- $^
 
 $(SITE)/4_global.odb: $(SITE)/4_global.key
 	LEVEL=mstg_site $(OPENROAD) flow/place.tcl > $(SITE)/4_global.log
+
+$(SITE)/scan_chains.txt: $(SITE)/4_global.odb
 
 $(SITE)/5_placed.key: FORCE $(SITE)/4_global.odb flow/resize.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
 	@$(KEY) $@ -- $^
@@ -128,17 +181,23 @@ $(SITE)/5_timing.rpt: $(SITE)/5_placed.odb flow/timing.tcl $(SITE_SDC)
 	for mode in func shift; do LEVEL=mstg_site MODE=$$mode $(OPENROAD) flow/timing.tcl > $(SITE)/5_timing_$$mode.log; done
 	cat $(SITE)/5_timing_func.summary $(SITE)/5_timing_shift.summary > $@
 
+$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC)))
+
 # One session for each corner's timing view; the slow one also writes the LEF.
-$(SITE)/mstg_site.lef: $(SITE)/5_placed.odb flow/abstract.tcl $(SITE_SDC)
+$(SITE)/mstg_site.lef: $(SITE)/final.odb flow/abstract.tcl $(SITE_SDC)
 	for view in ss tt ff; do LEVEL=mstg_site VIEW=$$view $(OPENROAD) flow/abstract.tcl > $(SITE)/abstract_$$view.log; done
 
-$(SITE)/mstg_site_ss.lib: $(SITE)/mstg_site.lef
+$(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_tt.lib $(SITE)/mstg_site_ff.lib: $(SITE)/mstg_site.lef
+
+# Views of the placed site, for the early checks in CI
+$(SITE)/early/mstg_site.lef: $(SITE)/5_placed.odb flow/abstract.tcl $(SITE_SDC)
+	for view in ss tt ff; do EARLY=1 LEVEL=mstg_site VIEW=$$view $(OPENROAD) flow/abstract.tcl > $(SITE)/abstract_early_$$view.log; done
 
 # ============================================================================
 # Top level
 # ============================================================================
 
-$(TOP)/1_synth.key: FORCE $(TOP_RTL) $(SRAM_LIBS) flow/synth.tcl flow/mstg_top.tcl $(PLATFORM)
+$(TOP)/1_synth.key: FORCE $(TOP_RTL) $(KIT_VIEWS) flow/synth.tcl flow/mstg_top.tcl $(PLATFORM)
 	@mkdir -p $(TOP)
 	@$(KEY) $@ RTL="$(TOP_RTL)" -- $^
 
@@ -146,7 +205,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.key
 	LEVEL=mstg_top RTL_FILES="$(TOP_RTL)" $(YOSYS) flow/synth.tcl > $(TOP)/1_synth.log
 	@grep -E 'Number of cells|Chip area' $(TOP)/1_synth_stat.rpt | tail -2
 
-$(TOP)/2_floorplan.key: FORCE $(TOP)/1_synth.v $(SITE)/mstg_site.lef flow/floorplan_top.tcl flow/pins.tcl flow/mstg_top.tcl $(PLATFORM) $(PIN_ORDER)
+$(TOP)/2_floorplan.key: FORCE $(TOP)/1_synth.v $(SITE)/mstg_site.lef flow/floorplan_top.tcl flow/fences.tcl flow/pins.tcl flow/mstg_top.tcl $(PLATFORM) $(PIN_ORDER)
 	@$(KEY) $@ -- $^
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.key
@@ -158,11 +217,13 @@ $(TOP)/3_pdn.key: FORCE $(TOP)/2_floorplan.odb flow/pdn_top.tcl flow/mstg_top.tc
 $(TOP)/3_pdn.odb: $(TOP)/3_pdn.key
 	LEVEL=mstg_top $(OPENROAD) flow/pdn_top.tcl > $(TOP)/3_pdn.log
 
-$(TOP)/4_global.key: FORCE $(TOP)/3_pdn.odb $(SITE)/mstg_site_ss.lib flow/place.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
+$(TOP)/4_global.key: FORCE $(TOP)/3_pdn.odb $(SITE)/mstg_site_ss.lib $(SITE)/scan_chains.txt flow/place.tcl flow/scan_chains.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
 	@$(KEY) $@ -- $^
 
 $(TOP)/4_global.odb: $(TOP)/4_global.key
 	LEVEL=mstg_top $(OPENROAD) flow/place.tcl > $(TOP)/4_global.log
+
+$(TOP)/scan_chains.txt: $(TOP)/4_global.odb
 
 $(TOP)/5_placed.key: FORCE $(TOP)/4_global.odb flow/resize.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
 	@$(KEY) $@ -- $^
@@ -174,14 +235,18 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-$(TOP)/6_groute.key: FORCE $(TOP)/5_placed.odb flow/groute.tcl flow/mstg_top.tcl $(PLATFORM)
-	@$(KEY) $@ -- $^
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl))
 
-$(TOP)/6_groute.rpt: $(TOP)/6_groute.key
-	LEVEL=mstg_top $(OPENROAD) flow/groute.tcl > $(TOP)/6_groute.log
-	sed -n '/Final congestion report/,/^Total /p' $(TOP)/6_groute.log > $@
-	cat $(TOP)/6_groute_channels.rpt >> $@
-	grep -q '^Total ' $@
+# The top's feed points for sign-off, generated from its power grid and
+# committed; the check compares the committed file with the grid.
+POWER_SOURCES := signoff/mstg_top_power.toml
+
+power-sources: $(TOP)/3_pdn.odb flow/power_sources.tcl
+	LEVEL=mstg_top OUT=$(POWER_SOURCES) $(OPENROAD) flow/power_sources.tcl > $(TOP)/power_sources.log
+
+check-power-sources: $(TOP)/3_pdn.odb flow/power_sources.tcl
+	LEVEL=mstg_top OUT=$(TOP)/power_sources.toml $(OPENROAD) flow/power_sources.tcl > $(TOP)/power_sources.log
+	diff -q $(POWER_SOURCES) $(TOP)/power_sources.toml
 
 # ============================================================================
 # Clean
@@ -200,18 +265,18 @@ clean-top:
 SIGNOFF_CORES ?= 12
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff
 
-.PHONY: ci-signoff ci-early bench-long
+.PHONY: ci-signoff ci-early bench-long signoff
 
 # Each run gets its own folder, since a run empties the one it writes.
-ci-signoff:
-	signoff run signoff/mstg_site.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site.ci
-	signoff run signoff/mstg_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top.ci
+ci-signoff: $(KIT_VIEWS)
+	signoff run signoff/mstg_site.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site.ci
+	signoff run signoff/mstg_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top.ci
 
 # The site on its placed database, the top on its synthesized netlist, with
 # the site's abstract and timing views written from that placement.
-ci-early: $(SITE)/4_global.odb $(SITE)/mstg_site.lef $(TOP)/1_synth.v
+ci-early: $(SITE)/4_global.odb $(SITE)/early/mstg_site.lef $(TOP)/1_synth.v
 	signoff run signoff/mstg_site.toml --early $(SITE)/4_global.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site.early
-	signoff run signoff/mstg_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top.early
+	signoff run signoff/mstg_top.toml --early $(TOP)/1_synth.v -D site_views=$(SITE)/early -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top.early
 
 # ============================================================================
 # Long bench run, outside CI
@@ -231,6 +296,189 @@ bench-long:
 	$(BENCH_LONG)/obj/bench +test=long +period_ns=12 | tee $(BENCH_LONG)/run.log | grep -E '^(BENCH|FIGURE)'
 	tail -n 5 $(BENCH_LONG)/run.log | grep -q '^BENCH PASS'
 
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+SITE_NETLIST ?= $(SITE)/final.v
+TOP_NETLIST  ?= $(TOP)/final.v
+SCAN_SIM     := $(BUILD_DIR)/scan_sim
+SCAN_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+SCAN_SHIFT   := python3 scripts/scan_shift.py --threads $(SCAN_THREADS)
+
+.PHONY: scan-sim scan-sim-bad
+
+# Every chain of both levels flushed; the top's netlist instantiates the
+# site, so its run reads the site's netlist too.
+scan-sim: $(SITE_NETLIST) $(TOP_NETLIST) $(SITE)/scan_chains.txt $(TOP)/scan_chains.txt
+	@mkdir -p $(SCAN_SIM)
+	$(SCAN_SHIFT) --level mstg_site --chains $(SITE)/scan_chains.txt --work $(SCAN_SIM)/mstg_site \
+	  $(SITE_NETLIST) | tee $(SCAN_SIM)/mstg_site.log
+	$(SCAN_SHIFT) --level mstg_top --chains $(TOP)/scan_chains.txt --work $(SCAN_SIM)/mstg_top \
+	  $(TOP_NETLIST) $(SITE_NETLIST) | tee $(SCAN_SIM)/mstg_top.log
+
+# The site netlist with one flop cut out of the chain in
+# tests/cases/bad_scan.expect must fail on that chain alone.
+scan-sim-bad: $(SITE_NETLIST) $(SITE)/scan_chains.txt
+	@mkdir -p $(SCAN_SIM)
+	python3 tests/cases/bad_scan.py $(SITE_NETLIST) $$(cat tests/cases/bad_scan.expect) $(SCAN_SIM)/bad_site.v
+	! $(SCAN_SHIFT) --level mstg_site --chains $(SITE)/scan_chains.txt --work $(SCAN_SIM)/bad_site \
+	  $(SCAN_SIM)/bad_site.v > $(SCAN_SIM)/bad_site.log
+	@expected="FAIL chain $$(cat tests/cases/bad_scan.expect)"; \
+	  failed=$$(grep '^FAIL chain' $(SCAN_SIM)/bad_site.log | cut -d: -f1 || true); \
+	  [ "$$failed" = "$$expected" ] || { echo "scan shift failed on '$$failed', expected '$$expected'"; exit 1; }; \
+	  echo "rejected: $$expected"
+
+# ============================================================================
+# Four-state reset check, outside CI
+# ============================================================================
+
+XCHECK       := $(BUILD_DIR)/xcheck
+XCHECK_BAD   := $(XCHECK)/bad
+XCHECK_SIM   := iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
+XCHECK_CELLS := $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+                $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+XCHECK_SRAMS := $(foreach master,$(SRAM_MASTERS),$(XCHECK)/kit/$(master).v)
+
+.PHONY: xcheck xcheck-bad
+
+# Icarus cannot read the RTL, so the check runs on the synthesized netlists,
+# where every flop starts unknown. The kit's SRAM models use their memory
+# before declaring it, which Icarus rejects, so the copies declare it first.
+$(XCHECK)/kit/%.v: $(KIT_REF)/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(XCHECK)/kit
+	sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' -e '/^reg \[DATA_WIDTH-1:0\] *mem /d' \
+	  -e '/parameter T_HOLD/a reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' $< > $@
+	grep -q 'parameter VERBOSE = 0' $@
+	test $$(grep -c 'mem \[0:RAM_DEPTH-1\]' $@) = 1
+
+xcheck: $(SITE)/1_synth.v $(TOP)/1_synth.v $(XCHECK_SRAMS)
+	@mkdir -p $(XCHECK)
+	$(XCHECK_SIM) -s reset_xcheck_site_tb -o $(XCHECK)/site.vvp tests/reset_xcheck_site_tb.sv \
+	  $(SITE)/1_synth.v $(XCHECK_CELLS)
+	vvp -n $(XCHECK)/site.vvp | tee $(XCHECK)/site.log | grep '^XCHECK'
+	$(XCHECK_SIM) -s reset_xcheck_top_tb -o $(XCHECK)/top.vvp tests/reset_xcheck_top_tb.sv \
+	  $(TOP)/1_synth.v $(SITE)/1_synth.v $(XCHECK_SRAMS) $(XCHECK_CELLS)
+	vvp -n $(XCHECK)/top.vvp | tee $(XCHECK)/top.log | grep '^XCHECK'
+	grep -q '^XCHECK PASS$$' $(XCHECK)/site.log
+	grep -q '^XCHECK PASS$$' $(XCHECK)/top.log
+
+# The check must fail on a site synthesized without the CMP_LATENCY reset and
+# on a top netlist with one skid count flop unreset, and name the outputs that
+# each case lists.
+xcheck-bad: $(SITE)/1_synth.v $(TOP)/1_synth.v $(XCHECK_SRAMS) $(SRAM_LIBS)
+	@mkdir -p $(XCHECK_BAD)/mstg_site
+	patch -s -o - rtl/site/mstg_site_cfg.sv tests/cases/xcheck_site_no_reset.patch > $(XCHECK_BAD)/mstg_site_cfg.sv
+	ln -sfn $(abspath $(LIB)) $(XCHECK_BAD)/lib
+	LEVEL=mstg_site RTL_FILES="$(patsubst rtl/site/mstg_site_cfg.sv,$(XCHECK_BAD)/mstg_site_cfg.sv,$(SITE_RTL))" \
+	  BUILD_DIR=$(XCHECK_BAD) $(YOSYS) flow/synth.tcl > $(XCHECK_BAD)/synth_site.log
+	$(XCHECK_SIM) -s reset_xcheck_site_tb -o $(XCHECK_BAD)/site.vvp tests/reset_xcheck_site_tb.sv \
+	  $(XCHECK_BAD)/mstg_site/1_synth.v $(XCHECK_CELLS)
+	! vvp -n $(XCHECK_BAD)/site.vvp > $(XCHECK_BAD)/site.log
+	sed -f tests/cases/xcheck_top_no_reset.sed $(TOP)/1_synth.v > $(XCHECK_BAD)/mstg_top.v
+	! cmp -s $(TOP)/1_synth.v $(XCHECK_BAD)/mstg_top.v
+	$(XCHECK_SIM) -s reset_xcheck_top_tb -o $(XCHECK_BAD)/top.vvp tests/reset_xcheck_top_tb.sv \
+	  $(XCHECK_BAD)/mstg_top.v $(SITE)/1_synth.v $(XCHECK_SRAMS) $(XCHECK_CELLS)
+	! vvp -n $(XCHECK_BAD)/top.vvp > $(XCHECK_BAD)/top.log
+	@for level in site top; do \
+	  grep -q '^XCHECK FAIL$$' $(XCHECK_BAD)/$$level.log || { echo "xcheck gave no FAIL on the faulty $$level"; exit 1; }; \
+	  for name in $$(cat tests/cases/xcheck_$${level}_no_reset.expect); do \
+	    grep -q "^XCHECK unknown $$name " $(XCHECK_BAD)/$$level.log || { echo "xcheck missed $$name on the faulty $$level"; exit 1; }; \
+	    echo "rejected: $$level $$name"; \
+	  done; \
+	done
+
+# ============================================================================
+# Project targets on the final layouts
+# ============================================================================
+
+# Flat timing, tap spread, insertion, skew, hold-buffer area and utilization,
+# which the sign-off command does not measure. The netlists and SPEF are the
+# ones that a full sign-off run extracts at each level.
+TARGETS_OUT     ?= $(BUILD_DIR)/targets
+SITE_LAYOUT     ?= $(BUILD_DIR)/signoff/mstg_site
+TOP_LAYOUT      ?= $(BUILD_DIR)/signoff/mstg_top
+SITE_VIEWS      ?= $(SITE)
+SITE_DB         ?= $(SITE)/final.odb
+TOP_DB          ?= $(TOP)/final.odb
+SITE_SYNTH_STAT ?= $(SITE)/1_synth_stat.rpt
+STA             := sta -no_init -no_splash -threads $(THREADS) -exit
+SPEF_CORNERS    := ss_100C_1v60 ff_n40C_1v95
+CASES_OUT       := $(TARGETS_OUT)/cases
+LATE_TOP        := $(CASES_OUT)/late_site_clock/mstg_top
+HOLD_SITE_DB    := $(CASES_OUT)/extra_hold_buffers.odb
+TARGETS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: targets targets-timing targets-area targets-bad
+
+# Every check runs, and the target fails after the last one if any missed.
+targets:
+	@status=0; \
+	$(TARGETS_MAKE) targets-timing || status=1; \
+	$(TARGETS_MAKE) targets-area || status=1; \
+	exit $$status
+
+# Each corner: the flat view, then its boundary paths timed by the top alone,
+# then the clock targets of the flat view.
+targets-timing:
+	@mkdir -p $(TARGETS_OUT)
+	@failed=0; \
+	for corner in ss ff; do \
+	  export CORNER=$$corner SITE_LAYOUT=$(SITE_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) SITE_VIEWS=$(SITE_VIEWS) OUT_DIR=$(TARGETS_OUT); \
+	  VIEW=flat $(STA) tests/flat_timing.tcl > $(TARGETS_OUT)/flat_timing_$$corner.log 2>&1 || failed=1; \
+	  VIEW=top $(STA) tests/flat_timing.tcl > $(TARGETS_OUT)/boundary_top_$$corner.log 2>&1 || failed=1; \
+	  VIEW=flat $(STA) tests/clock_targets.tcl > $(TARGETS_OUT)/clock_targets_$$corner.log 2>&1 || failed=1; \
+	done; \
+	grep -h -E '^(PASS|FAIL) |: (PASS|FAIL), |^Error' $(TARGETS_OUT)/flat_timing_*.log \
+	  $(TARGETS_OUT)/boundary_top_*.log $(TARGETS_OUT)/clock_targets_*.log; \
+	exit $$failed
+
+targets-area:
+	@mkdir -p $(TARGETS_OUT)
+	@failed=0; \
+	SITE_DB=$(SITE_DB) TOP_DB=$(TOP_DB) SITE_SYNTH_STAT=$(SITE_SYNTH_STAT) OUT_DIR=$(TARGETS_OUT) \
+	  $(OPENROAD) tests/cell_area.tcl > $(TARGETS_OUT)/cell_area.log 2>&1 || failed=1; \
+	grep -h -E '^(PASS|FAIL) |: (PASS|FAIL), |^Error|ERROR' $(TARGETS_OUT)/cell_area.log; \
+	exit $$failed
+
+# The checks must reject the faulty inputs that tests/cases makes from the
+# final layouts, each with the misses that its .expect file lists: a
+# resistive via at u_site2's clock pin in the top's SPEF, and a site database
+# with a hold buffer beside every flop.
+targets-bad:
+	@mkdir -p $(LATE_TOP)/layout $(LATE_TOP)/parasitics
+	ln -sf $(abspath $(TOP_LAYOUT))/layout/final.v $(LATE_TOP)/layout/final.v
+	for corner in $(SPEF_CORNERS); do \
+	  tclsh tests/cases/late_site_clock.tcl $(TOP_LAYOUT)/parasitics/$$corner.spef $(LATE_TOP)/parasitics/$$corner.spef; \
+	done
+	DB=$(SITE_DB) OUT=$(HOLD_SITE_DB) $(OPENROAD) tests/cases/extra_hold_buffers.tcl > $(CASES_OUT)/extra_hold_buffers.log
+	! $(TARGETS_MAKE) targets-timing TARGETS_OUT=$(CASES_OUT)/late_site_clock TOP_LAYOUT=$(LATE_TOP)
+	! $(TARGETS_MAKE) targets-area TARGETS_OUT=$(CASES_OUT)/extra_hold_buffers SITE_DB=$(HOLD_SITE_DB)
+	@for case in late_site_clock extra_hold_buffers; do \
+	  while read -r logs pattern; do \
+	    for log in $(CASES_OUT)/$$case/$$logs; do \
+	      grep -q -E -e "$$pattern" $$log || { echo "$$log: no line matches $$pattern"; exit 1; }; \
+	      echo "rejected: $$case, $$(basename $$log): $$pattern"; \
+	    done; \
+	  done < tests/cases/$$case.expect; \
+	done
+
+# ============================================================================
+# Full sign-off, outside CI
+# ============================================================================
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks on the layouts that it extracted. Every step runs, and the target
+# fails at the end if any of them failed.
+signoff: site top
+	@status=0; \
+	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site || status=1; \
+	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top || status=1; \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Layout pictures (doc/images, committed; made by this target)

@@ -14,14 +14,28 @@ set view         $::env(VIEW)
 set corner       [dict get $view_corners $view]
 read_physical
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-read_db $out/5_placed.odb
+
+# Early views, for checks before the site is routed, come from the placed
+# database with placement estimates.
+set early [expr {[info exists ::env(EARLY)] && $::env(EARLY)}]
+if {$early} {
+  read_db $out/5_placed.odb
+  set out $out/early
+  file mkdir $out
+} else {
+  read_db $out/final.odb
+  read_spef $out/final.spef
+}
 
 # The view is written without a driving cell on the clock port, which would
 # otherwise be counted into every arc.
 set ::timing_view 1
-read_sdc constraints/${design_name}_func.sdc
-set_layer_parasitics
-estimate_parasitics -placement
+set ::clock_tree_built [expr {!$early}]
+read_sdc constraints/${design_name}_flow.sdc
+if {$early} {
+  set_layer_parasitics
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $out/${design_name}_$view.lib
 if {$view ne $slow_view} {
@@ -52,6 +66,11 @@ if {$start < 0 || ![regexp -- $pattern $obstruction -> head x0 y0 x1 y1]} {
 set y0 [expr {max($y0, $band)}]
 set y1 [expr {min($y1, $die_height - $band)}]
 set obstruction [regsub -- $pattern $obstruction "\\1$x0 $y0 $x1 $y1"]
+set lef [string replace $lef $start $end $obstruction]
+
+# The abstract has no antenna values, so every input pin gets the gate area
+# that the top's antenna repair protects.
+set lef [regsub -all -line {^(\s*)DIRECTION INPUT ;$} $lef "&\n\\1ANTENNAGATEAREA $antenna_gate_area ;"]
 set file [open $out/$design_name.lef w]
-puts -nonewline $file [string replace $lef $start $end $obstruction]
+puts -nonewline $file $lef
 close $file

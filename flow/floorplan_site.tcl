@@ -4,6 +4,7 @@
 
 source flow/platform.tcl
 source flow/pins.tcl
+source flow/fences.tcl
 source flow/$::env(LEVEL).tcl
 source flow/vernier_pins.tcl
 set out $::env(BUILD_DIR)/$design_name
@@ -93,6 +94,53 @@ set_dft_config -max_length $scan_max_length -clock_mixing no_mix
 scan_replace
 
 # ============================================================================
+# Column fences
+# ============================================================================
+
+# Each channel's column stands above its slice of the south edge, so that its
+# edge codes and comparator returns run straight down to their pins. A fence
+# is sized from its cells at a density that leaves room for repair and the
+# clock tree, and the fences keep a strip along the south edge free for the
+# port buffers and lanes between them for repair and clock buffers.
+set core_x0 $margin_x
+set core_y0 $margin_y
+set patterns {}
+set code_bits [expr {[llength [ordered_bterms {edge_code*}]] / $columns}]
+for {set column 0} {$column < $columns} {incr column} {
+  lappend patterns "^g_column\\\[$column\\\]\\." column$column
+  lappend patterns "^u_acc\\.g_copy\\\[$column\\\]\\." column$column
+  lappend patterns "^u_cfg\\.g_latency\\\[$column\\\]\\." column$column
+  for {set bit [expr {$column * $code_bits}]} {$bit < ($column + 1) * $code_bits} {incr bit} {
+    lappend patterns "^edge_code\\\[$bit\\\]_reg" column$column
+  }
+}
+assign_units $patterns
+
+set slice     [expr {$step * $channel_pins}]
+set column_y0 [expr {$margin_y + $column_pin_strip}]
+
+# Every column gets the median height, since a column's cells differ only by
+# shared logic that synthesis happened to name after it.
+set heights {}
+for {set column 0} {$column < $columns} {incr column} {
+  set area 0.0
+  foreach inst [members_of column$column] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  lappend heights [expr {$area / $column_density / ($slice - $column_lane)}]
+}
+set column_height [lindex [lsort -real $heights] [expr {$columns / 2}]]
+set column_y1 [expr {min($column_y0 + $column_height, $margin_y + $core_height)}]
+
+set column_sizes {}
+for {set column 0} {$column < $columns} {incr column} {
+  set x0 [expr {max($start - $step / 2 + $column * $slice, $margin_x) + $column_lane / 2}]
+  set x1 [expr {min($start - $step / 2 + ($column + 1) * $slice, $margin_x + $core_width) - $column_lane / 2}]
+  lappend column_sizes column$column [fence column$column [list $x0 $column_y0 $x1 $column_y1] [members_of column$column]]
+}
+
+# ============================================================================
 # Checkpoint and report
 # ============================================================================
 
@@ -124,4 +172,10 @@ puts $report [format "%-28s %.1f %%" "synthesized utilization" [expr {100 * $cel
 puts $report [format "%-28s %.1f %%" "with scan flops and taps" [expr {100 * $placed_area / $core_area}]]
 puts $report [format "%-28s %d of %d" "scan flops" $scan_flops $flops]
 puts $report [format "%-28s %.3f um" "south pin step" $step]
+foreach {name count} $column_sizes {
+  set box [lindex [[$block findRegion $name] getBoundaries] 0]
+  puts $report [format "%-28s %9.2f %9.2f %9.2f %9.2f %6d cells" "region $name" \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $count]
+}
 close $report

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# groute.tcl: global route of the placed top level
+# groute.tcl: global route, repair on routed parasitics, antennas
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
@@ -8,24 +8,37 @@ set out $::env(BUILD_DIR)/$design_name
 set_thread_count $::env(THREADS)
 
 read_physical $hardened_blocks
-read_timing $hardened_blocks
-read_db $out/5_placed.odb
-read_sdc constraints/${design_name}_func.sdc
+read_corners $hardened_blocks
+read_db $out/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${design_name}_flow.sdc
 set_layer_parasitics
+set_dont_use $repair_dont_use
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
 # ============================================================================
 # Global route
 # ============================================================================
 
-set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+# The tree's non-default rules are taken off, since with them the incremental
+# routes after repair stop on a clock net (GRT-0183, heap underflow).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set congestion $out/6_groute_congestion.rpt
+set congestion $out/7_groute_congestion.rpt
 file delete -force $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
-
-write_db $out/6_groute.odb
+pin_access
+global_route -congestion_report_file $congestion -verbose {*}[expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # ============================================================================
 # Overflow in the macro channels
@@ -63,11 +76,53 @@ if {[file exists $congestion]} {
   close $file
 }
 
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+# The incremental routes after each repair may leave a little overflow, which
+# the detailed router clears or reports.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
 estimate_parasitics -global_routing
-set report [open $out/6_groute_channels.rpt w]
-puts $report [format "%-32s %d" "congested gcells in channels" $in_channels]
-puts $report [format "%-32s %d" "congested gcells elsewhere" $elsewhere]
-puts $report [format "%-32s %d" "channels" [llength $channels]]
-puts $report [format "%-32s %.3f ns" "setup WNS, global route" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $report [format "%-32s %.3f ns" "setup TNS, global route" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+repair_timing -setup -setup_margin $repair_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# ============================================================================
+# Antennas and filler
+# ============================================================================
+
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $out/7_groute_antennas.rpt
+
+# Filler and decap go in before detailed routing, so the router sees them.
+global_route -start_incremental
+filler_placement $filler_cells
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+check_placement
+global_connect
+
+write_db $out/7_groute.odb
+
+# ============================================================================
+# Report
+# ============================================================================
+
+estimate_parasitics -global_routing
+set report [open $out/7_groute.rpt w]
+puts $report [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
+foreach corner {ss ff} {
+  puts $report [format "%-24s %.3f ns" "setup WNS $corner" [sta::worst_slack -max -corner $corner]]
+  puts $report [format "%-24s %.3f ns" "hold WNS $corner" [sta::worst_slack -min -corner $corner]]
+}
+puts $report [format "%-24s %.3f ns" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "%-24s %d" "congested gcells, channels" $in_channels]
+puts $report [format "%-24s %d" "congested gcells, other" $elsewhere]
+puts $report [format "%-24s %d" "macro channels" [llength $channels]]
 close $report

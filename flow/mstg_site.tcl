@@ -17,12 +17,15 @@ set abc_target_ps           8000
 # Floorplan
 # ============================================================================
 
-set core_utilization        0.52
+# At 52 % of the synthesized area the core was 73 % full after scan, repair
+# and the clock tree, and global routing overflowed along the vernier pins.
+# At 46 % the same cells fill about 63 %.
+set core_utilization        0.46
 set core_aspect             1.0
 set core_margin             2.72
 
-# The top places the sites 620 um apart with 20 um channels between them.
-set die_max_width           600.0
+# The top places the sites 660 um apart with 20 um channels between them.
+set die_max_width           640.0
 
 set max_layer               met4
 set pin_layer_ns            met2
@@ -30,6 +33,14 @@ set pin_size                {0.30 1.00}
 set pin_edge_margin         6.0
 set pin_clearance           0.5
 set scan_max_length         1000
+
+# Column fences: 16 channels of 26 pins, a free strip over the south pins
+# and free lanes between the fences (um)
+set columns                 16
+set channel_pins            26
+set column_pin_strip        16.32
+set column_lane             3.0
+set column_density          0.62
 
 # North edge pins west to east. The clock tap sits at the centre, between the
 # two halves of the broadcast.
@@ -53,7 +64,11 @@ set tap_distance            14
 # Placement
 # ============================================================================
 
-set place_density           0.60
+# The column fences cover most of the core, so the global placer holds their
+# cells inside them itself. They are released after global placement.
+set place_release_fences    1
+set place_lift_fences       0
+set place_density           0.70
 set place_pad               1
 set repair_slew_margin      20
 set repair_cap_margin       20
@@ -69,7 +84,39 @@ set repair_gain_buffering   1
 set max_placed_utilization  0.70
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# Chains by clock port, as scan port indices
+set scan_chains             {core_clk {0 1 2 3}}
+set scan_buffer_cell        sky130_fd_sc_hd__buf_4
+
+# ============================================================================
 # Timing
 # ============================================================================
 
 set wns_goal                -0.6
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts_root_buffer         sky130_fd_sc_hd__clkbuf_16
+set cts_buffers             {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size        20
+set cts_cluster_diameter    60
+
+# Hold is repaired with 50 ps to spare, since flat timing across the levels
+# reads a block's own hold a few ps worse than the block alone.
+set repair_hold_margin      0.05
+set max_hold_buffer_percent 8
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set min_layer               met1
+set route_adjustment        {met1 0.3 met2 0.2 met3 0.2 met4 0.1}
+set antenna_iterations      5
+set antenna_ratio_margin    30
+set route_allow_congestion  0

@@ -45,7 +45,7 @@ set north_strip_height      80.0
 # Site row: u_siteK at x = site_x0 + K * site_pitch
 set site_instances          {u_site0 u_site1 u_site2 u_site3}
 set site_x0                 20.0
-set site_pitch              620.0
+set site_pitch              660.0
 set site_halo               2.0
 set max_channel             25.0
 
@@ -66,7 +66,7 @@ set min_side_channel        20.0
 set receiver_units          {{^u_playback\.u_rx\.}}
 set site_units              {{^g_site_if\[K\]\.} {^u_bcast\.g_repeater\[K\]\.}}
 set write_units             {{^u_playback\.u_pbuf\.(write_|g_bank\[\d\]\.u_\w+\.p0_)}}
-set receiver_region_height  320.0
+set receiver_region_height  460.0
 set site_region_height      80.0
 set write_region_height     40.0
 
@@ -91,6 +91,9 @@ set tap_distance            14
 # Placement
 # ============================================================================
 
+# Fences are lifted for global placement and their cells mapped in after it.
+set place_release_fences    0
+set place_lift_fences       1
 set place_density           0.55
 set place_pad               1
 set repair_slew_margin      20
@@ -106,13 +109,73 @@ set repair_gain_buffering   1
 set max_placed_utilization  0.75
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# Chains by clock port, as scan port indices; chains 0 to 15 are the sites'
+set scan_chains             {core_clk {16 17 18 19} reg_clk {20}}
+set scan_buffer_cell        sky130_fd_sc_hd__buf_4
+
+# ============================================================================
 # Timing
 # ============================================================================
 
 set wns_goal                -0.6
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# H-tree from the core clock port to the leaves above the sites, and the
+# layers that the route stage gives its nets
+set htree_clock_port        core_clk
+set htree_buffer            sky130_fd_sc_hd__clkbuf_16
+set htree_repeater_distance 1300.0
+set htree_layers            met4-met5
+
+# Taps: one buffer per sink group, each fed by a branch buffer at its leaf
+set htree_tap_buffer        sky130_fd_sc_hd__clkbuf_16
+set htree_site_buffer       sky130_fd_sc_hd__clkbuf_16
+set htree_min_tap_sinks     8
+set htree_max_reach         900.0
+set htree_link_inputs       {pl_valid pl_data[*]}
+set htree_link_outputs      {pl_ready}
+set clock_gate_cells        {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
+
+# Matched delay: tap-to-tap spread and insertion below the taps (ns)
+set htree_delay_cells       {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+                             sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+                             sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set htree_match_tolerance   0.010
+set htree_match_rounds      16
+set htree_tap_limit         4.0
+set htree_branch_sizes      {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set htree_link_insertion    0.40
+
+# Trees below the taps and the reg_clk tree
+set cts_root_buffer         sky130_fd_sc_hd__clkbuf_16
+set cts_buffers             {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size        20
+set cts_cluster_diameter    60
+
+# Top-to-site hold is repaired with 5 % of the site's clock-pin-to-register
+# insertion (about 1 ns at ss) on top of 50 ps, since the site's hold arcs
+# leave out its late derate.
+set repair_hold_margin      0.10
+set max_hold_buffer_percent 8
+
+# ============================================================================
 # Global route
 # ============================================================================
 
 set route_adjustment        {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+set route_allow_congestion  0
+set antenna_iterations      5
+set antenna_ratio_margin    30
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Spacing of the feed points along the north edge (um)
+set north_feed_step         120.0

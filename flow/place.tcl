@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 read_physical $hardened_blocks
 read_timing $hardened_blocks
 read_db $out/3_pdn.odb
-read_sdc constraints/${design_name}_func.sdc
+read_sdc constraints/${design_name}_flow.sdc
 set_layer_parasitics
 set_dont_use $repair_dont_use
 
@@ -35,7 +35,7 @@ buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 # placement to legalize.
 set block [ord::get_db_block]
 set fences {}
-foreach region [$block getRegions] {
+foreach region [expr {$place_lift_fences ? [$block getRegions] : {}}] {
   set box [lindex [$region getBoundaries] 0]
   set group [lindex [$region getGroups] 0]
   set cells [$group getInsts]
@@ -100,6 +100,23 @@ foreach fence $fences {
   }
 }
 map_into_fences $fences
+
+# Fences that only guide global placement are removed, so that repair and
+# clock buffers can be placed beside the cells that they serve.
+if {$place_release_fences} {
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/scan_chains.tcl
 global_connect
 
 

@@ -15,7 +15,12 @@ set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set slow_corner   ss_100C_1v60
+set fast_corner   ff_n40C_1v95
 set slow_view     ss
+set rcx_rules     $platform_dir/rcx_patterns.rules
+
+# Gate area given to every input pin of a macro view without antenna values
+set antenna_gate_area 0.06
 
 set sram_masters  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
@@ -25,8 +30,10 @@ proc sram_lib {master} {
   return $::env(BUILD_DIR)/lib/${master}_TT_1p8V_25C.lib
 }
 
+# Run-time copies of the SRAM LEFs with an antenna gate area on every input
+# pin, which the kit's LEFs leave out, so that antenna repair protects them.
 proc sram_lef {master} {
-  return $::sram_dir/lef/$master.lef
+  return $::env(BUILD_DIR)/lib/$master.lef
 }
 
 # ============================================================================
@@ -49,6 +56,8 @@ set synth_dont_use [concat $repair_dont_use {
 
 set tie_cell      {sky130_fd_sc_hd__conb_1 HI LO}
 set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
+set filler_cells  {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set endcap_cell   sky130_fd_sc_hd__decap_3
 set place_site    unithd
 
@@ -76,6 +85,23 @@ proc read_timing {{blocks {}}} {
   }
   foreach block $blocks {
     read_liberty $::env(BUILD_DIR)/$block/${block}_$::slow_view.lib
+  }
+}
+
+# Slow and fast corners together, for clock-tree and routing repair, which
+# must see setup at ss and hold at ss and ff in one session. Views are never
+# written from such a session.
+proc read_corners {{blocks {}}} {
+  define_corners ss ff
+  read_liberty -corner ss $::slow_lib
+  read_liberty -corner ff $::fast_lib
+  foreach master $::sram_masters {
+    read_liberty -corner ss [sram_lib $master]
+    read_liberty -corner ff [sram_lib $master]
+  }
+  foreach block $blocks {
+    read_liberty -corner ss $::env(BUILD_DIR)/$block/${block}_ss.lib
+    read_liberty -corner ff $::env(BUILD_DIR)/$block/${block}_ff.lib
   }
 }
 

@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 read_physical $hardened_blocks
 read_timing $hardened_blocks
 read_db $out/4_global.odb
-read_sdc constraints/${design_name}_func.sdc
+read_sdc constraints/${design_name}_flow.sdc
 set_layer_parasitics
 set_dont_use $repair_dont_use
 

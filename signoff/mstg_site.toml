@@ -7,8 +7,8 @@ design  = "designs/mstg_site.json"
 
 [files]
 synth = "build/mstg_site/1_synth.v"
-odb   = "build/mstg_site/6_final.odb"
-gds   = "build/mstg_site/6_final.gds"
+odb   = "build/mstg_site/final.odb"
+gds   = "build/mstg_site/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

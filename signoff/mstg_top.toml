@@ -6,26 +6,34 @@ include  = "signoff/mstg_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The site's views come from its routed layout; CI's early run names the
+# views of the placed site instead.
+[vars]
+site_views = "build/mstg_site"
+
 [files]
 synth = "build/mstg_top/1_synth.v"
-odb   = "build/mstg_top/6_final.odb"
-gds   = "build/mstg_top/6_final.gds"
+odb   = "build/mstg_top/final.odb"
+gds   = "build/mstg_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
+# Run-time copies of the SRAM LEFs with antenna gate areas on their inputs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "mstg_site"
-lef  = "build/mstg_site/mstg_site.lef"
-gds  = "build/mstg_site/6_final.gds"
-lib  = { slow = "build/mstg_site/mstg_site_ss.lib", typical = "build/mstg_site/mstg_site_tt.lib", fast = "build/mstg_site/mstg_site_ff.lib" }
+lef  = "$site_views/mstg_site.lef"
+gds  = "build/mstg_site/final.gds"
+lib  = { slow = "$site_views/mstg_site_ss.lib", typical = "$site_views/mstg_site_tt.lib", fast = "$site_views/mstg_site_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# cts.tcl: clock trees and repair after them
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+set out $::env(BUILD_DIR)/$design_name
+set_thread_count $::env(THREADS)
+
+read_physical $hardened_blocks
+read_corners $hardened_blocks
+read_db $out/5_placed.odb
+read_sdc constraints/${design_name}_flow.sdc
+set_layer_parasitics
+set_dont_use $repair_dont_use
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+if {$design_name eq "mstg_top"} {
+  source flow/htree.tcl
+} else {
+  repair_clock_inverters
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter
+}
+detailed_placement
+
+# ============================================================================
+# Repair with the built tree
+# ============================================================================
+
+# The port budgets count from the mean arrival at the registers, which the
+# constraints read again once the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/${design_name}_flow.sdc
+estimate_parasitics -placement
+
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $repair_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
+detailed_placement
+check_placement
+global_connect
+
+write_db $out/6_cts.odb
+
+# ============================================================================
+# Report
+# ============================================================================
+
+estimate_parasitics -placement
+set report [open $out/6_cts.rpt w]
+puts $report [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
+puts $report [format "%-24s %.1f %%" "utilization" [expr {100 * [rsz::utilization]}]]
+foreach corner {ss ff} {
+  puts $report [format "%-24s %.3f ns" "setup WNS $corner" [sta::worst_slack -max -corner $corner]]
+  puts $report [format "%-24s %.3f ns" "hold WNS $corner" [sta::worst_slack -min -corner $corner]]
+}
+puts $report [format "%-24s %.3f ns" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $report
+report_clock_skew > $out/6_cts_skew.rpt
