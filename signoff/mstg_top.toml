@@ -2,7 +2,7 @@
 # mstg_top.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include  = "signoff/mstg_top.limits.toml"
+include  = ["signoff/mstg_top.limits.toml", "signoff/mstg_top_power.toml"]
 design   = "design.json"
 patience = 4
 
