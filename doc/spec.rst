@@ -399,18 +399,26 @@ Macro                                  Count  Size (um)        Use
 8.1 Site
 --------
 
-The site is near-square at 52% utilization of its synthesized cell area. The first synthesis
-gave 195,998 um2, so the outline is 599.84 x 641.92 um: the width is held to 600 um so that the
-sites keep their 20 um channels at a pitch of 620 um, and the height takes the rest. Scan flip-flops
-and taps bring the floorplan to 62.8%, and placement with repair to 66.6%. Its 416 vernier pins sit on the south edge in the vernier pin order at a pitch of
-1.38 um, so each channel has a 37 um slice of the edge with its column directly above it. The
-136-bit broadcast, the clock tap (at the centre), control, configuration, results and scan sit on
-the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
+The site outline is 639.86 x 699.04 um (aspect 1.09), and its synthesized cell area of
+201,740 um2 fills 46% of the core. At the planned 52% the core was 73% full once scan flip-flops,
+repair and the clock tree were added, and global routing overflowed (run 07), so the outline was
+widened to 640 um and the top's site pitch to 660 um. Scan flip-flops and taps bring the floorplan
+to 56.0%, placement with repair to 61.3% and the clock tree to 65.1%. Its 416 vernier pins sit on
+the south edge in the vernier pin order at a pitch of 1.38 um, so each channel has a 35.9 um slice
+of the edge. The 136-bit broadcast, the clock tap (at the centre), control, configuration, results
+and scan sit on the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
+
+Each channel's column (its deskew registers, adders, carry and code registers, expect line and
+compare, with its own copies of the time base and the compare latency) is fenced above its slice
+for global placement, from 16 um above the south edge to the band under the north edge, with 3 um
+lanes between the fences. The fences are released after global placement, so that repair and
+clock buffers can be placed beside their loads. The broadcast registers, accumulator,
+configuration and match logic take the band along the north edge and the strips at the sides.
 
 8.2 Top
 -------
 
-The top is 3,040 x 1,852 um. Its width is set by the pattern-buffer row (four 683.1 um macros
+The top is 3,040 x 1,909 um. Its width is set by the pattern-buffer row (four 683.1 um macros
 with 60 um between them) and an east channel of about 80 um for the write route. The boundary
 strip is 240 um high rather than the plan's 80 um: the log macros block met1 to met4 over the west
 half of the core band, and 600 to 830 nets cross there between the register file, the fail merge
@@ -421,7 +429,7 @@ bands are listed from south to north.
 Band                   Height (um)  Content
 =====================  ===========  =================================================================
 South I/O strip        20           port buffers for the vernier and link pins
-Site row               600          ``u_site0`` to ``u_site3`` at x = 20 + 620 k; receiver column east
+Site row               699          ``u_site0`` to ``u_site3`` at x = 20 + 660 k; receiver column east
 Boundary strip         240          H-tree leaves, per-site interfaces above each site
 Core band              440          fail-log macros at the west end, sequencer, timing sets, merge
 Pattern-buffer row     417          four 512x32 macros, flipped (FS), 60 um apart
@@ -438,10 +446,21 @@ blockages. Routing uses met1 to met5, with met5 over the sites.
 9 Clocking
 ==========
 
-The core clock enters on the west edge and runs on met5 to the root of a three-level H-tree at the
-centre of the site row, built on met5 (horizontal) and met4 (vertical) by script. Each leaf drives
-a site's clock tap and the top taps of its quarter. Top taps sit at the centroids of their sink
-groups, and CTS builds only below the taps.
+The core clock enters on the west edge and runs east, through one repeater, to the root of a
+three-level H-tree at the centre of the site row, built by script (``flow/htree.tcl``) from
+``clkbuf_16`` cells placed at computed coordinates and fixed. Each leaf sits above the centre of its
+site and drives the site's clock tap through a branch buffer, and the top taps of its quarter
+through branch buffers of their own. Top sinks are grouped by quarter and band (boundary strip,
+core band, north strip), a group that reaches farther than 900 um is split, and each group's tap
+sits at its centroid. Clock gates and SRAM clock pins get taps of their own, and the pattern
+link's port registers get a tap at the receiver column. CTS builds only below the taps
+(``clock_tree_synthesis -clk_nets``). Delay cells in front of each tap match the tap arrivals, and
+delay stages below each top tap bring its earliest register to the site's earliest, read from the
+site's timing view.
+
+The H-tree's nets are routed with the other clock nets on met1 to met5. The global router has no
+layer range for single nets, so holding them to met4 and met5 needs pre-routed wires, which the
+flow does not build yet.
 
 The clock budget at the slow corner is listed below. The subtrees are held to 0.9 ns so that the
 pattern link's port registers, clocked 0.4 to 0.5 ns after the taps, stay within 500 ps of the site
@@ -473,8 +492,9 @@ straps and to the SRAMs' rings. The IR-drop limit of 3% per rail is shared as 2.
 =======
 
 Both levels have full scan. Each site has four chains, brought out as site ports; the top wires them
-to top-level scan ports and adds four ``core_clk`` chains and one ``reg_clk`` chain, 21 in all, none
-longer than about 1,000 flip-flops. Chains are stitched by location, never mix clock domains and
+to top-level scan ports and adds four ``core_clk`` chains and one ``reg_clk`` chain, 21 in all. The
+site's 5,334 flip-flops make its chains 1,333 and 1,334 long, longer than the planned 1,000,
+because the plan fixes four site chains. Chains are stitched by location, never mix clock domains and
 never end on a synchronizer's first stage. In scan shift ``scan_en`` and ``test_mode`` are 1; with
 ``test_mode`` high the reset synchronizers pass the reset pins straight through, and the site
 ignores ``rst_n``.

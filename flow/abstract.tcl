@@ -22,6 +22,8 @@ if {$early} {
   read_db $out/5_placed.odb
   set out $out/early
   file mkdir $out
+} elseif {[info exists ::env(ROUTED_VIEWS)] && !$::env(ROUTED_VIEWS)} {
+  read_db $out/7_groute.odb
 } else {
   read_db $out/final.odb
   read_spef $out/final.spef
@@ -35,6 +37,9 @@ read_sdc constraints/${design_name}_flow.sdc
 if {$early} {
   set_layer_parasitics
   estimate_parasitics -placement
+} elseif {[info exists ::env(ROUTED_VIEWS)] && !$::env(ROUTED_VIEWS)} {
+  set_layer_parasitics
+  estimate_parasitics -global_routing
 }
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $out/${design_name}_$view.lib

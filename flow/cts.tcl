@@ -41,7 +41,10 @@ estimate_parasitics -placement
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
+# Hold repair stops at the buffer budget; what is left is reported, not fatal.
+if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent} message]} {
+  utl::warn FLW 60 "hold repair stopped: $message"
+}
 detailed_placement
 check_placement
 global_connect

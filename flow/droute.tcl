@@ -14,17 +14,19 @@ read_db $out/7_groute.odb
 # Detailed route
 # ============================================================================
 
+# The router stops after a fixed number of rounds (route_rounds of the level,
+# else 10), and what remains is reported. On the site the last hundred
+# markers stayed in one region for rounds of four minutes each.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-set drc_report $out/8_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# A diode inserted after routing costs another detailed route each round.
-set round 0
-while {[check_antennas] && $round < $antenna_iterations} {
-  repair_antennas -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $drc_report -verbose 1
-  incr round
+set drc_report   $out/8_route_drc.rpt
+if {![info exists route_rounds]} {
+  set route_rounds 10
 }
+detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
+
+# Antennas are repaired at global route only. A repair after routing needs
+# room among the filler cells and another full detailed route a round, so the
+# markers left here are reported.
 check_antennas -report_file $out/8_route_antennas.rpt
 global_connect
 

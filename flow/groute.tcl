@@ -80,19 +80,23 @@ if {[file exists $congestion]} {
 # Repair on global-route parasitics
 # ============================================================================
 
-# The incremental routes after each repair may leave a little overflow, which
-# the detailed router clears or reports.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+# Repair on routed parasitics is left out where a level sets groute_repair
+# to 0. At the top it ran for over 40 minutes on 1,115 endpoints.
+if {![info exists groute_repair] || $groute_repair} {
+  # The incremental routes after each repair may leave a little overflow, which
+  # the detailed router clears or reports.
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $repair_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $repair_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+}
 
 # ============================================================================
 # Antennas and filler

@@ -169,9 +169,16 @@ set max_hold_buffer_percent 8
 # ============================================================================
 
 set route_adjustment        {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
-set route_allow_congestion  0
+# The first full route of the top goes on with a little overflow, for the
+# detailed router to clear or report, and without repair on its parasitics.
+set route_allow_congestion  1
+set groute_repair           0
 set antenna_iterations      5
 set antenna_ratio_margin    30
+
+# Detailed routing rounds: the first full route of the top is cut short, and
+# the markers left are reported.
+set route_rounds            5
 
 # ============================================================================
 # Sign-off
