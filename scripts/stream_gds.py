@@ -21,13 +21,9 @@ config = options.lefdef_config
 # DEF's folder and a missing LEF only costs a warning and the vias.
 config.lef_files = lefs.split()
 config.read_lef_with_def = False
-config.macro_layout_files = gds.split()
-
-# Macros come from their GDS, never from their LEF outlines.
-config.macro_resolution_mode = 1
 
 # ============================================================================
-# Read, check and write
+# Read, merge, check and write
 # ============================================================================
 
 layout = db.Layout()
@@ -37,6 +33,13 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"stream_gds: no top cell {top}")
 
+# The DEF reader draws each cell from its LEF outline and pins. The cells'
+# own layouts replace them from the kit's and the blocks' GDS files.
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in gds.split():
+    layout.read(path, merge)
+
 missing = []
 for index in top_cell.each_child_cell():
     child = layout.cell(index)
@@ -45,5 +48,9 @@ for index in top_cell.each_child_cell():
 if missing:
     sys.exit("stream_gds: cells without a layout: " + " ".join(sorted(missing)[:20]))
 
-layout.write(out)
+# Only the top cell and what it places are written, not the rest of the
+# libraries.
+save = db.SaveLayoutOptions()
+save.select_cell(top_cell.cell_index())
+layout.write(out, save)
 print(f"stream_gds: {top} written to {out}, {len(list(top_cell.each_child_cell()))} child cells")
