@@ -485,9 +485,9 @@ signoff: site top
 # ============================================================================
 
 .PHONY: pictures
-pictures: $(SITE)/5_placed.odb $(TOP)/5_placed.odb
+pictures: $(SITE)/final.odb $(TOP)/6_cts.odb
 	@mkdir -p doc/images
-	LEVEL=mstg_site DB=$(SITE)/5_placed.odb BOXES=$(SITE)/picture.boxes $(OPENROAD) flow/picture.tcl > $(SITE)/picture.log
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SITE)/picture.boxes -rd png=doc/images/mstg_site_placed.png
-	LEVEL=mstg_top DB=$(TOP)/5_placed.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl > $(TOP)/picture.log
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP)/picture.boxes -rd png=doc/images/mstg_top_placed.png -rd width=1200
+	LEVEL=mstg_site DB=$(SITE)/final.odb BOXES=$(SITE)/picture.boxes $(OPENROAD) flow/picture.tcl > $(SITE)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SITE)/picture.boxes -rd png=doc/images/mstg_site_final.png
+	LEVEL=mstg_top DB=$(TOP)/6_cts.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl > $(TOP)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP)/picture.boxes -rd png=doc/images/mstg_top_cts.png -rd width=1200

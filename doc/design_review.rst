@@ -46,7 +46,8 @@ The findings are listed below.
        deep in a subtree, 1.5 ns apart at ss.
      - High
      - Link port registers clocked at tap level, within 500 ps of the site clock pins.
-     - Top sign-off, timing group (next phase)
+     - Top sign-off, timing group; the link tap of the H-tree (run 08: link registers 0.41 ns
+       below their tap); the top sign-off has not run yet
    * - R4
      - An edge pushed past its slot by deskew never fires.
      - Medium
@@ -75,13 +76,15 @@ The findings are listed below.
        site, and skew nears 0.7 ns.
      - Medium
      - Top taps at the centroids of their sink groups, matched delay on the site-tap branches.
-     - Insertion, skew and tap-spread scripts (next phase)
+     - Insertion, skew and tap-spread scripts; run 08 with placement parasitics: spread 99 ps,
+       insertion 4.97 ns, skew 1.61 ns (not met); not yet run extracted
    * - R9
      - The site's Liberty hold arcs carry its insertion without the late derate, so top-side hold
        repair sees half the boundary OCV.
      - Medium
      - Top-to-site hold repaired with an extra margin of 5% of the site's insertion.
-     - Flat timing script against the top's report (next phase)
+     - Flat timing script against the top's report (``make targets``); not yet run on a
+       routed top; the top repairs hold with 100 ps margin (``flow/mstg_top.tcl``)
    * - R10
      - A timing set written as two words is used torn between the writes.
      - Medium
@@ -124,4 +127,5 @@ The findings are listed below.
      - Medium
      - Subtrees held to 0.9 ns at ss, link registers clocked 0.4 to 0.5 ns after the taps and
        counted in the core skew.
-     - Skew and port-skew figures after the clock tree (next phase)
+     - Skew figures after the clock tree; run 08: the site's own tree is 1.6 to 2.0 ns deep at
+       ss, not 0.9 ns, so core skew is 1.61 ns (not met); site port skew 75 ps

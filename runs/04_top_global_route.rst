@@ -26,7 +26,7 @@ elsewhere (the report stops at 20,000 gcells), and setup WNS at global route fel
 from +0.070 ns at placement, so the congestion is not confined to the channels and R7 is not
 yet met.
 
-The placement picture (doc/images/mstg_top_placed.png) shows the cause. The placer packed all
+The placement picture of that run showed the cause. The placer packed all
 top logic into one block in the core band between x = 1,100 and 1,900 um: the pattern
 receiver is not in its column east of the site row, where the link pins are, the per-site
 interfaces and repeaters are not in the boundary strip above their sites, and the

@@ -77,4 +77,16 @@ The overflow of the 46 % and columns attempts is from global routes with five co
 iterations, run to find where the overflow lay; the flow's own routes of those attempts were
 stopped.
 
-DETAILED_ROUTE_RESULTS
+7.6 Detailed route
+==================
+
+The first detailed route went down to 59 markers after 14 rounds, the last four at about four
+minutes each on one region in the middle columns, and then stopped in antenna repair: with the
+filler cells in place the diodes found no room (DPL-0036), and the database was lost. Antennas are
+now repaired at global route only, and the router stops after ten rounds. That route left 244
+markers (met1 and met2 spacing and shorts, at x = 210 to 460 um and y = 230 to 440 um) and 40
+antenna nets. The flow's own extraction then gave setup -0.017 ns at ss and hold +0.030 ns at ff
+in functional mode. Sign-off of this layout is run 08.
+
+Not done here: the markers were not cleared by an ECO, and the hotspot's cause (the columns'
+vertical crossing or the clock tree's leaf buffers) was not traced.

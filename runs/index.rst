@@ -19,8 +19,13 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 04    mstg_top global route      global route  -9.965      -1189.073   --         80,955       --     --
 05    mstg_top fences, 240 um    global route  -20.231     -1107.297   +0.192     12           --     167,085 synth
 06    mstg_top centre fence      placed        -0.020      -0.020      +0.189     stopped      --     --
+07    mstg_site tree and route   routed        -0.017      -0.020      +0.030     0            244    201,740 synth
+08    mstg_site sign-off         signed off    -0.265      -0.514      +0.045     --           235    281,925 placed
+08    mstg_top tree, route       global route  -10.100     --          -0.308     2,017        --     168,134 synth
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
 are after global route; at placement it gave +0.093 ns and 0. Run 06 stopped in global route and was
-withdrawn. Detailed routing and DRC have not been run on either level, so the DRC column is empty.
+withdrawn. Run 07's figures are the flow's own extraction of the routed site (hold at ff), run 08's
+site row the sign-off command's (DRC as router markers); run 08's top row is after global route
+without repair, before the detailed route, which the top has not reached.

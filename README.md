@@ -7,48 +7,71 @@ a cycle for its 16 channels, checks the comparator returns, and reports matches 
 top level, which runs the loop sequencer, the timing-set table, the fail log and a register
 port. The site (`mstg_site`) is hardened once and placed four times in the top (`mstg_top`).
 
-![Top placement](doc/images/mstg_top_placed.png)
+![Site layout](doc/images/mstg_site_final.png)
 
-The picture shows the placed top level of run 05 (runs/05_top_fences.rst), drawn by
-`make pictures`: the four pattern-buffer macros along the north, the two fail-log macros at the
-west end of the core band, the four sites in the south row (drawn as their abstracts), and the
-top logic coloured by unit, with the receiver fenced east of the site row and each site
-interface above its site. doc/images/mstg_site_placed.png shows the placed site.
+The picture shows the routed site of run 08 (runs/08_first_signoff.rst), drawn by `make pictures`
+from its final database: each channel's column, coloured by unit, stands above its slice of the
+south edge, and the broadcast, accumulator, configuration and match logic take the band along the
+north edge. doc/images/mstg_top_cts.png shows the top after its clock tree.
 
-The design is not signed off. Both levels are synthesized and placed at full size and the top is
-globally routed (the trial netlist); scan stitching, the clock trees, detailed routing, GDS and the
-full `signoff run` come next, and no miss of those is known yet because they have not been run.
+The design is not signed off. The site has been through a whole `signoff run` from its GDS (run
+08, SIGNOFF FAIL, every miss in signoff/pending). The top has been placed on the site's views,
+given its scripted H-tree and clock trees and globally routed; its detailed route, GDS, sign-off
+and the flat-timing and target scripts have not run yet.
 
 ## Targets and measured results
 
-Each figure names the run that gave it (runs/index.rst). The figures come from commit 8764f19 and
-the runs recorded up to it; the bench and mutant figures were repeated by `make ci` on a clean
-checkout of that commit.
+Each figure names the run that gave it (runs/index.rst). Bench, mutant and coverage figures were
+repeated by `make ci` on a clean checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Edge placements per cycle | 192 | 192 | 03, bench `workload` |
 | Vector to edge code | at most 6 cycles, equal at all sites | 5 cycles | 03, every bench run |
 | Match to post-loop vector | at most 8 cycles | 8 cycles | 03, bench `loops` |
-| Setup at placement, site (ss, ideal clocks, 5% OCV, 360 ps) | WNS no worse than -0.6 ns | +0.420 ns | 01 (first -0.116 ns) |
-| Setup at placement, top (same conditions) | WNS no worse than -0.6 ns | +0.093 ns | 05 |
-| Setup after global route, top | met | -20.23 ns; not met | 05 |
-| Macro channels at global route (R7) | no overflow | 0 congested gcells, total overflow 12 | 05 |
-| Site cells at first synthesis | 16,000 planned | 18,897 | 01 |
-| Top cells, TIMING_SETS = 8 | nearest 11,000 within 8 to 24 sets | 11,925 | 02, 05 |
-| Site utilization | 52% | 51.8% of synthesized area; 66.6% placed | 01 |
-| Mutants, top | 85% of 30, 70% of 20 | 28 of 30, 15 of 20 | 03 |
-| Mutants, site | 85% of 30, 70% of 20 | 30 of 30, 15 of 20 | 03 |
-| Tap spread, insertion, skew, hold buffers, IR drop | spec sections 9 and 10 | not built yet | -- |
+| Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
+| Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI |
+| Site setup, sign-off (ss, extracted, 5% OCV, 360 ps) | 0 | -0.265 ns, 2 endpoints; not met | 08 |
+| Site hold, sign-off (ff) | 0 | +0.045 ns | 08 |
+| Site DRC, LVS, antennas | clean | 235 router markers, 19 shorts, 40 antenna nets; not met | 08 |
+| Site IR drop | 1.0% | 0.011% | 08 |
+| Site port skew | 300 ps | 75 ps | 08 |
+| Site hold buffers | 8% of cell area (both levels) | 0.21% (591 um2) | 08 |
+| Site utilization | 52% | 46% of synthesized area, 66.0% placed; not met | 07, 08 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 99 ps at ss with placement parasitics; not measured extracted | 08 |
+| Insertion to any flop | 6.0 ns | 4.97 ns at ss, placement parasitics | 08 |
+| Skew across the core domain | 0.6 ns | 1.61 ns at ss, placement parasitics; not met | 08 |
+| Top setup after global route | met | -10.1 ns before repair; not met | 08 |
+| Top sign-off, flat timing, top hold buffers | see spec sections 9 and 10 | not run | -- |
 
 ## Known misses and open items
 
-- Top timing after global route: 52 nets detour under the log macros (run 05); a centre fence for the
-  sequencer and timing sets did not converge in global route and was withdrawn (run 06).
+Every miss stands in signoff/pending with its figure. The main ones:
+
+- The site's last 235 routing markers lie in one region of the middle columns; ten detailed-route
+  rounds did not clear them, and no ECO has been run (run 07).
+- Core skew: the site's own tree is 1.6 to 2.0 ns deep at ss, against the plan's 0.9 ns, so the
+  pattern link's tap-level registers and the site registers are 1.6 ns apart (run 08).
+- The top's logic piles up at the west end of the core band, and its global route overflows there
+  (2,017); the top floorplan must spread it east (run 08).
+- The H-tree nets are not held to met4 and met5, for want of a per-net layer range in the router.
+- The site is sized at 46% of its synthesized area, not 52%, and its scan chains are 1,333 flops
+  long, against about 1,000.
 - The top's floorplan check fails `macros:side_pins` and `channels:logic` (run 05).
-- The top die is 3,040 x 1,852 um against the plan's 1,670, for a 240 um boundary strip (run 05).
-- Site cells do not yet stand in columns above their pin slices (doc/images/mstg_site_placed.png).
-- Mutant survivors that no port shows are listed in run 03.
+
+## RTL freeze
+
+The RTL is frozen at this commit. Later RTL changes need a reason from a report, a review or a
+failing test. The last changes came from the layout: the register file's lookup cycle for the
+registered timing-set read-back (run 05 path), the site's per-column copies of its time base and
+compare latency, and the site's registered reset (run 07). The measured areas and the outlines
+they give are listed below.
+
+| Level | Synthesized cell area | Placed cell area | Outline |
+|---|---|---|---|
+| `mstg_site` | 201,740 um2 (19,314 cells) | 281,925 um2, 66.0% (run 08) | 639.86 x 699.04 um, 46% of synthesized area |
+| `mstg_top` | 168,134 um2 | 64.1% of the core with blocks and SRAMs (run 08) | 3,040 x 1,909 um: bands of 20, 699, 240, 440, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -56,13 +79,17 @@ doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review f
 ## Tools
 
 The flow needs the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is
-signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, KLayout and the sky130A kit
+signed off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the sky130A kit
 with its SRAM macros in `$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the site through placement with its views, early sign-off of both levels, pin-order and floorplan checks |
-| `make site`, `make top` | each level through placement and timing; the top also through global route |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the site through placement with its placed views, early sign-off of both levels, pin-order and floorplan checks |
+| `make site`, `make top` | each level to GDS with its final timing; the site also writes its LEF and per-corner Liberty views |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift simulation, the four-state reset check and the target scripts, each with its faulty-input check |
+| `make scan-sim`, `make xcheck`, `make targets` | the project's own checks alone, and `*-bad` the same on faulty inputs |
+| `make power-sources`, `make check-power-sources` | the top's supply feed points for sign-off, written or compared |
 | `make bench-long` | the bench run past 2^20 vectors, outside CI |
+| `make pictures` | the layout pictures in doc/images |
