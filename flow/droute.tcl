@@ -14,20 +14,29 @@ read_db $out/7_groute.odb
 # Detailed route
 # ============================================================================
 
-# The router stops after a fixed number of rounds (route_rounds of the level,
-# else 10), and what remains is reported. On the site the last hundred
-# markers stayed in one region for rounds of four minutes each.
+# The router stops after the level's route_rounds, and what remains is
+# reported.
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set drc_report   $out/8_route_drc.rpt
-if {![info exists route_rounds]} {
-  set route_rounds 10
-}
 detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 
-# Antennas are repaired at global route only. A repair after routing needs
-# room among the filler cells and another full detailed route a round, so the
-# markers left here are reported.
+# ============================================================================
+# Antennas and filler
+# ============================================================================
+
+# Routed nets that still break the antenna rule get diodes, and the router
+# runs again on what changed, for a few rounds. Filler and decap go in last,
+# since the diodes need free sites.
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
+  repair_antennas -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
+  incr antenna_round
+}
 check_antennas -report_file $out/8_route_antennas.rpt
+
+filler_placement $filler_cells
+check_placement
 global_connect
 
 write_db $out/8_route.odb

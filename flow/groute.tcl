@@ -99,16 +99,19 @@ if {![info exists groute_repair] || $groute_repair} {
 }
 
 # ============================================================================
-# Antennas and filler
+# Antennas
 # ============================================================================
 
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_antennas -report_file $out/7_groute_antennas.rpt
 
-# Filler and decap go in before detailed routing, so the router sees them.
+# Diodes load the nets that they protect, up to a dozen on one long net (3 ns
+# of slew at ss in the site's first sign-off), so their drivers are repaired.
+estimate_parasitics -global_routing
 global_route -start_incremental
-filler_placement $filler_cells
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+check_antennas -report_file $out/7_groute_antennas.rpt
 check_placement
 global_connect
 

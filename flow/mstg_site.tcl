@@ -103,8 +103,15 @@ set wns_goal                -0.6
 
 set cts_root_buffer         sky130_fd_sc_hd__clkbuf_16
 set cts_buffers             {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_cluster_size        20
-set cts_cluster_diameter    60
+set cts_clock_port          core_clk
+
+# Leaves of 40 sinks stay within the clock slew limit at tt (133 ps) and cut
+# about 200 leaf buffers. The clock gates, which the tree builder clusters as
+# macros, get a tree of their own with wide clusters.
+set cts_cluster_size        40
+set cts_cluster_diameter    100
+set cts_gate_cluster_size   16
+set cts_gate_cluster_diameter 700
 
 # Hold is repaired with 50 ps to spare, since flat timing across the levels
 # reads a block's own hold a few ps worse than the block alone.
@@ -119,4 +126,10 @@ set min_layer               met1
 set route_adjustment        {met1 0.3 met2 0.2 met3 0.2 met4 0.1}
 set antenna_iterations      5
 set antenna_ratio_margin    30
+
+# Detailed routing: the rounds of each pass, and the passes of antenna repair
+# on the routed nets. The first route of the site still removed a hundred
+# markers a round at its tenth round.
+set route_rounds            20
+set antenna_route_rounds    2
 set route_allow_congestion  0

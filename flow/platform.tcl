@@ -40,10 +40,14 @@ proc sram_lef {master} {
 # Cells kept out of synthesis and repair
 # ============================================================================
 
+# The layout of and2_0 breaks npc.2 beside filler and some neighbours: all
+# 100 npc.2 markers of the site's first sign-off lay on and2_0 cells, which
+# repair had sized down to.
 set repair_dont_use {
   sky130_fd_sc_hd__probe_p_8
   sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # Scan flops come in by scan_replace and clock gates only from the RTL.
