@@ -153,6 +153,14 @@ block_channels $sites
 block_channels $pattern_macros
 block_channels $log_macros
 
+# The log macros leave only met5 for east-west wires across the west half of
+# the core band, so every unit placed in the boundary strip below them adds to
+# the strip's east-west traffic. Global placement keeps the strip free there,
+# east of the register-port logic, and the centre units settle east of the
+# macros. Repair and clock buffers may still be legalized into it.
+set west_x1 [expr {[microns [[[lindex $log_macros end] getBBox] xMax]] + $macro_halo}]
+block_area [expr {$core_x0 + $west_logic_width}] $boundary_y $west_x1 $band_y 1
+
 # ============================================================================
 # Unit regions
 # ============================================================================

@@ -58,6 +58,10 @@ set log_west_column         60.0
 set macro_halo              10.0
 set min_side_channel        20.0
 
+# Width of the boundary strip's west end that global placement may fill, for
+# the register port, the register file and the fail log's port logic
+set west_logic_width        300.0
+
 # Unit regions: registers by name, site k's patterns with K for the index.
 # Repair buffers join no group and are legalized within 100 rows, so every
 # fence leaves a free lane beside it: the receiver the foot of its column for
@@ -169,16 +173,16 @@ set max_hold_buffer_percent 8
 # ============================================================================
 
 set route_adjustment        {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
-# The first full route of the top goes on with a little overflow, for the
-# detailed router to clear or report, and without repair on its parasitics.
+# The top's route goes on with a little overflow, for the detailed router to
+# clear or report.
 set route_allow_congestion  1
-set groute_repair           0
+set groute_repair           1
 set antenna_iterations      5
 set antenna_ratio_margin    30
+set antenna_route_rounds    1
 
-# Detailed routing rounds: the first full route of the top is cut short, and
-# the markers left are reported.
-set route_rounds            5
+# Detailed routing rounds (the site's router needed 12)
+set route_rounds            12
 
 # ============================================================================
 # Sign-off
