@@ -46,8 +46,8 @@ The findings are listed below.
        deep in a subtree, 1.5 ns apart at ss.
      - High
      - Link port registers clocked at tap level, within 500 ps of the site clock pins.
-     - Top sign-off, timing group; the link tap of the H-tree (run 08: link registers 0.41 ns
-       below their tap); the top sign-off has not run yet
+     - Top sign-off, timing group; the link tap of the H-tree (run 09: link registers 0.67 to
+       0.69 ns below their tap); the top sign-off has not run yet
    * - R4
      - An edge pushed past its slot by deskew never fires.
      - Medium
@@ -76,8 +76,8 @@ The findings are listed below.
        site, and skew nears 0.7 ns.
      - Medium
      - Top taps at the centroids of their sink groups, matched delay on the site-tap branches.
-     - Insertion, skew and tap-spread scripts; run 08 with placement parasitics: spread 99 ps,
-       insertion 4.97 ns, skew 1.61 ns (not met); not yet run extracted
+     - Insertion, skew and tap-spread scripts; run 09 with placement parasitics: spread 101 ps,
+       insertion 5.26 ns, skew 1.92 ns (not met); not yet run extracted
    * - R9
      - The site's Liberty hold arcs carry its insertion without the late derate, so top-side hold
        repair sees half the boundary OCV.
@@ -127,5 +127,5 @@ The findings are listed below.
      - Medium
      - Subtrees held to 0.9 ns at ss, link registers clocked 0.4 to 0.5 ns after the taps and
        counted in the core skew.
-     - Skew figures after the clock tree; run 08: the site's own tree is 1.6 to 2.0 ns deep at
-       ss, not 0.9 ns, so core skew is 1.61 ns (not met); site port skew 75 ps
+     - Skew figures after the clock tree; run 09: the site's own tree is 1.9 to 2.1 ns deep at
+       ss, not 0.9 ns, so core skew is 1.92 ns (not met); site port skew 83 ps

@@ -399,11 +399,11 @@ Macro                                  Count  Size (um)        Use
 8.1 Site
 --------
 
-The site outline is 639.86 x 699.04 um (aspect 1.09), and its synthesized cell area of
-201,740 um2 fills 46% of the core. At the planned 52% the core was 73% full once scan flip-flops,
+The site outline is 639.86 x 696.32 um (aspect 1.09), and its synthesized cell area of
+201,565 um2 fills 46% of the core. At the planned 52% the core was 73% full once scan flip-flops,
 repair and the clock tree were added, and global routing overflowed (run 07), so the outline was
 widened to 640 um and the top's site pitch to 660 um. Scan flip-flops and taps bring the floorplan
-to 56.0%, placement with repair to 61.3% and the clock tree to 65.1%. Its 416 vernier pins sit on
+to 56.1%, placement with repair to 61.5% and the clock tree to 63.5% (run 09). Its 416 vernier pins sit on
 the south edge in the vernier pin order at a pitch of 1.38 um, so each channel has a 35.9 um slice
 of the edge. The 136-bit broadcast, the clock tap (at the centre), control, configuration, results
 and scan sit on the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
@@ -441,7 +441,11 @@ site interface and repeater bank in the boundary strip above its site, and the p
 write pipeline in the north strip; the sequencer, timing sets, central broadcast register, fail
 merge and register file are placed freely in the core band. Channels between partitions are at
 most 25 um. Every macro has a halo, and the channels between macros carry soft placement
-blockages. Routing uses met1 to met5, with met5 over the sites.
+blockages. A soft blockage also keeps global placement out of the boundary strip from 300 um east
+of the core's west edge to the east halo of the log macros, so that the sequencer, timing sets,
+broadcast and fail merge settle east of the log macros and only the register port, the register
+file and the log's port logic stay at the west end (run 09). Routing uses met1 to met5, with met5
+over the sites.
 
 9 Clocking
 ==========
@@ -462,9 +466,17 @@ The H-tree's nets are routed with the other clock nets on met1 to met5. The glob
 layer range for single nets, so holding them to met4 and met5 needs pre-routed wires, which the
 flow does not build yet.
 
-The clock budget at the slow corner is listed below. The subtrees are held to 0.9 ns so that the
-pattern link's port registers, clocked 0.4 to 0.5 ns after the taps, stay within 500 ps of the site
-clock pins and within the core skew limit together.
+The site's own tree is built by the tree builder from the clock pin at the middle of its north
+edge. Its first two buffers stand beside the pin, its leaves drive up to 40 sinks, and the 16
+clock gates get a tree of their own. At 5,334 sinks and the clock slew limit of 150 ps at tt, a
+leaf clkbuf_16 drives about 40 sinks, so the tree needs three buffer stages below the split
+between registers and gates, and each stage takes 0.37 to 0.55 ns at ss. The tree is therefore
+2.0 to 2.3 ns deep at ss (run 09), not the 0.9 ns of the budget below, and the core skew limit is
+missed while the pattern link's registers stay at tap level.
+
+The clock budget at the slow corner is listed below. The subtrees were to be held to 0.9 ns so
+that the pattern link's port registers, clocked 0.4 to 0.5 ns after the taps, stay within 500 ps
+of the site clock pins and within the core skew limit together.
 
 =====================================================  ==========  =========
 Item                                                   Plan        Limit

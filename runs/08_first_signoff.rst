@@ -74,8 +74,8 @@ Tap spread and insertion are within their limits at this stage; core skew is not
 site's own tree is 1.6 to 2.0 ns deep at ss while the pattern link's registers sit 0.41 ns below
 their tap (R3). A shallower site tree is needed for both. After the tree, setup was -0.275 ns and
 hold +0.101 ns at ff. Global route left a total overflow of 2,017 in the west half (boundary
-strip above sites 0 and 1, and around the log macros) and setup -10.1 ns before repair. The picture
-(doc/images/mstg_top_cts.png) shows why: the fail merge and log logic and the register file pile
+strip above sites 0 and 1, and around the log macros) and setup -10.1 ns before repair. The layout
+picture of the tree stage showed why: the fail merge and log logic and the register file pile
 up in the boundary strip and under the log macros at the west end, while the east half of the
 core band is nearly empty, so the next floorplan must spread them east. Repair on
 routed parasitics ran for over 40 minutes on 1,115 endpoints and was stopped; the route without

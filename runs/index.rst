@@ -22,10 +22,13 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 07    mstg_site tree and route   routed        -0.017      -0.020      +0.030     0            244    201,740 synth
 08    mstg_site sign-off         signed off    -0.265      -0.514      +0.045     --           235    281,925 placed
 08    mstg_top tree, route       global route  -10.100     --          -0.308     2,017        --     168,134 synth
+09    mstg_site rebuilt, signed  signed off    -0.148      -0.329      +0.038     --           5      275,322 placed
+09    mstg_top west strip        global route  -2.401      -40.3       +0.102     797          --     168,134 synth
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
 are after global route; at placement it gave +0.093 ns and 0. Run 06 stopped in global route and was
 withdrawn. Run 07's figures are the flow's own extraction of the routed site (hold at ff), run 08's
 site row the sign-off command's (DRC as router markers); run 08's top row is after global route
-without repair, before the detailed route, which the top has not reached.
+without repair, before the detailed route, which the top has not reached. Run 09's top row is
+after repair on global-route parasitics (hold at ff).

@@ -9,15 +9,15 @@ port. The site (`mstg_site`) is hardened once and placed four times in the top (
 
 ![Site layout](doc/images/mstg_site_final.png)
 
-The picture shows the routed site of run 08 (runs/08_first_signoff.rst), drawn by `make pictures`
-from its final database: each channel's column, coloured by unit, stands above its slice of the
-south edge, and the broadcast, accumulator, configuration and match logic take the band along the
-north edge. doc/images/mstg_top_cts.png shows the top after its clock tree.
+The picture shows the routed site of run 09 (runs/09_site_tree_top_strip.rst), drawn by `make
+pictures` from its final database: each channel's column, coloured by unit, stands above its
+slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
+band along the north edge. doc/images/mstg_top_cts.png shows the top after its clock tree.
 
 The design is not signed off. The site has been through a whole `signoff run` from its GDS (run
-08, SIGNOFF FAIL, every miss in signoff/pending). The top has been placed on the site's views,
-given its scripted H-tree and clock trees and globally routed; its detailed route, GDS, sign-off
-and the flat-timing and target scripts have not run yet.
+09, SIGNOFF FAIL, every miss in signoff/pending). The top has been placed on the site's views,
+given its scripted H-tree and clock trees and globally routed with repair; its detailed route,
+GDS, sign-off and the flat-timing and target scripts have not run yet.
 
 ## Targets and measured results
 
@@ -32,33 +32,36 @@ repeated by `make ci` on a clean checkout.
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI |
-| Site setup, sign-off (ss, extracted, 5% OCV, 360 ps) | 0 | -0.265 ns, 2 endpoints; not met | 08 |
-| Site hold, sign-off (ff) | 0 | +0.045 ns | 08 |
-| Site DRC, LVS, antennas | clean | 235 router markers, 19 shorts, 40 antenna nets; not met | 08 |
-| Site IR drop | 1.0% | 0.011% | 08 |
-| Site port skew | 300 ps | 75 ps | 08 |
+| Site setup, sign-off (ss, extracted, 5% OCV, 360 ps) | 0 | -0.148 ns, 4 endpoints; not met | 09 |
+| Site hold, sign-off (ff) | 0 | +0.038 ns | 09 |
+| Site DRC, LVS, antennas | clean | 5 router markers, 2 shorts, 10 antenna nets; not met | 09 |
+| Site clock slew (tt) | 150 ps | 149 ps | 09 |
+| Site IR drop | 1.0% | 0.009% | 09 |
+| Site port skew | 300 ps | 83 ps | 09 |
 | Site hold buffers | 8% of cell area (both levels) | 0.21% (591 um2) | 08 |
-| Site utilization | 52% | 46% of synthesized area, 66.0% placed; not met | 07, 08 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 99 ps at ss with placement parasitics; not measured extracted | 08 |
-| Insertion to any flop | 6.0 ns | 4.97 ns at ss, placement parasitics | 08 |
-| Skew across the core domain | 0.6 ns | 1.61 ns at ss, placement parasitics; not met | 08 |
-| Top setup after global route | met | -10.1 ns before repair; not met | 08 |
+| Site utilization | 52% | 46% of synthesized area, 64.5% placed; not met | 09 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 101 ps with placement parasitics; not measured extracted | 09 |
+| Insertion to any flop | 6.0 ns | 5.26 ns at ss, placement parasitics | 09 |
+| Skew across the core domain | 0.6 ns | 1.92 ns at ss, placement parasitics; not met | 09 |
+| Top setup after global route and repair | met | -2.40 ns, 287 endpoints; not met | 09 |
 | Top sign-off, flat timing, top hold buffers | see spec sections 9 and 10 | not run | -- |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The site's last 235 routing markers lie in one region of the middle columns; ten detailed-route
-  rounds did not clear them, and no ECO has been run (run 07).
-- Core skew: the site's own tree is 1.6 to 2.0 ns deep at ss, against the plan's 0.9 ns, so the
-  pattern link's tap-level registers and the site registers are 1.6 ns apart (run 08).
-- The top's logic piles up at the west end of the core band, and its global route overflows there
-  (2,017); the top floorplan must spread it east (run 08).
+- The site's sign-off leaves 5 routing markers, 2 shorts, 10 antenna nets, 50 slew pins and 4
+  setup endpoints (-0.148 ns), and reads its setup 0.23 ns worse than the flow does (run 09).
+- Core skew: the site's own tree is 1.9 to 2.1 ns deep at ss, since three clkbuf_16 stages are
+  needed at the clock slew limit, against the plan's 0.9 ns, so the pattern link's tap-level
+  registers and the site registers are 1.9 ns apart (run 09).
+- The top's global route leaves an overflow of 797, most of it beside macro pins, and its repair
+  leaves -2.40 ns on the register read-back at the west end. Its antenna repair at global route
+  ran for over 40 minutes, so the top has not been detailed-routed (run 09).
 - The H-tree nets are not held to met4 and met5, for want of a per-net layer range in the router.
 - The site is sized at 46% of its synthesized area, not 52%, and its scan chains are 1,333 flops
   long, against about 1,000.
-- The top's floorplan check fails `macros:side_pins` and `channels:logic` (run 05).
+- The top's floorplan check fails `macros:side_pins` and `channels:logic` (run 09).
 
 ## RTL freeze
 
@@ -70,8 +73,8 @@ they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
-| `mstg_site` | 201,740 um2 (19,314 cells) | 281,925 um2, 66.0% (run 08) | 639.86 x 699.04 um, 46% of synthesized area |
-| `mstg_top` | 168,134 um2 | 64.1% of the core with blocks and SRAMs (run 08) | 3,040 x 1,909 um: bands of 20, 699, 240, 440, 417 and 80 um |
+| `mstg_site` | 201,565 um2 (19,314 cells) | 275,322 um2, 64.5% (run 09) | 639.86 x 696.32 um, 46% of synthesized area |
+| `mstg_top` | 168,134 um2 | 64.2% of the core with blocks and SRAMs (run 09) | 3,040 x 1,909 um: bands of 20, 699, 240, 440, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
