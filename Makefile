@@ -106,8 +106,7 @@ TECH_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_
 # Stages after placement, the same at both levels
 # ============================================================================
 
-# $(1): level variable (SITE or TOP), $(2): level name, $(3): further inputs,
-# $(4): the routed stage that the final one reads
+# $(1): level variable (SITE or TOP), $(2): level name, $(3): further inputs
 define route_stages
 $$($(1))/6_cts.key: FORCE $$($(1))/5_placed.odb flow/cts.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
@@ -127,8 +126,8 @@ $$($(1))/8_route.key: FORCE $$($(1))/7_groute.odb flow/droute.tcl flow/$(2).tcl 
 $$($(1))/8_route.odb: $$($(1))/8_route.key
 	LEVEL=$(2) $$(OPENROAD) flow/droute.tcl > $$($(1))/8_route.log
 
-$$($(1))/final.odb: $$($(1))/$(4).odb flow/final.tcl
-	LEVEL=$(2) ROUTED=$(4) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
+$$($(1))/final.odb: $$($(1))/8_route.odb flow/final.tcl
+	LEVEL=$(2) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
 
 $$($(1))/final.gds: $$($(1))/final.odb scripts/stream_gds.py
 	klayout -zz -r scripts/stream_gds.py -rd def_file=$$(abspath $$($(1))/final.def) -rd lyt=$$(GDS_LYT) -rd top=$(2) -rd out=$$@ \
@@ -182,18 +181,7 @@ $(SITE)/5_timing.rpt: $(SITE)/5_placed.odb flow/timing.tcl $(SITE_SDC)
 	for mode in func shift; do LEVEL=mstg_site MODE=$$mode $(OPENROAD) flow/timing.tcl > $(SITE)/5_timing_$$mode.log; done
 	cat $(SITE)/5_timing_func.summary $(SITE)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_eco))
-
-# One repair round on the routed site, for the last slew, setup, routing and
-# antenna misses
-$(SITE)/8_route.spef: $(SITE)/8_route.odb flow/extract.tcl
-	LEVEL=mstg_site DB=$< SPEF=$@ $(OPENROAD) flow/extract.tcl > $(SITE)/8_route_extract.log
-
-$(SITE)/8_eco.key: FORCE $(SITE)/8_route.odb $(SITE)/8_route.spef flow/eco.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
-	@$(KEY) $@ -- $^
-
-$(SITE)/8_eco.odb: $(SITE)/8_eco.key
-	LEVEL=mstg_site $(OPENROAD) flow/eco.tcl > $(SITE)/8_eco.log
+$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC)))
 
 # One session for each corner's timing view; the slow one also writes the LEF.
 $(SITE)/mstg_site.lef: $(SITE)/final.odb flow/abstract.tcl $(SITE_SDC)
@@ -247,7 +235,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl,8_route))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

@@ -9,9 +9,7 @@ set_thread_count $::env(THREADS)
 
 read_physical $hardened_blocks
 read_timing $hardened_blocks
-# The site's routed database has been through an ECO round.
-set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "8_route"}]
-read_db $out/$routed.odb
+read_db $out/8_route.odb
 
 # ============================================================================
 # Hand-off files
