@@ -121,18 +121,50 @@ of insertion at ss), since the site's detailed route was still running. Of the 7
 lies in gcells of no capacity where macro pins meet their own obstruction (the sites' north and
 south pins, the log macros' pins), which no round of the router can remove.
 
-Repair on the routed parasitics took about 15 minutes and left 287 endpoints, worst -2.40 ns, all on
-the register read-back to ``response_rdata`` in the register file at the west end, whose sources
-(fail log, counters, site configuration) now stand 1 to 2.5 mm east of it. Hold repair added 32
+Repair on the routed parasitics took about 15 minutes and left 287 endpoints, worst -2.40 ns. The
+worst paths, before and after repair, are the register read-back into ``response_rdata`` in the
+register file at the west end, whose sources (fail log, counters, site configuration) now stand
+1 to 2.5 mm east of it; the other endpoints were not listed in this run. Hold repair added 32
 buffers. The antenna repair then found 2,058 violations and inserted 3,778 diodes in its first
 round, and the reroute after it was still running after 40 minutes, when this record was
 written. Detailed route, GDS, the sign-off run, flat timing and the target scripts have not run
 on the top.
 
-9.4 Open
+9.4 ECO round on the routed site, withdrawn
+==========================================
+
+An ECO stage was tried on the routed site: repair on its extracted parasitics, an incremental
+global route, the detailed route of the changed nets, one antenna pass and filler. Its figures
+are listed below.
+
+======================================  =============================================
+Step                                    Result
+======================================  =============================================
+Repair                                  112 slew and 10 capacitance pins, 87 cells
+                                        resized, 7 buffers; 4 setup endpoints (0.25 ns
+                                        margin), 7 hold buffers
+Legalization                            2,392 nets with moved or changed pins
+Detailed route                          no marker after 9 rounds
+Antenna check after it                  62 nets, against 10 before the ECO
+Route after 303 diodes                  stopped on congested guides (DRT-0352)
+======================================  =============================================
+
+With the unchanged cells locked, legalization failed (DPL-0036). The stage was withdrawn, and the
+site's final stage reads its detailed route. A next ECO must keep the untouched cells in place,
+so that only the repaired nets are routed again.
+
+9.5 Router rounds at the top
+============================
+
+A trial from the same tree database, with the site's final views and the router's extra rounds
+cut from 50 to 15 (``-congestion_iterations``), routed in 1 minute 55 seconds against 8 minutes
+34 seconds, and left an overflow of 637 against 797. The extra rounds mostly moved the overflow
+that sits beside macro pins, so the flow is to cut them, which also bounds the incremental routes
+of the antenna repair. The trial is not part of the flow yet.
+
+9.6 Open
 ========
 
-Every miss is in signoff/pending. The site's last markers, antennas, slew pins and setup
-endpoints are left to an ECO round on the routed site (``flow/eco.tcl``). At the top, the
-read-back paths need the register file's response stage nearer the centre, and the antenna
-repair's reroutes need a shorter route than the incremental router's full rounds give.
+Every miss is in signoff/pending. At the top, the read-back paths need the register file's
+response stage nearer the centre, and the antenna repair's reroutes need a shorter route than the
+incremental router's full rounds give.
