@@ -90,7 +90,9 @@ Power (workload, tt)              30.2 mW               25.3 mW
 IR drop                           0.011 %               0.009 %
 ================================  ====================  ====================
 
-The clocks check now passes, and its pending row was removed. The flow's own timing of the final
+The clocks check now passes, and its pending row was removed. The site's final database holds 47
+hold buffers (470 um2, 0.17% of its standard-cell area, counted as tests/cell_area.tcl counts them
+but on the site alone, since the top has no final database). The flow's own timing of the final
 site read setup +0.080 ns, so the sign-off command reads the site's setup 0.23 ns worse than the
 flow does; the cause was not found in this run. The scan shift simulation passed on all four
 chains of the final netlist (1,333 and 1,334 flops).
@@ -158,9 +160,9 @@ so that only the repaired nets are routed again.
 
 A trial from the same tree database, with the site's final views and the router's extra rounds
 cut from 50 to 15 (``-congestion_iterations``), routed in 1 minute 55 seconds against 8 minutes
-34 seconds, and left an overflow of 637 against 797. The extra rounds mostly moved the overflow
-that sits beside macro pins, so the flow is to cut them, which also bounds the incremental routes
-of the antenna repair. The trial is not part of the flow yet.
+34 seconds, and left an overflow of 637 against 797. The extra rounds did not lower the overflow,
+most of which sits beside macro pins, so the flow is to cut them. The trial is not part of the
+flow yet.
 
 9.6 Open
 ========

@@ -38,7 +38,7 @@ repeated by `make ci` on a clean checkout.
 | Site clock slew (tt) | 150 ps | 149 ps | 09 |
 | Site IR drop | 1.0% | 0.009% | 09 |
 | Site port skew | 300 ps | 83 ps | 09 |
-| Site hold buffers | 8% of cell area (both levels) | 0.21% (591 um2) | 08 |
+| Hold buffers | 8% of cell area (both levels) | site alone 0.17% (47 cells, 470 um2); both levels not measured | 09 |
 | Site utilization | 52% | 46% of synthesized area, 64.5% placed; not met | 09 |
 | Tap-to-tap spread | 100 ps, extracted, ss and ff | 101 ps with placement parasitics; not measured extracted | 09 |
 | Insertion to any flop | 6.0 ns | 5.26 ns at ss, placement parasitics | 09 |
