@@ -35,7 +35,14 @@ foreach {layer adjustment} $route_adjustment {
 set congestion $out/7_groute_congestion.rpt
 file delete -force $congestion
 pin_access
-global_route -congestion_report_file $congestion -verbose {*}[expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+set options {}
+if {$route_allow_congestion} {
+  lappend options -allow_congestion
+}
+if {[info exists route_congestion_iterations]} {
+  lappend options -congestion_iterations $route_congestion_iterations
+}
+global_route -congestion_report_file $congestion -verbose {*}$options
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -102,15 +109,17 @@ if {![info exists groute_repair] || $groute_repair} {
 # Antennas
 # ============================================================================
 
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-
 # Diodes load the nets that they protect, up to a dozen on one long net (3 ns
 # of slew at ss in the site's first sign-off), so their drivers are repaired.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+# A level with no antenna rounds here repairs them on its routed nets only.
+if {$antenna_iterations > 0} {
+  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+}
 check_antennas -report_file $out/7_groute_antennas.rpt
 check_placement
 global_connect

@@ -177,9 +177,17 @@ set route_adjustment        {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
 # clear or report.
 set route_allow_congestion  1
 set groute_repair           1
-set antenna_iterations      5
+
+# The router's extra rounds did not lower the overflow, most of which lies
+# beside macro pins, and took 8.5 of the route's 10 minutes (run 09).
+set route_congestion_iterations 15
+
+# Antennas are repaired on the routed nets only: at global route, the reroute
+# after the first 3,778 diodes ran for over 75 minutes on that overflow
+# (run 09).
+set antenna_iterations      0
 set antenna_ratio_margin    30
-set antenna_route_rounds    1
+set antenna_route_rounds    2
 
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12

@@ -118,6 +118,10 @@ Global route overflow                  2,017               797
 Setup before, after repair             -10.1 ns, --        -7.54 ns, -2.40 ns
 =====================================  ==================  ==================
 
+A placement at a density of 0.40 with the placer's timing and routability modes was tried first:
+global route (15 rounds) left an overflow of 210,046 on it and repair_design found 27,340 nets to
+repair, so it was dropped for a density of 0.55 without those modes.
+
 The top was placed on the site's views written from its global-routed database (1.88 to 2.07 ns
 of insertion at ss), since the site's detailed route was still running. Of the 797 overflow, 526
 lies in gcells of no capacity where macro pins meet their own obstruction (the sites' north and
@@ -128,8 +132,8 @@ worst paths, before and after repair, are the register read-back into ``response
 register file at the west end, whose sources (fail log, counters, site configuration) now stand
 1 to 2.5 mm east of it; the other endpoints were not listed in this run. Hold repair added 32
 buffers. The antenna repair then found 2,058 violations and inserted 3,778 diodes in its first
-round, and the reroute after it was still running after 40 minutes, when this record was
-written. Detailed route, GDS, the sign-off run, flat timing and the target scripts have not run
+round, and the reroute after it was still running after 75 minutes, when the run was stopped
+(section 9.5). Detailed route, GDS, the sign-off run, flat timing and the target scripts have not run
 on the top.
 
 9.4 ECO round on the routed site, withdrawn
@@ -161,8 +165,11 @@ so that only the repaired nets are routed again.
 A trial from the same tree database, with the site's final views and the router's extra rounds
 cut from 50 to 15 (``-congestion_iterations``), routed in 1 minute 55 seconds against 8 minutes
 34 seconds, and left an overflow of 637 against 797. The extra rounds did not lower the overflow,
-most of which sits beside macro pins, so the flow is to cut them. The trial is not part of the
-flow yet.
+most of which sits beside macro pins, so the top's flow now cuts them. Its antenna repair then
+stalled in the same way, in the router's incremental rounds after the first 3,743 diodes, for
+over 14 minutes before the trial was stopped, and the flow's run did so for over 75 minutes.
+The top's antennas are therefore repaired on its routed nets only, in two passes of the detailed
+route stage; that route has not been run yet.
 
 9.6 Open
 ========

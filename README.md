@@ -57,7 +57,8 @@ Every miss stands in signoff/pending with its figure. The main ones:
   registers and the site registers are 1.9 ns apart (run 09).
 - The top's global route leaves an overflow of 797, most of it beside macro pins, and its repair
   leaves -2.40 ns on the register read-back at the west end. Its antenna repair at global route
-  ran for over 40 minutes, so the top has not been detailed-routed (run 09).
+  was stopped after 75 minutes, so the top has not been detailed-routed; its antennas are now
+  repaired on the routed nets only (run 09).
 - The H-tree nets are not held to met4 and met5, for want of a per-net layer range in the router.
 - The site is sized at 46% of its synthesized area, not 52%, and its scan chains are 1,333 flops
   long, against about 1,000.
