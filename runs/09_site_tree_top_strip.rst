@@ -16,20 +16,20 @@ this run.
 
 The changes and their reasons are listed below.
 
-======================================  ==========================================================
-Change                                  Reason (run 08)
-======================================  ==========================================================
-and2_0 kept out of synthesis and repair all 100 npc.2 markers lay on and2_0 cells that repair had
-                                        sized down to
-Tree leaves of 40 sinks, gate tree      clock slew 192 ps at tt, latency 2.61 ns and skew 0.41 ns;
-with wide clusters, first buffers       the port's buf_4 driver charged 0.09 pF of wire to the
-beside the clock pin                    core's centre
-Repair after the groute antenna diodes  one long net carried a dozen diodes and 3.06 ns of slew
-Antenna repair on the routed nets, two  40 antenna nets after a repair at global route only
-passes, filler after it
-20 detailed-route rounds                the router still removed about 100 markers a round at its
-                                        tenth round
-======================================  ==========================================================
+==========================  ======================================================================
+Change                      Reason (run 08)
+==========================  ======================================================================
+No and2_0 in repair         all 100 npc.2 markers lay on and2_0 cells that repair had sized down to
+Shallower clock tree        clock slew 192 ps at tt, latency 2.61 ns and skew 0.41 ns, and the
+                            port's buf_4 driver charged 0.09 pF of wire to the core's centre
+Repair after diodes         one long net carried a dozen diodes and 3.06 ns of slew
+Antennas on routed nets     40 antenna nets after a repair at global route only
+20 route rounds             the router still removed about 100 markers a round at its tenth round
+==========================  ======================================================================
+
+The tree now has leaves of 40 sinks, a tree of its own for the clock gates with wide clusters,
+and its first two buffers beside the clock pin. The routed nets get two antenna passes, and
+filler goes in after them.
 
 The tree settings came from trials on the placed site with placement parasitics, which are
 summarized below (insertion from the clock pin to the registers).
@@ -47,7 +47,8 @@ and first buffers beside the pin       2.03 to 2.17 ns   0.14 ns       133 ps
 A leaf clkbuf_16 drives about 40 sinks within the 150 ps limit at tt, so 5,334 sinks need three
 buffer stages below the split between registers and gates, at 0.37 to 0.55 ns each at ss. The
 site's tree cannot reach the 0.9 ns of the clock budget with clkbuf cells, and the core skew
-target stays missed (section 9.3).
+target stays missed (section 9.3). A tree of clkinv_16 cells placed by script, as the top's
+H-tree is, was not tried.
 
 The detailed route ended its first pass with no marker after 12 rounds. The first antenna pass
 left 17 of 42 nets, the second 10, and the two passes, each a full route of about 25 minutes,
@@ -123,9 +124,10 @@ global route (15 rounds) left an overflow of 210,046 on it and repair_design fou
 repair, so it was dropped for a density of 0.55 without those modes.
 
 The top was placed on the site's views written from its global-routed database (1.88 to 2.07 ns
-of insertion at ss), since the site's detailed route was still running. Of the 797 overflow, 526
-lies in gcells of no capacity where macro pins meet their own obstruction (the sites' north and
-south pins, the log macros' pins), which no round of the router can remove.
+of insertion at ss), since the site's detailed route was still running. Of the 811 overflow that the
+router's congestion report lists, 526 lies in gcells of no capacity where macro pins meet their
+own obstruction (along the sites' north and south edges and the log macros' pins), which no
+round of the router can remove.
 
 Repair on the routed parasitics took about 15 minutes and left 287 endpoints, worst -2.40 ns. The
 worst paths, before and after repair, are the register read-back into ``response_rdata`` in the
@@ -133,8 +135,8 @@ register file at the west end, whose sources (fail log, counters, site configura
 1 to 2.5 mm east of it; the other endpoints were not listed in this run. Hold repair added 32
 buffers. The antenna repair then found 2,058 violations and inserted 3,778 diodes in its first
 round, and the reroute after it was still running after 75 minutes, when the run was stopped
-(section 9.5). Detailed route, GDS, the sign-off run, flat timing and the target scripts have not run
-on the top.
+(section 9.5). Detailed route, GDS, the sign-off run, flat timing and the target scripts have
+not run on the top.
 
 9.4 ECO round on the routed site, withdrawn
 ==========================================
