@@ -171,7 +171,15 @@ most of which sits beside macro pins, so the top's flow now cuts them. Its anten
 stalled in the same way, in the router's incremental rounds after the first 3,743 diodes, for
 over 14 minutes before the trial was stopped, and the flow's run did so for over 75 minutes.
 The top's antennas are therefore repaired on its routed nets only, in two passes of the detailed
-route stage; that route has not been run yet.
+route stage.
+
+The top was then rebuilt with this flow on the site's final views. After the tree, setup was
+-0.023 ns and hold +0.100 ns at ff. Global route took 1 minute 55 seconds and left an overflow of
+681; repair took setup from -6.48 to -3.02 ns (136 endpoints, TNS -305.6 ns) and added 150 hold
+buffers, and the stage wrote its database without an antenna round. Its worst endpoint is now
+the scan enable of the register-port reset synchronizer, which the flow's constraints leave
+free and time at the 12 ns core period. The detailed route had started, and had not finished,
+when this record was written.
 
 9.6 Open
 ========
