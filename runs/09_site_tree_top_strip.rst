@@ -177,8 +177,9 @@ The top was then rebuilt with this flow on the site's final views. After the tre
 -0.023 ns and hold +0.100 ns at ff. Global route took 1 minute 55 seconds and left an overflow of
 681; repair took setup from -6.48 to -3.02 ns (136 endpoints, TNS -305.6 ns) and added 150 hold
 buffers, and the stage wrote its database without an antenna round. Its worst endpoint is now
-the scan enable of the register-port reset synchronizer, which the flow's constraints leave
-free and time at the 12 ns core period. The detailed route had started, and had not finished,
+the scan enable of the register-port reset synchronizer: scan_en, a core_clk input in the flow's
+constraints, reaches that reg_clk register under the 12 ns bound of the crossing between the two
+clocks. The detailed route had started, and had not finished,
 when this record was written.
 
 9.6 Open
