@@ -43,7 +43,7 @@ repeated by `make ci` on a clean checkout.
 | Tap-to-tap spread | 100 ps, extracted, ss and ff | 101 ps with placement parasitics; not measured extracted | 09 |
 | Insertion to any flop | 6.0 ns | 5.26 ns at ss, placement parasitics | 09 |
 | Skew across the core domain | 0.6 ns | 1.92 ns at ss, placement parasitics; not met | 09 |
-| Top setup after global route and repair | met | -2.40 ns, 287 endpoints; not met | 09 |
+| Top setup after global route and repair | met | -3.02 ns, 136 endpoints; not met | 09 |
 | Top sign-off, flat timing, top hold buffers | see spec sections 9 and 10 | not run | -- |
 
 ## Known misses and open items
@@ -55,8 +55,8 @@ Every miss stands in signoff/pending with its figure. The main ones:
 - Core skew: the site's own tree is 1.9 to 2.1 ns deep at ss, since three clkbuf_16 stages are
   needed at the clock slew limit, against the plan's 0.9 ns, so the pattern link's tap-level
   registers and the site registers are 1.9 ns apart (run 09).
-- The top's global route leaves an overflow of 797, most of it beside macro pins, and its repair
-  leaves -2.40 ns on the register read-back at the west end. Its antenna repair at global route
+- The top's global route leaves an overflow of 681, much of it beside macro pins, and its repair
+  leaves -3.02 ns on 136 endpoints (scan enable and register read-back paths). Its antenna repair at global route
   was stopped after 75 minutes, so the top has not been detailed-routed; its antennas are now
   repaired on the routed nets only (run 09).
 - The H-tree nets are not held to met4 and met5, for want of a per-net layer range in the router.
