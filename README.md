@@ -56,7 +56,7 @@ Every miss stands in signoff/pending with its figure. The main ones:
   needed at the clock slew limit, against the plan's 0.9 ns, so the pattern link's tap-level
   registers and the site registers are 1.9 ns apart (run 09).
 - The top's global route leaves an overflow of 681, much of it beside macro pins, and its repair
-  leaves -3.02 ns on 136 endpoints (scan enable and register read-back paths). Its antenna repair at global route
+  leaves -3.02 ns on 136 endpoints, the worst on the scan enable of a reset synchronizer. Its antenna repair at global route
   was stopped after 75 minutes, so the top has not been detailed-routed; its antennas are now
   repaired on the routed nets only (run 09).
 - The H-tree nets are not held to met4 and met5, for want of a per-net layer range in the router.
