@@ -21,8 +21,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# The core is sized from the synthesized cell area, before scan flops and
-# repair add to it.
+# The core is sized for the placed cell area; the synthesized area is kept
+# for the report and the floorplan check.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -32,12 +32,12 @@ set tap [[ord::get_db] findMaster $tap_cell]
 set site_width  [expr {[[$tap getSite] getWidth] / double($dbu)}]
 set row_height  [expr {[[$tap getSite] getHeight] / double($dbu)}]
 
-set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_x    [expr {ceil($core_margin / $die_grid) * $die_grid}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_width  [expr {sqrt($cell_area / $core_utilization * $core_aspect)}]
+set core_width  [expr {sqrt($core_placed_area / $core_utilization * $core_aspect)}]
 set core_width  [expr {min($core_width, $die_max_width - 2 * $margin_x)}]
-set core_width  [expr {floor($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($cell_area / $core_utilization / $core_width / $row_height) * $row_height}]
+set core_width  [expr {floor($core_width / $die_grid) * $die_grid}]
+set core_height [expr {ceil($core_placed_area / $core_utilization / $core_width / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
@@ -53,7 +53,9 @@ source $platform_dir/make_tracks.tcl
 # Vernier on the south edge, spread evenly in the vernier array's order
 set pitch_ns [track_pitch $pin_layer_ns]
 set usable   [expr {$die_width - 2 * $pin_edge_margin}]
-set step     [expr {floor($usable / [llength $site_south_pins] / $pitch_ns) * $pitch_ns}]
+# The step is not a whole number of tracks: each pin takes the track nearest
+# its even position, so the row spans the edge at 1.38 and 1.84 um gaps.
+set step     [expr {$usable / [llength $site_south_pins]}]
 set span     [expr {$step * ([llength $site_south_pins] - 1)}]
 set start    [expr {($die_width - $span) / 2}]
 place_pin_row $site_south_pins south $pin_layer_ns $start $step

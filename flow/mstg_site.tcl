@@ -17,15 +17,21 @@ set abc_target_ps           8000
 # Floorplan
 # ============================================================================
 
-# At 52 % of the synthesized area the core was 73 % full after scan, repair
-# and the clock tree, and global routing overflowed along the vernier pins.
-# At 46 % the same cells fill about 63 %.
-set core_utilization        0.46
+# The core is sized from the placed cell area at the specification's 52 %
+# placement utilization (Architecture, Revision at RTL freeze): the frozen
+# site's routed layout holds 275,000 to 285,000 um2 of standard cells (scan
+# flops, taps, repair, clock and hold buffers; run 09). Sized from the
+# synthesized area at 52 %, the core was 73 % full after the clock tree and
+# global routing overflowed (run 07).
+set core_placed_area        280000.0
+set core_utilization        0.52
 set core_aspect             1.0
 set core_margin             2.72
 
-# The top places the sites 660 um apart with 20 um channels between them.
-set die_max_width           640.0
+# Die edges on a multiple of the met4 track pitch, so that the top can place
+# every copy with its pins on the top's own tracks.
+set die_grid                0.92
+set die_max_width           760.0
 
 set max_layer               met4
 set pin_layer_ns            met2
@@ -40,7 +46,7 @@ set columns                 16
 set channel_pins            26
 set column_pin_strip        16.32
 set column_lane             3.0
-set column_density          0.62
+set column_density          0.55
 
 # North edge pins west to east. The clock tap sits at the centre, between the
 # two halves of the broadcast.

@@ -23,3 +23,13 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.36]
+
+# Outline at RTL freeze: near-square at 52% placement utilization. The frozen
+# site places 275,000 to 285,000 um2 of standard cells, and a larger core adds
+# taps, so the core is 529,000 to 554,000 um2 and the die about 733 to 750 um
+# square. The bounds also allow rounding to rows and sites.
+
+[[goal]]
+figure = "die_area_um2"
+min = 525000.0
+max = 580000.0

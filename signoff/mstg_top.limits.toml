@@ -76,3 +76,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_edges_per_cycle"
 min = 192.0
+
+# Outline at RTL freeze: the bands of the floorplan (20, site row, 240, 440,
+# 417 and 80 um) over four sites of 733 to 750 um with 20 um channels and the
+# receiver column, about 3,413 x 1,946 um for 733 um sites.
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000.0
