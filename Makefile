@@ -250,7 +250,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl,8_route))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl,8_route))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.
@@ -425,7 +425,7 @@ LATE_TOP        := $(CASES_OUT)/late_site_clock/mstg_top
 HOLD_SITE_DB    := $(CASES_OUT)/extra_hold_buffers.odb
 TARGETS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: targets targets-timing targets-area targets-bad
+.PHONY: targets targets-timing targets-area targets-bad check-htree check-htree-bad
 
 # Every check runs, and the target fails after the last one if any missed.
 targets:
@@ -479,6 +479,20 @@ targets-bad:
 	  done < tests/cases/$$case.expect; \
 	done
 
+# The H-tree nets' drawn wiring in the top's final DEF, and a copy with the
+# trunk moved to met3, which the check must reject
+HTREE_DEF ?= $(TOP)/final.def
+
+check-htree:
+	python3 tests/htree_layers.py $(HTREE_DEF)
+
+check-htree-bad:
+	@mkdir -p $(CASES_OUT)
+	python3 tests/cases/htree_on_met3.py $(HTREE_DEF) $(CASES_OUT)/htree_on_met3.def
+	! python3 tests/htree_layers.py $(CASES_OUT)/htree_on_met3.def > $(CASES_OUT)/htree_on_met3.log
+	grep -q "^FAIL htree:clk_htree_trunk.*on met3" $(CASES_OUT)/htree_on_met3.log
+	@echo "rejected: htree_on_met3, trunk on met3"
+
 # ============================================================================
 # Full sign-off, outside CI
 # ============================================================================
@@ -490,7 +504,7 @@ signoff: site top
 	@status=0; \
 	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site || status=1; \
 	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top || status=1; \
-	for target in scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad; do \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad check-htree check-htree-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -506,3 +520,5 @@ pictures: $(SITE)/final.odb $(TOP)/final.odb
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SITE)/picture.boxes -rd png=doc/images/mstg_site_final.png
 	LEVEL=mstg_top DB=$(TOP)/final.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl > $(TOP)/picture.log
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP)/picture.boxes -rd png=doc/images/mstg_top_final.png -rd width=1200
+
+include flow/handoff.mk

@@ -73,6 +73,10 @@ set sites [instances_of mstg_site]
 if {[lmap inst $sites {$inst getName}] ne $site_instances} {
   utl::error FLW 11 "site instances are [lmap inst $sites {$inst getName}], expected $site_instances"
 }
+set channel [expr {$site_pitch - $site_width}]
+if {$channel < 0 || $channel > $max_channel} {
+  utl::error FLW 13 "site pitch $site_pitch leaves a channel of $channel um beside $site_width um sites"
+}
 set index 0
 foreach inst $sites {
   place_fixed $inst [expr {$site_x0 + $index * $site_pitch}] $site_y R0
@@ -84,11 +88,12 @@ foreach inst $sites {
 # ============================================================================
 
 # Flipped so that the read port (port 1) faces the sequencer in the core band
-# and the write port faces the north strip, from the core's west edge.
+# and the write port faces the north strip. The west macro's side pins face
+# a channel to the core's west edge.
 set pattern_macros [instances_of $pattern_master]
 set index 0
 foreach inst $pattern_macros {
-  place_fixed $inst [expr {$core_x0 + $index * ($pattern_width + $pattern_gap)}] $pattern_y FS
+  place_fixed $inst [expr {$core_x0 + $pattern_west_gap + $index * ($pattern_width + $pattern_gap)}] $pattern_y FS
   incr index
 }
 

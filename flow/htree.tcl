@@ -65,7 +65,7 @@ if {[llength $site_pins] != [llength $sites]} {
 # Free places on the rows
 # ============================================================================
 
-# Every fixed cell, macro, blockage and fence is entered, row by row, as an
+# Every fixed cell, macro, hard blockage and fence is entered, row by row, as an
 # occupied span, so that each clock buffer goes to the nearest free site of
 # its computed place and is fixed there. Placed cells are left for detailed
 # placement to move.
@@ -111,6 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -214,40 +215,6 @@ proc instance_centre {inst} {
 # Sink groups
 # ============================================================================
 
-# The pattern link's port registers: every core-clock register that a link
-# input reaches, or that drives a link output.
-proc clocked_by {inst net} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $net} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set link_registers {}
-foreach path_end [find_timing_paths -from [get_ports $htree_link_inputs] -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
-  if {[clocked_by $inst $clock_net]} {
-    lappend link_registers $inst
-  }
-}
-foreach path_end [find_timing_paths -to [get_ports $htree_link_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  foreach pin [[$path_end path] pins] {
-    set sta_inst [$pin instance]
-    if {$sta_inst eq "NULL" || [get_full_name $sta_inst] eq ""} continue
-    set inst [sta::sta_to_db_inst $sta_inst]
-    if {[clocked_by $inst $clock_net]} {
-      lappend link_registers $inst
-    }
-  }
-}
-set link_registers [lsort -unique $link_registers]
-if {![llength $link_registers]} {
-  utl::error FLW 44 "no register on the ports $htree_link_inputs $htree_link_outputs"
-}
-
 proc is_clock_gate {inst} {
   foreach pattern $::clock_gate_cells {
     if {[string match $pattern [[$inst getMaster] getName]]} {
@@ -267,9 +234,11 @@ proc nearest_leaf {x} {
   return $best
 }
 
-# Each top sink joins the link group or the band of its quarter (the leaf
-# nearest to it). A group too small for its own tap joins the nearest group
-# of its quarter.
+# Each top sink joins the group of its quarter (the leaf nearest to it) in
+# the boundary strip or above it. Sinks north of the core band are reached
+# through the pattern-buffer row's gaps by the tree below the core band's
+# tap, since runs of their own would load one leaf far more than another.
+# A group too small for its own tap joins the nearest group of its quarter.
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -279,15 +248,7 @@ foreach iterm [$clock_net getITerms] {
     lassign [instance_centre $inst] x y
   }
   set quarter [nearest_leaf $x]
-  if {$inst in $link_registers} {
-    set name link
-  } elseif {$y < $core_band_y} {
-    set name ${quarter}_south
-  } elseif {$y < $pattern_band_y} {
-    set name ${quarter}_core
-  } else {
-    set name ${quarter}_north
-  }
+  set name [expr {$y < $core_band_y ? "${quarter}_south" : "${quarter}_core"}]
   dict lappend groups $name [list $iterm $x $y]
 }
 
@@ -305,12 +266,12 @@ proc centroid {members} {
 
 foreach name [lsort [dict keys $groups]] {
   set members [dict get $groups $name]
-  if {$name eq "link" || [llength $members] >= $htree_min_tap_sinks} continue
+  if {[llength $members] >= $htree_min_tap_sinks} continue
   set quarter [lindex [split $name _] 0]
   lassign [centroid $members] x y
   set nearest ""
   foreach other [dict keys $groups] {
-    if {$other eq $name || $other eq "link" || [lindex [split $other _] 0] ne $quarter} continue
+    if {$other eq $name || [lindex [split $other _] 0] ne $quarter} continue
     lassign [centroid [dict get $groups $other]] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -398,36 +359,69 @@ proc gated_sinks {iterm} {
 # H-tree
 # ============================================================================
 
+source flow/htree_wires.tcl
+
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# Trunk east at the port's height, repeated, to the root
-set trunk_x0 $row_west
-set segments [expr {max(1, int(ceil(([to_microns $root_x] - [to_microns $trunk_x0]) / $htree_repeater_distance)))}]
-set driver_net $clock_net
-for {set index 0} {$index < $segments} {incr index} {
-  set x [expr {$trunk_x0 + ($root_x - $trunk_x0) * $index / $segments}]
-  set inst [place_buffer clk_htree_trunk_$index $htree_buffer $x $trunk_y]
-  [$inst findITerm A] connect $driver_net
-  set driver_net [output_net $inst clk_htree_trunk_$index]
+# Every H-tree buffer stands clear of the met4 straps, so that its pin stubs
+# can drop straight to their tracks.
+proc place_clear {name master_name x y tracks} {
+  set step [to_dbu [expr {2 * $::htree_column_step}]]
+  for {set attempt 0} {$attempt < 40} {incr attempt} {
+    set offset [expr {($attempt % 2 ? 1 : -1) * (($attempt + 1) / 2) * $step}]
+    set inst [place_buffer $name $master_name [expr {$x + $offset}] $y]
+    if {[stubs_clear $inst $tracks]} {
+      return $inst
+    }
+    release $inst
+  }
+  utl::error FLW 76 "no place for $name near [to_microns $x] [to_microns $y] with its stubs clear"
 }
 
-set root [place_buffer clk_htree_root $htree_buffer $root_x $trunk_y]
-[$root findITerm A] connect $driver_net
+# One met5 track for each H-tree net near the trunk's height, reserved along
+# the whole row
+set track_y {}
+set wanted $trunk_y
+foreach level {trunk_0 root level1_0 level1_1 leaf_0 leaf_1 leaf_2 leaf_3} {
+  set track [free_track $wanted $row_west $row_east]
+  add_obstacle met5 $row_west [expr {$track - [to_dbu 0.8]}] $row_east [expr {$track + [to_dbu 0.8]}] clk_htree_$level
+  dict set track_y $level $track
+  set wanted [expr {$track + [to_dbu 3.4]}]
+}
+
+# Trunk east at the port's height to the root, then a balanced tree of the
+# same buffer to the four leaves over the sites
+set trunk_x0 [expr {$row_west + [to_dbu $htree_trunk_offset]}]
+set trunk [place_clear clk_htree_trunk_0 $htree_buffer $trunk_x0 $trunk_y [list X [dict get $track_y trunk_0]]]
+[$trunk findITerm A] connect $clock_net
+set trunk_net [output_net $trunk clk_htree_trunk_0]
+
+set root [place_clear clk_htree_root $htree_buffer $root_x $trunk_y \
+  [list A [dict get $track_y trunk_0] X [dict get $track_y root]]]
+[$root findITerm A] connect $trunk_net
 set root_net [output_net $root clk_htree_root]
 
+set htree_buffers [list $trunk $root]
+set level1_nets {}
+set level1_buffers {}
+set leaf_buffers {}
 set leaf_nets {}
-set htree_buffers [list $root]
 foreach x $pair_x pair {0 1} {
-  set inst [place_buffer clk_htree_level1_$pair $htree_buffer $x $trunk_y]
+  set inst [place_clear clk_htree_level1_$pair $htree_buffer $x $trunk_y \
+    [list A [dict get $track_y root] X [dict get $track_y level1_$pair]]]
   [$inst findITerm A] connect $root_net
   set level1_net [output_net $inst clk_htree_level1_$pair]
+  lappend level1_nets $level1_net
+  lappend level1_buffers $inst
   lappend htree_buffers $inst
   foreach leaf [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set inst [place_buffer clk_htree_leaf_$leaf $htree_buffer [lindex $leaf_x $leaf] $trunk_y]
+    set inst [place_clear clk_htree_leaf_$leaf $htree_buffer [lindex $leaf_x $leaf] $trunk_y \
+      [list A [dict get $track_y level1_$pair] X [dict get $track_y leaf_$leaf]]]
     [$inst findITerm A] connect $level1_net
     lappend leaf_nets [output_net $inst clk_htree_leaf_$leaf]
+    lappend leaf_buffers $inst
     lappend htree_buffers $inst
   }
 }
@@ -436,70 +430,112 @@ foreach x $pair_x pair {0 1} {
 # Site taps and top taps
 # ============================================================================
 
-# A tap is a site's clock pin or the output of a top tap buffer. Delay cells
-# matching the taps go in front of the last buffer of each branch.
+# Every leaf ends in buffers of one type: one just north of its site's clock
+# pin, and one for each sink group of its quarter at the end of a drawn run.
+# A tap is a site's clock pin or the output of a top tap buffer, so every
+# branch from the root to a tap carries the same cells in the same order.
 set taps {}
+set runs {}
 foreach site $sites iterm $site_pins leaf_net $leaf_nets leaf {0 1 2 3} {
-  set inst [place_buffer clk_site_tap_$leaf $htree_site_buffer [lindex $leaf_x $leaf] $trunk_y]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  set y [expr {[[$site getBBox] yMax] + [to_dbu [expr {$site_halo + $htree_site_tap_offset}]]}]
+  set inst [place_clear clk_site_tap_$leaf $htree_site_buffer [expr {$pin_x - [to_dbu 4.6]}] $y [list A $y]]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lassign [instance_centre $inst] x y
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      [lindex [$region getGroups] 0] addInst $inst
+    }
+  }
   [$inst findITerm A] connect $leaf_net
   $iterm connect [output_net $inst clk_site_tap_$leaf]
-  dict set taps site_$leaf [dict create buffer $inst branch $inst pin $iterm delays {} sinks {} leaf $leaf]
+  dict set taps site_$leaf [dict create buffer $inst pin $iterm sinks {} leaf $leaf]
+  lappend htree_buffers $inst
 }
 
-# Clock gates and SRAM clock pins of a group get taps of their own,
-# without a tree: the gates stay at the root of the group's subtree, and
-# the SRAMs are delayed to the registers' insertion, since the tree builder
-# would otherwise hang them above the registers' own tree. Each top tap is fed from the
-# leaf by a branch buffer beside it, so that every leaf drives short loads.
-proc make_tap {name members leaf} {
-  global taps tap_nets htree_tap_buffer htree_max_reach
-  set tap_name clk_tap_$name
+# A group's tap buffer stands where a straight met4 run from the leaf's track
+# reaches the group: at its centroid in the boundary strip, and otherwise in
+# the group's band, beside the macros and through a gap of the
+# pattern-buffer row.
+proc tap_place {name members leaf} {
+  global core_band_y pattern_band_y track_y
   lassign [centroid $members] x y
-  set branch [place_buffer ${tap_name}_branch $htree_tap_buffer [lindex $::leaf_x $leaf] $::trunk_y]
-  [$branch findITerm A] connect [lindex $::leaf_nets $leaf]
-  set inst [place_buffer $tap_name $htree_tap_buffer $x $y]
-  [$inst findITerm A] connect [output_net $branch ${tap_name}_branch]
+  set track [dict get $track_y leaf_$leaf]
+  if {[string match *_core* $name]} {
+    set y [expr {min(max($y, $core_band_y + [to_dbu 20]), $pattern_band_y - [to_dbu 20])}]
+  }
+  set column [free_column $x $track $y]
+  return [list $column $y]
+}
+
+# Below each tap the group's registers hang on a part buffer beside it,
+# and its clock gates and SRAM clock pins on the tap net itself, so that
+# each of them can be padded to the registers' insertion on its own: the
+# tree builder does not balance gated branches against free ones.
+proc make_tap {name members leaf} {
+  global taps tap_nets htree_tap_buffer htree_max_reach htree_buffers track_y
+  set tap_name clk_tap_$name
+  lassign [tap_place $name $members $leaf] column y
+  set inst [place_clear $tap_name $htree_tap_buffer [expr {$column + [to_dbu 4.6]}] $y [list A $y]]
+  [$inst findITerm A] connect [lindex $::leaf_nets $leaf]
   set net [output_net $inst $tap_name]
-  set sinks {}
-  set reach 0
   lassign [instance_centre $inst] tap_x tap_y
+  set reach 0
+  set registers {}
+  set units {}
   foreach member $members {
     lassign $member iterm sink_x sink_y
-    $iterm connect $net
-    lappend sinks {*}[gated_sinks $iterm]
     set reach [expr {max($reach, abs($sink_x - $tap_x) + abs($sink_y - $tap_y))}]
+    set sink [$iterm getInst]
+    if {[is_clock_gate $sink] || [[$sink getMaster] isBlock]} {
+      $iterm connect $net
+      lappend units [dict create kind pin pin $iterm sinks [gated_sinks $iterm] padding {}]
+    } else {
+      lappend registers $iterm
+    }
   }
-  utl::info FLW 49 [format "%s: %d sinks, centroid %.0f %.0f, tap %.0f %.0f, reach %.0f um" $tap_name [llength $members] \
-    [to_microns $x] [to_microns $y] [to_microns $tap_x] [to_microns $tap_y] [to_microns $reach]]
+  # Registers in clusters small enough for a shallow tree each
+  set parts {}
+  if {[llength $registers]} {
+    set parts [list [lmap iterm $registers {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
+  }
+  set limit [to_dbu $::htree_part_reach]
+  while {1} {
+    set wide [lsearch -exact [lmap part $parts {expr {[llength $part] > 1 && \
+      ([llength $part] > $::htree_part_sinks || [reach $part] > $limit)}}] 1]
+    if {$wide < 0} break
+    set parts [concat [lreplace $parts $wide $wide] [split_group [lindex $parts $wide]]]
+  }
+  set nets [list $net]
+  set index 0
+  foreach part $parts {
+    lassign [centroid $part] x y
+    set buffer [place_buffer clk_part_${name}_$index $htree_tap_buffer $x $y]
+    [$buffer findITerm A] connect $net
+    set part_net [output_net $buffer clk_part_${name}_$index]
+    foreach member $part {
+      [lindex $member 0] connect $part_net
+    }
+    lappend nets $part_net
+    lappend units [dict create kind part buffer $buffer sinks [lmap member $part {lindex $member 0}] padding {}]
+    incr index
+  }
+  utl::info FLW 49 [format "%s: %d sinks in %d units, tap %.0f %.0f, run at x = %.0f, reach %.0f um" $tap_name \
+    [llength $members] [llength $units] [to_microns $tap_x] [to_microns $tap_y] [to_microns $column] [to_microns $reach]]
   if {[to_microns $reach] > $htree_max_reach} {
     utl::warn FLW 45 "tap $tap_name reaches [format %.0f [to_microns $reach]] um"
   }
-  dict set taps $name [dict create buffer $inst branch $branch pin [$inst findITerm X] delays {} sinks $sinks leaf $leaf \
-    reach [to_microns $reach] count [llength $members] subtree {}]
-  return $net
+  dict set taps $name [dict create buffer $inst pin [$inst findITerm X] leaf $leaf \
+    reach [to_microns $reach] count [llength $members] units $units]
+  lappend htree_buffers $inst
+  return $nets
 }
 
+# One tap for each sink group, its clock gates and SRAM clock pins included
 set tap_nets {}
 foreach name [lsort [dict keys $groups]] {
   set members [dict get $groups $name]
-  lassign [centroid $members] x y
-  set link [string match link* $name]
-  set leaf [expr {$link ? [nearest_leaf $x] : [lindex [split $name _] 0]}]
-  set tap_name [expr {$link ? "${leaf}_$name" : $name}]
-  set parts [dict create registers {} gates {} macros {}]
-  foreach member $members {
-    set inst [[lindex $member 0] getInst]
-    set part [expr {[is_clock_gate $inst] ? "gates" : [[$inst getMaster] isBlock] ? "macros" : "registers"}]
-    dict lappend parts $part $member
-  }
-  if {[llength [dict get $parts registers]]} {
-    lappend tap_nets [make_tap $tap_name [dict get $parts registers] $leaf]
-  }
-  foreach part {gates macros} {
-    if {[llength [dict get $parts $part]]} {
-      make_tap ${tap_name}_$part [dict get $parts $part] $leaf
-    }
-  }
+  lappend tap_nets {*}[make_tap $name $members [lindex [split $name _] 0]]
 }
 
 # ============================================================================
@@ -606,7 +642,7 @@ foreach file [dict keys $site_views] {
 lassign [dict get $site_views $balance_view] site_insertion_min site_insertion_max
 
 # ============================================================================
-# Delay cells
+# Insertion below the top taps
 # ============================================================================
 
 proc arrival {iterm} {
@@ -614,366 +650,117 @@ proc arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Each delay cell is timed once, driven by a leaf and loaded by a tap buffer,
-# then removed again.
-set probes {}
-foreach cell [lsort -unique [concat $htree_delay_cells [list $htree_tap_buffer]]] {
-  set index [llength $probes]
-  set master [[ord::get_db] findMaster $cell]
-  set probe [odb::dbInst_create $block $master clk_probe_$index]
-  set load  [odb::dbInst_create $block [[ord::get_db] findMaster $htree_tap_buffer] clk_probe_load_$index]
-  lassign [instance_centre [lindex $htree_buffers end]] x y
-  foreach inst [list $probe $load] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  [$probe findITerm A] connect [lindex $leaf_nets end]
-  [$load findITerm A] connect [output_net $probe clk_probe_$index]
-  lappend probes $cell $probe $load
-}
-estimate_parasitics -placement
-set cell_delay [dict create]
-foreach {cell probe load} $probes {
-  dict set cell_delay $cell [expr {[arrival [$probe findITerm X]] - [arrival [$probe findITerm A]]}]
-  set net [[$probe findITerm X] getNet]
-  odb::dbInst_destroy $probe
-  odb::dbInst_destroy $load
-  odb::dbNet_destroy $net
-}
-set delay_cells {}
-foreach cell [dict keys $cell_delay] {
-  if {[dict get $cell_delay $cell] > $htree_match_tolerance} {
-    lappend delay_cells $cell
-  }
-}
-set delay_cells [lsort -command {apply {{a b} {
-  expr {[dict get $::cell_delay $b] > [dict get $::cell_delay $a] ? 1 : -1}}}} $delay_cells]
-
-dict for {cell delay} $cell_delay {
-  utl::info FLW 50 [format "delay cell %s: %.3f ns" $cell $delay]
-}
-
-# At most the given number of cells whose delays add up closest to the
-# given delay, fewest first
-proc delay_chain {delay most} {
-  set target [expr {round($delay * 1000)}]
-  if {$target <= round($::htree_match_tolerance * 1000)} {
-    return {}
-  }
-  set steps [lmap cell $::delay_cells {expr {max(1, round([dict get $::cell_delay $cell] * 1000))}}]
-  set limit [expr {$target + [tcl::mathfunc::max {*}$steps]}]
-  array set count {0 0}
-  array set via {}
-  for {set sum 0} {$sum <= $limit} {incr sum} {
-    if {![info exists count($sum)] || $count($sum) >= $most} continue
-    foreach cell $::delay_cells step $steps {
-      set next [expr {$sum + $step}]
-      if {$next <= $limit && (![info exists count($next)] || $count($sum) + 1 < $count($next))} {
-        set count($next) [expr {$count($sum) + 1}]
-        set via($next) [list $sum $cell]
-      }
-    }
-  }
-  set best 0
-  foreach sum [array names count] {
-    set error [expr {abs($sum - $target)}]
-    set best_error [expr {abs($best - $target)}]
-    if {$error < $best_error || ($error == $best_error && $count($sum) < $count($best))} {
-      set best $sum
-    }
-  }
-  set chain {}
-  while {$best > 0} {
-    lassign $via($best) best cell
-    lappend chain $cell
-  }
-  return [lsort -command {apply {{a b} {expr {[dict get $::cell_delay $b] > [dict get $::cell_delay $a] ? 1 : -1}}}} $chain]
-}
-
-proc chain_delay {cells} {
-  set total 0.0
-  foreach cell $cells {
-    set total [expr {$total + [dict get $::cell_delay $cell]}]
-  }
-  return $total
-}
-
-# Delay cell in front of a branch's last buffer
-proc add_input_delay {tap cell} {
-  set buffer [dict get $::taps $tap buffer]
-  set input [$buffer findITerm A]
-  set name [$buffer getName]_delay[llength [dict get $::taps $tap delays]]
-  lassign [instance_centre $buffer] x y
-  set inst [place_buffer $name $cell $x $y]
-  [$inst findITerm A] connect [$input getNet]
-  move_term $input [output_net $inst $name]
-  dict set ::taps $tap delays [concat [dict get $::taps $tap delays] [list $inst]]
-}
-
-proc remove_input_delay {tap} {
-  set inst [lindex [dict get $::taps $tap delays] end]
-  set input [[dict get $::taps $tap buffer] findITerm A]
-  set net [[$inst findITerm X] getNet]
-  move_term $input [[$inst findITerm A] getNet]
-  release $inst
-  odb::dbNet_destroy $net
-  dict set ::taps $tap delays [lrange [dict get $::taps $tap delays] 0 end-1]
-}
-
-# Delay cell between a top tap and the tree below it
-proc add_subtree_delay {tap cell} {
-  set buffer [dict get $::taps $tap buffer]
-  set tap_net [[$buffer findITerm X] getNet]
-  set name clk_subtree_${tap}_delay[llength [dict get $::taps $tap subtree]]
-  lassign [instance_centre $buffer] x y
-  set inst [place_buffer $name $cell $x $y]
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  foreach iterm [$tap_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      move_term $iterm $net
-    }
-  }
-  [$inst findITerm A] connect $tap_net
-  [$inst findITerm X] connect $net
-  dict set ::taps $tap subtree [concat [dict get $::taps $tap subtree] [list $inst]]
-}
-
 proc tap_arrival {tap} {
   return [arrival [dict get $::taps $tap pin]]
 }
 
-proc subtree_insertion {tap} {
+proc unit_insertion {tap unit} {
   set start [tap_arrival $tap]
-  set values [lmap iterm [dict get $::taps $tap sinks] {expr {[arrival $iterm] - $start}}]
+  set values [lmap iterm [dict get $unit sinks] {expr {[arrival $iterm] - $start}}]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# ============================================================================
-# Insertion below the top taps
-# ============================================================================
-
-# Each top subtree is delayed until its earliest register reaches the
-# site's earliest, as far as its latest may go without passing the latest
-# of any subtree or site. The link registers' subtree is delayed to its
-# own insertion, which keeps them close to the sites' clock pins. The
-# delay is made of tap buffers, because a tree root can hang directly on
-# the tap net with some of its registers.
-estimate_parasitics -placement
-set insertions [dict create]
-foreach tap [dict keys $taps] {
-  if {![string match site_* $tap]} {
-    dict set insertions $tap [subtree_insertion $tap]
-  }
+proc subtree_insertion {tap} {
+  set ranges [lmap unit [dict get $::taps $tap units] {unit_insertion $tap $unit}]
+  return [list [tcl::mathfunc::min {*}[lmap range $ranges {lindex $range 0}]] \
+    [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]]
 }
-set latest_insertion [tcl::mathfunc::max $site_insertion_max {*}[lmap {tap range} $insertions {
-  expr {[string match *link* $tap] ? [continue] : [lindex $range 1]}}]]
-dict for {tap range} $insertions {
-  lassign $range low high
-  if {[string match *link* $tap]} {
-    set delay [expr {$htree_link_insertion - $low}]
-    set room [expr {$delay + [dict get $cell_delay $htree_tap_buffer] / 2}]
+
+# One more tap buffer in front of a unit: behind a part buffer, which keeps
+# driving the tree's root, or in front of a clock gate's or SRAM's pin
+proc pad_unit {tap index cell} {
+  set unit [lindex [dict get $::taps $tap units] $index]
+  set count [llength [dict get $unit padding]]
+  if {[dict get $unit kind] eq "part"} {
+    set anchor [dict get $unit buffer]
+    set net [[$anchor findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $anchor ? [continue] : $iterm}}]
+    set name clk_pad_[$anchor getName]_$count
   } else {
-    set delay [expr {min($latest_insertion - $high, $site_insertion_min - $low)}]
-    set room [expr {$latest_insertion - $high + $htree_match_tolerance}]
+    set pin [dict get $unit pin]
+    set net [$pin getNet]
+    set loads [list $pin]
+    set name clk_pad_${tap}_${index}_$count
   }
-  set step [dict get $cell_delay $htree_tap_buffer]
-  set count [expr {max(0, min(round($delay / $step), int(floor($room / $step))))}]
-  set chain [lrepeat $count $htree_tap_buffer]
-  foreach cell $chain {
-    add_subtree_delay $tap $cell
+  if {[dict get $unit kind] eq "part"} {
+    lassign [instance_centre $anchor] x y
+  } else {
+    lassign [$pin getAvgXY] found x y
   }
+  set inst [place_buffer $name $cell $x $y]
+  set padded [odb::dbNet_create $::block $name]
+  $padded setSigType CLOCK
+  foreach iterm $loads {
+    move_term $iterm $padded
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $padded
+  dict lappend unit padding $inst
+  dict set ::taps $tap units [lreplace [dict get $::taps $tap units] $index $index $unit]
 }
 
-# ============================================================================
-# Matched taps
-# ============================================================================
-
-# Every round puts one more delay cell in front of each tap that is early
-# against the latest tap without delay cells, and takes the last one back
-# from a tap that has overtaken it. Cell delays are taken from the cells
-# already in place once there are any, because a chain of small cells is
-# slower than the sum of the cells timed alone.
-proc match_target {arrivals} {
-  global taps htree_tap_limit
-  set free [dict filter $arrivals script {tap value} {
-    expr {![llength [dict get $taps $tap delays]] && $value <= $htree_tap_limit}}]
-  return [tcl::mathfunc::max {*}[dict values [expr {[dict size $free] ? $free : $arrivals}]]]
-}
-
-proc tap_arrivals {} {
+# The step of each padding cell between two tap buffers, timed once on a
+# chain of three and removed again
+set pad_step [dict create]
+foreach cell [lsort -unique [concat [list $htree_tap_buffer] $htree_trim_cells]] {
+  set probes {}
+  set driver_net [lindex $leaf_nets end]
+  lassign [instance_centre [lindex $leaf_buffers end]] x y
+  foreach master [list $htree_tap_buffer $cell $htree_tap_buffer] index {0 1 2} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_probe_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $driver_net
+    set driver_net [output_net $inst clk_probe_$index]
+    lappend probes $inst
+  }
   estimate_parasitics -placement
-  return [dict map {tap entry} $::taps {tap_arrival $tap}]
-}
-
-proc spread_of {arrivals} {
-  set values [lmap value [dict values $arrivals] {expr {$value <= $::htree_tap_limit ? $value : [continue]}}]
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-}
-
-for {set round 0} {$round < $htree_match_rounds} {incr round} {
-  set arrivals [tap_arrivals]
-  set latest [match_target $arrivals]
-  utl::info FLW 48 [format "tap match round %d: spread %.3f ns, target %.3f ns" $round [spread_of $arrivals] $latest]
-  set placed [dict create]
-  dict for {tap entry} $taps {
-    foreach inst [dict get $entry delays] {
-      dict lappend placed [[$inst getMaster] getName] \
-        [expr {[arrival [$inst findITerm X]] - [arrival [$inst findITerm A]]}]
-    }
+  dict set pad_step $cell [expr {[arrival [[lindex $probes 2] findITerm A]] - [arrival [[lindex $probes 1] findITerm A]]}]
+  foreach inst $probes {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
-  dict for {cell values} $placed {
-    dict set cell_delay $cell [tcl::mathfunc::max {*}$values]
-  }
-  set delay_cells [lsort -command {apply {{a b} {
-    expr {[dict get $::cell_delay $b] > [dict get $::cell_delay $a] ? 1 : -1}}}} $delay_cells]
-  set changed 0
-  dict for {tap value} $arrivals {
-    set early [expr {$latest - $value}]
-    if {$value > $htree_tap_limit || abs($early) <= $htree_match_tolerance} continue
-    set added 0
-    if {$early > 0} {
-      foreach cell $delay_cells {
-        if {[dict get $cell_delay $cell] <= $early + $htree_match_tolerance} {
-          add_input_delay $tap $cell
-          set added 1
-          break
-        }
+  utl::info FLW 50 [format "padding step %s %.3f ns" $cell [dict get $pad_step $cell]]
+}
+set buffer_step [dict get $pad_step $htree_tap_buffer]
+
+# Tap buffers, and one trim cell last, whose delays add up nearest to a delay
+proc padding_for {delay} {
+  global pad_step buffer_step htree_tap_buffer htree_trim_cells
+  set best {}
+  set best_error [expr {abs($delay)}]
+  for {set count 0} {$count * $buffer_step <= $delay + $buffer_step} {incr count} {
+    foreach last [concat {{}} $htree_trim_cells] {
+      set total [expr {$count * $buffer_step + ($last eq "" ? 0 : [dict get $pad_step $last])}]
+      if {abs($total - $delay) < $best_error - 0.001} {
+        set best [concat [lrepeat $count $htree_tap_buffer] $last]
+        set best_error [expr {abs($total - $delay)}]
       }
     }
-    set delays [dict get $taps $tap delays]
-    set shortest [lindex $delay_cells end]
-    if {!$added && ![llength $delays] && $early > [dict get $cell_delay $shortest] / 2} {
-      add_input_delay $tap $shortest
-      set added 1
-    }
-    if {$added || ![llength $delays]} {
-      incr changed $added
-      continue
-    }
-
-    # Too close for a whole cell: the last cell is replaced by the one or
-    # two cells that come nearest to it plus the error.
-    set last [[[lindex $delays end] getMaster] getName]
-    set wanted [expr {[dict get $cell_delay $last] + $early}]
-    set chain [expr {$wanted > $htree_match_tolerance ? [delay_chain $wanted 2] : {}}]
-    if {abs([chain_delay $chain] - $wanted) < abs($early) - $htree_match_tolerance / 2} {
-      remove_input_delay $tap
-      foreach cell $chain {
-        add_input_delay $tap $cell
-      }
-      incr changed
-    }
   }
-  if {!$changed} break
-}
-set arrivals [tap_arrivals]
-set latest [match_target $arrivals]
-
-# Fine trim toward the latest tap without delay cells. In each pass one
-# cell of every tap that is still off is tried at every size or delay, all
-# such taps at once, and keeps the one that brings the tap closest: the
-# last delay cell (the branch buffer where there is none), the tap buffer,
-# which drives a light load and so moves in small steps, and the branch
-# buffer.
-proc trim_cell {tap mode} {
-  set delays [dict get $::taps $tap delays]
-  if {$mode ne "last"} {
-    return [dict get $::taps $tap $mode]
-  }
-  return [expr {[llength $delays] ? [lindex $delays end] : [dict get $::taps $tap branch]}]
+  return $best
 }
 
-proc resize_trim_cell {tap mode master_name} {
-  set inst [trim_cell $tap $mode]
-  if {[[$inst getMaster] getName] eq $master_name} return
-  set name [$inst getName]
-  set input_net  [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  lassign [instance_centre $inst] x y
-  release $inst
-  set new [place_buffer $name $master_name $x $y]
-  [$new findITerm A] connect $input_net
-  [$new findITerm X] connect $output_net
-  set delays [dict get $::taps $tap delays]
-  foreach key {buffer branch} {
-    if {[dict get $::taps $tap $key] eq $inst} {
-      dict set ::taps $tap $key $new
-    }
-  }
-  if {[lsearch -exact $delays $inst] >= 0} {
-    dict set ::taps $tap delays [lreplace $delays end end $new]
-  }
-  if {![string match site_* $tap] && [dict get $::taps $tap buffer] eq $new} {
-    dict set ::taps $tap pin [$new findITerm X]
+# Every unit below a top tap, the pattern link's port registers' included,
+# is padded until the middle of its registers' insertion meets the middle
+# of the sites'. The padding is made of clock buffers, which scale between
+# the corners as the site's own tree does.
+estimate_parasitics -placement
+set site_middle [expr {($site_insertion_min + $site_insertion_max) / 2}]
+set plans {}
+dict for {tap entry} $taps {
+  if {[string match site_* $tap]} continue
+  set index 0
+  foreach unit [dict get $entry units] {
+    lassign [unit_insertion $tap $unit] low high
+    lappend plans $tap $index [padding_for [expr {$site_middle - ($low + $high) / 2}]]
+    incr index
   }
 }
-
-proc trim {mode target arrivals} {
-  global taps htree_match_tolerance htree_tap_limit htree_branch_sizes delay_cells
-  set off [dict keys [dict filter $arrivals script {tap value} {
-    expr {abs($value - $target) > $htree_match_tolerance && $value <= $htree_tap_limit}}]]
-  set errors [dict create]
-  set choices [dict create]
-  foreach tap $off {
-    dict set errors $tap [[[trim_cell $tap $mode] getMaster] getName] [expr {abs([dict get $arrivals $tap] - $target)}]
-    set cells $htree_branch_sizes
-    if {$mode eq "last" && [llength [dict get $taps $tap delays]]} {
-      set cells [lsort -unique [concat $cells $delay_cells]]
-    }
-    dict set choices $tap $cells
-  }
-  set widest [tcl::mathfunc::max 0 {*}[lmap tap $off {llength [dict get $choices $tap]}]]
-  for {set index 0} {$index < $widest} {incr index} {
-    set tried {}
-    foreach tap $off {
-      set cell [lindex [dict get $choices $tap] $index]
-      if {$cell ne ""} {
-        resize_trim_cell $tap $mode $cell
-        lappend tried $tap $cell
-      }
-    }
-    estimate_parasitics -placement
-    foreach {tap cell} $tried {
-      dict set errors $tap $cell [expr {abs([tap_arrival $tap] - $target)}]
-    }
-  }
-
-  # A late tap may also lose its last delay cell.
-  set removed {}
-  if {$mode eq "last"} {
-    foreach tap $off {
-      if {[llength [dict get $taps $tap delays]] && [dict get $arrivals $tap] > $target} {
-        set cell [[[trim_cell $tap last] getMaster] getName]
-        remove_input_delay $tap
-        lappend removed $tap $cell
-      }
-    }
-    estimate_parasitics -placement
-    foreach {tap cell} $removed {
-      dict set errors $tap none [expr {abs([tap_arrival $tap] - $target)}]
-      add_input_delay $tap $cell
-    }
-  }
-  foreach tap $off {
-    set best [lindex [lsort -real -stride 2 -index 1 [dict get $errors $tap]] 0]
-    if {$best eq "none"} {
-      remove_input_delay $tap
-    } else {
-      resize_trim_cell $tap $mode $best
-    }
-  }
-  return [tap_arrivals]
-}
-
-set target [match_target $arrivals]
-foreach mode {last buffer branch last buffer branch} {
-  set arrivals [trim $mode $target $arrivals]
-  utl::info FLW 52 [format "tap trim, %s cell: spread %.3f ns" $mode [spread_of $arrivals]]
-}
-dict for {tap value} $arrivals {
-  if {$value > $htree_tap_limit} {
-    utl::warn FLW 51 [format "tap %s arrives at %.3f ns, later than the %.1f ns limit" $tap $value $htree_tap_limit]
+foreach {tap index cells} $plans {
+  foreach cell $cells {
+    pad_unit $tap $index $cell
   }
 }
 
@@ -988,10 +775,12 @@ estimate_parasitics -placement
 # Tap report
 # ============================================================================
 
+# Written before the H-tree nets are drawn, with their wires estimated from
+# placement; the routed figures come from the extracted layout.
 set report [open $out/6_cts_taps.rpt w]
 puts $report "Core clock taps, placement parasitics, scenes [sta::scenes]"
 puts $report ""
-puts $report [format "%-12s %-36s %6s %8s %8s %8s %7s %7s" tap pin sinks reach arrival subtree_min subtree_max delays]
+puts $report [format "%-16s %-36s %6s %8s %8s %8s %7s %7s" tap pin sinks reach arrival subtree_min subtree_max padding]
 set arrivals {}
 set insertions {}
 set flop_low  {}
@@ -1001,19 +790,25 @@ foreach tap [lsort [dict keys $taps]] {
   set iterm [dict get $entry pin]
   set value [tap_arrival $tap]
   lappend arrivals $value
-  set cells [expr {[llength [dict get $entry delays]] + [llength [expr {[dict exists $entry subtree] ? [dict get $entry subtree] : {}}]]}]
   set pin_name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
   if {[string match site_* $tap]} {
     lappend flop_low  [expr {$value + $site_insertion_min}]
     lappend flop_high [expr {$value + $site_insertion_max}]
-    puts $report [format "%-12s %-36s %6s %8s %8.3f %8s %7s %7d" $tap $pin_name - - $value - - $cells]
+    puts $report [format "%-16s %-36s %6s %8s %8.3f %8s %7s %7d" $tap $pin_name - - $value - - 0]
   } else {
     lassign [subtree_insertion $tap] low high
     lappend insertions $low $high
     lappend flop_low  [expr {$value + $low}]
     lappend flop_high [expr {$value + $high}]
-    puts $report [format "%-12s %-36s %6d %8.0f %8.3f %8.3f %7.3f %7d" $tap $pin_name [dict get $entry count] \
-      [dict get $entry reach] $value $low $high $cells]
+    puts $report [format "%-16s %-36s %6d %8.0f %8.3f %8.3f %7.3f %7d" $tap $pin_name [dict get $entry count] \
+      [dict get $entry reach] $value $low $high [llength [concat {*}[lmap unit [dict get $entry units] {dict get $unit padding}]]]]
+    foreach unit [dict get $entry units] {
+      set head [expr {[dict get $unit kind] eq "part" ? [dict get $unit buffer] : [dict get $unit pin]}]
+      set head_name [expr {[dict get $unit kind] eq "part" ? [$head getName] : "[[$head getInst] getName]/[[$head getMTerm] getName]"}]
+      lassign [unit_insertion $tap $unit] unit_low unit_high
+      puts $report [format "  %-50s %6d %17s %8.3f %7.3f %7d" [string map {\\ {}} $head_name] [llength [dict get $unit sinks]] "" \
+        $unit_low $unit_high [llength [dict get $unit padding]]]
+    }
   }
 }
 puts $report ""
@@ -1027,3 +822,86 @@ puts $report [format "%-40s %8.3f ns" "core insertion min, site view [file tail 
 puts $report [format "%-40s %8.3f ns" "core insertion max" [tcl::mathfunc::max {*}$flop_high]]
 puts $report [format "%-40s %8.3f ns" "core skew" [expr {[tcl::mathfunc::max {*}$flop_high] - [tcl::mathfunc::min {*}$flop_low]}]]
 close $report
+
+# ============================================================================
+# Drawn wiring
+# ============================================================================
+
+# A pin near its net's track takes a direct stub, a pin farther off a run.
+proc branch_to {inst pin track} {
+  set iterm [$inst findITerm $pin]
+  set points [pin_stack_points $iterm $track]
+  lassign $points px py x1 y1 x2 y2
+  if {abs($py - $track) <= [to_dbu $::htree_direct_reach]} {
+    return [list pin $iterm $points]
+  }
+  set half [to_dbu 0.59]
+  set margin [expr {$track > $py ? -[to_dbu 5.0] : [to_dbu 5.0]}]
+  add_obstacle met4 [expr {$x2 - $half}] [expr {$py - [to_dbu 3.4]}] [expr {$x2 + $half}] [expr {$py + [to_dbu 3.4]}] pending
+  set column [free_column [expr {$x2 - [to_dbu $::htree_bridge_length]}] $track [expr {$py + $margin}]]
+  set ::obstacles(met4) [lsearch -all -inline -not -index 4 $::obstacles(met4) pending]
+  set bridge [free_track $py $column $x2]
+  return [list run $iterm [pin_stack_points $iterm $bridge] $column $bridge]
+}
+
+proc branch_x {branch} {
+  return [expr {[lindex $branch 0] eq "run" ? [lindex $branch 3] : [lindex $branch 2 4]}]
+}
+
+proc draw_level {net driver loads track} {
+  set branches [list [branch_to $driver X $track]]
+  foreach inst $loads {
+    lappend branches [branch_to $inst A $track]
+  }
+  set xs [lmap branch $branches {branch_x $branch}]
+  draw_net $net $track $branches [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+
+draw_level $trunk_net $trunk [list $root] [dict get $track_y trunk_0]
+draw_level $root_net $root $level1_buffers [dict get $track_y root]
+foreach net $level1_nets driver $level1_buffers pair {0 1} {
+  draw_level $net $driver [lrange $leaf_buffers [expr {2 * $pair}] [expr {2 * $pair + 1}]] [dict get $track_y level1_$pair]
+}
+
+# The leaf loads are balanced with met5 stubs on the spines of the lighter
+# leaves, since every leaf buffer's delay follows its load.
+set leaf_plans {}
+foreach leaf {0 1 2 3} {
+  set driver [lindex $leaf_buffers $leaf]
+  set net [lindex $leaf_nets $leaf]
+  set track [dict get $track_y leaf_$leaf]
+  set branches [list [branch_to $driver X $track]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lappend branches [branch_to [$iterm getInst] A $track]
+    }
+  }
+  set xs [lmap branch $branches {branch_x $branch}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set east [tcl::mathfunc::max {*}$xs]
+  set load [expr {[drawn_capacitance $track $branches $west $east] + ([llength $branches] - 1) * $htree_pin_capacitance}]
+  lappend leaf_plans [list $net $track $branches $west $east $load]
+}
+set heaviest [tcl::mathfunc::max {*}[lmap plan $leaf_plans {lindex $plan 5}]]
+set leaf_loads {}
+foreach plan $leaf_plans {
+  lassign $plan net track branches west east load
+  set stub [to_dbu [expr {($heaviest - $load) / [unit_capacitance met5]}]]
+  if {$east + $stub <= $row_east} {
+    set east [expr {$east + $stub}]
+  } else {
+    set west [expr {$west - $stub}]
+  }
+  draw_net $net $track $branches $west $east
+  lappend leaf_loads [$net getName] [format "%.1f fF drawn, %.0f um stub" [expr {1000 * $load}] [to_microns $stub]]
+}
+foreach {name load} $leaf_loads {
+  utl::info FLW 77 "$name: $load"
+}
+
+# The buffers join the supplies before they are marked do-not-touch, which
+# global connection skips.
+global_connect
+foreach inst $htree_buffers {
+  $inst setDoNotTouch 1
+}

@@ -19,10 +19,11 @@ set repeater_port           bcast
 # ============================================================================
 
 # The die height follows from the bands and the site's height. The core's
-# edges lie on the placement grid (0.46 x 2.72 um).
-set die_width               3040.0
+# edges lie on the placement grid (0.46 x 2.72 um). The width holds four
+# 738.76 um sites with their channels and a receiver column of 380 um.
+set die_width               3456.76
 set core_x0                 19.78
-set core_x1                 3019.90
+set core_x1                 3436.66
 set core_y0                 5.44
 set core_top_margin         5.44
 
@@ -42,16 +43,18 @@ set boundary_height         240.0
 set core_band_height        440.0
 set north_strip_height      80.0
 
-# Site row: u_siteK at x = site_x0 + K * site_pitch
+# Site row: u_siteK at x = site_x0 + K * site_pitch. Origins on the met4
+# pitch (0.92 um) keep every site pin on the top's own tracks.
 set site_instances          {u_site0 u_site1 u_site2 u_site3}
-set site_x0                 20.0
-set site_pitch              660.0
+set site_x0                 20.24
+set site_pitch              759.00
 set site_halo               2.0
 set max_channel             25.0
 
 # SRAMs
 set pattern_master          sky130_sram_2kbyte_1rw1r_32x512_8
 set pattern_gap             60.0
+set pattern_west_gap        40.0
 set log_master              sky130_sram_1kbyte_1rw1r_32x256_8
 set log_gap                 60.0
 set log_west_column         60.0
@@ -130,31 +133,43 @@ set wns_goal                -0.6
 # Clock tree
 # ============================================================================
 
-# H-tree from the core clock port to the leaves above the sites, and the
-# layers that the route stage gives its nets
+# H-tree from the core clock port to the leaves above the sites: one trunk
+# stage beside the port, the root, two level-1 nodes and four leaves, all
+# of one buffer. Its nets are drawn on met5 (horizontal) and met4
+# (vertical) at the layers' own widths: met5 at 1.6 um carries the long
+# spans at about 18 ohm/mm, and the met4 runs to the taps (up to about
+# 1,300 um at 0.3 um) add at most about 15 ps of wire delay at ss.
 set htree_clock_port        core_clk
 set htree_buffer            sky130_fd_sc_hd__clkbuf_16
-set htree_repeater_distance 1300.0
-set htree_layers            met4-met5
+set htree_trunk_offset      10.0
 
-# Taps: one buffer per sink group, each fed by a branch buffer at its leaf
+# Drawing: a buffer's pin stubs keep clear of the met4 straps, pins farther
+# than the direct reach from their track take a run and a met5 bridge of
+# the given length, and runs keep the clearance from macros and sites.
+set htree_column_step       2.76
+set htree_direct_reach      30.0
+set htree_bridge_length     4.6
+set htree_macro_clearance   1.0
+
+# Leaf loads are balanced with the tap buffer's input capacitance at ss (pF)
+set htree_pin_capacitance   0.00745
+
+# Taps: a buffer of the leaves' own type north of each site's clock pin (its
+# run keeps clear of the site below), and one for each sink group of a
+# quarter at the end of its run
 set htree_tap_buffer        sky130_fd_sc_hd__clkbuf_16
 set htree_site_buffer       sky130_fd_sc_hd__clkbuf_16
-set htree_min_tap_sinks     8
-set htree_max_reach         900.0
-set htree_link_inputs       {pl_valid pl_data[*]}
-set htree_link_outputs      {pl_ready}
-set clock_gate_cells        {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
+set htree_site_tap_offset   8.0
+set htree_min_tap_sinks     32
+set htree_max_reach         1200.0
 
-# Matched delay: tap-to-tap spread and insertion below the taps (ns)
-set htree_delay_cells       {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
-                             sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-                             sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set htree_match_tolerance   0.010
-set htree_match_rounds      16
-set htree_tap_limit         4.0
-set htree_branch_sizes      {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
-set htree_link_insertion    0.40
+# Below a tap, registers hang in clusters of at most the given sinks and
+# reach (um) on part buffers, each padded to the sites' insertion with tap
+# buffers and one trim buffer of a smaller size.
+set htree_part_sinks        120
+set htree_part_reach        250.0
+set htree_trim_cells        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_gate_cells        {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 
 # Trees below the taps and the reg_clk tree
 set cts_root_buffer         sky130_fd_sc_hd__clkbuf_16

@@ -362,7 +362,7 @@ if {$design_name eq "mstg_top"} {
   set index 0
   foreach inst $patterns {
     set x0 [um [[$inst getBBox] xMin]]
-    set expected [expr {$core_x0 + $index * ([um [[$inst getMaster] getWidth]] + $pattern_gap)}]
+    set expected [expr {$core_x0 + $pattern_west_gap + $index * ([um [[$inst getMaster] getWidth]] + $pattern_gap)}]
     if {[$inst getOrient] ne "MX" || abs($x0 - $expected) > 0.01} {
       lappend misses "[$inst getName] [$inst getOrient] at $x0"
     }
@@ -372,7 +372,7 @@ if {$design_name eq "mstg_top"} {
     incr index
   }
   check macros:pattern_row [expr {[llength $patterns] == 4 && ![llength $misses]}] \
-    "[llength $patterns] pattern-buffer macros FS from the core's west edge, read port south $misses"
+    "[llength $patterns] pattern-buffer macros FS from $pattern_west_gap um east of the core's west edge, read port south $misses"
 
   set misses {}
   foreach inst $logs {
