@@ -197,15 +197,13 @@ set groute_repair           1
 # beside macro pins, and took 8.5 of the route's 10 minutes (run 09).
 set route_congestion_iterations 15
 
-# The top's antennas are left unrepaired for now. At global route, the
-# reroute after the first 3,778 diodes ran for over 75 minutes on that
-# overflow (run 09). On the routed nets, 1,396 nets took 7,325 diodes, and
-# the router then left 5,620 markers after nine rounds around the old wires
-# and 24,514 after two rounds from the guides, against 141 for the route
-# without them (run 10).
-set antenna_iterations      0
+# Antennas are repaired on the guides, so that the diodes are legalized
+# with the placement before the detailed route, and the routed nets get one
+# round more. Repair on the routed nets alone had taken 7,325 diodes on
+# 1,396 nets and left the router far from converging (run 10).
+set antenna_iterations      5
 set antenna_ratio_margin    30
-set antenna_route_rounds    0
+set antenna_route_rounds    1
 
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12

@@ -38,7 +38,8 @@ module mstg_fail_log (
   logic [31:0] port_wdata_low;
   logic [31:0] port_wdata_high;
 
-  logic [2:0]  read_stage;
+  logic [3:0]  read_stage;
+  logic [31:0] read_word;
   logic        reply_high;
   logic        reply_empty;
   logic [31:0] rdata_low;
@@ -110,14 +111,17 @@ module mstg_fail_log (
   // Read reply
   // --------------------------------------------------------------------------
 
-  // The macro data of a read issued in cycle t is registered in cycle t + 3.
+  // The macro data of a read issued in cycle t is valid in cycle t + 3. It is
+  // selected and registered beside the macros and handed over a cycle later,
+  // so that only a register-to-register wire crosses to the register file
+  // (the unregistered select missed setup by 3.8 ns in the first full pass).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage  <= 3'b000;
+      read_stage  <= 4'b0000;
       reply_high  <= 1'b0;
       reply_empty <= 1'b0;
     end else begin
-      read_stage <= {read_stage[1:0], read_request};
+      read_stage <= {read_stage[2:0], read_request};
       if (read_request) begin
         reply_high  <= read_high;
         reply_empty <= empty;
@@ -125,8 +129,14 @@ module mstg_fail_log (
     end
   end
 
-  assign read_done = read_stage[2];
-  assign read_data = reply_empty ? 32'd0 : reply_high ? rdata_high : rdata_low;
+  always_ff @(posedge clk) begin
+    if (read_stage[2]) begin
+      read_word <= reply_empty ? 32'd0 : reply_high ? rdata_high : rdata_low;
+    end
+  end
+
+  assign read_done = read_stage[3];
+  assign read_data = read_word;
 
   // --------------------------------------------------------------------------
   // Macros
