@@ -136,7 +136,18 @@ $$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco.odb: $$($(1))/8_eco.key
-	LEVEL=$(2) $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco.log
+	LEVEL=$(2) ECO_INPUT=8_route ECO_OUTPUT=8_eco $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco.log
+
+# A second round on the first round's routed database, for the paths that
+# its reroute and antenna repair moved.
+$$($(1))/8_eco_%.spef: $$($(1))/8_eco.odb flow/extract.tcl
+	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco_extract_$$*.log
+
+$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+	@$$(KEY) $$@ -- $$^
+
+$$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
+	LEVEL=$(2) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco2.log
 
 $$($(1))/final.odb: $$($(1))/$(4).odb flow/final.tcl
 	LEVEL=$(2) ROUTED=$(4) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
@@ -196,7 +207,7 @@ $(SITE)/5_timing.rpt: $(SITE)/5_placed.odb flow/timing.tcl $(SITE_SDC)
 	for mode in func shift; do LEVEL=mstg_site MODE=$$mode $(OPENROAD) flow/timing.tcl > $(SITE)/5_timing_$$mode.log; done
 	cat $(SITE)/5_timing_func.summary $(SITE)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_eco))
+$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_eco2))
 
 # One session for each corner's timing view; the slow one also writes the LEF.
 $(SITE)/mstg_site.lef: $(SITE)/final.odb $(foreach view,ss tt ff,$(SITE)/final_$(view).spef) flow/abstract.tcl $(SITE_SDC)
@@ -250,7 +261,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl,8_eco))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl,8_eco2))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

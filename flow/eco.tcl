@@ -9,14 +9,16 @@ set out $::env(BUILD_DIR)/$design_name
 set_thread_count $::env(THREADS)
 
 # Setup is repaired with a little to spare, on parasitics extracted as for
-# sign-off.
+# sign-off. Each round repairs the routed database of the round before.
 set eco_setup_margin 0.05
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
 
 read_physical $hardened_blocks
 read_corners $hardened_blocks
-read_db $out/8_route.odb
-read_spef -corner ss $out/8_route_ss.spef
-read_spef -corner ff $out/8_route_ff.spef
+read_db $out/$eco_input.odb
+read_spef -corner ss $out/${eco_input}_ss.spef
+read_spef -corner ff $out/${eco_input}_ff.spef
 set ::clock_tree_built 1
 read_sdc constraints/${design_name}_flow.sdc
 set_layer_parasitics
@@ -53,7 +55,7 @@ global_route -end_incremental -allow_congestion
 # ============================================================================
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-set drc_report $out/8_eco_drc.rpt
+set drc_report $out/${eco_output}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 
 # Diodes go into free sites only, with every other cell locked.
@@ -68,10 +70,10 @@ while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
   incr antenna_round
 }
-check_antennas -report_file $out/8_eco_antennas.rpt
+check_antennas -report_file $out/${eco_output}_antennas.rpt
 
 filler_placement $filler_cells
 check_placement
 global_connect
 
-write_db $out/8_eco.odb
+write_db $out/$eco_output.odb
