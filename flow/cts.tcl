@@ -47,6 +47,39 @@ if {$design_name eq "mstg_top"} {
     $inst setPlacementStatus PLACED
     set x [expr {$x + [[$inst getMaster] getWidth] + $row_height}]
   }
+
+  # A flip-flop that the tree builder leaves on a branch net, beside the
+  # buffers of the next level, is clocked a whole stage early (0.49 ns at ss
+  # on one broadcast register of run 11), so it moves to the nearest buffer
+  # of that level.
+  foreach net [$block getNets] {
+    set buffers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match *__clkbuf_* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend buffers [$iterm getInst]
+      } elseif {[regexp {__s?e?df} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      }
+    }
+    if {![llength $buffers]} continue
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $buffer
+          set nearest_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm X] getNet]
+      utl::info FLW 64 "[[$iterm getInst] getName] moved from [$net getName] to [[[$nearest findITerm X] getNet] getName]"
+    }
+  }
 }
 detailed_placement
 
