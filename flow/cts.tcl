@@ -51,13 +51,14 @@ if {$design_name eq "mstg_top"} {
   # A flip-flop that the tree builder leaves on a branch net, beside the
   # buffers of the next level, is clocked a whole stage early (0.49 ns at ss
   # on one broadcast register of run 11), so it moves to the nearest buffer
-  # of that level.
+  # of that level. The tree's dummy loads drive nothing and are left out.
   foreach net [$block getNets] {
     set buffers {}
     set flops {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[string match *__clkbuf_* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[string match *__clkbuf_* [$master getName]] && [[$iterm getMTerm] getName] eq "A" \
+          && [[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
         lappend buffers [$iterm getInst]
       } elseif {[regexp {__s?e?df} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend flops $iterm
