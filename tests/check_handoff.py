@@ -46,7 +46,7 @@ PROBLEM = re.compile(r"^(\[(ERROR|WARNING|CRITICAL)|Error|Warning|Traceback|term
 # ============================================================================
 
 def session(work, name, command, env=None, done_marker=None):
-    """Runs one tool session; returns its output lines and the first problem."""
+    """Runs one tool session and returns its output lines and the first problem."""
     log_path = os.path.join(work, f"{name}.log")
     try:
         result = subprocess.run(command, env={**os.environ, **(env or {})}, stdout=subprocess.PIPE,
@@ -73,7 +73,7 @@ def session(work, name, command, env=None, done_marker=None):
 
 
 def openroad_step(work, name, handoff, build_dir, views, env):
-    """One session of check_handoff.tcl; every view it covers must get a verdict."""
+    """One session of check_handoff.tcl, in which every view that it covers must get a verdict."""
     command = ["openroad", "-no_init", "-threads", "1", "-exit", "tests/check_handoff.tcl"]
     lines, problem = session(work, name, command, {"HANDOFF": handoff, "BUILD_DIR": build_dir, **env}, "HANDOFF DONE")
     results = []
@@ -94,7 +94,7 @@ def openroad_step(work, name, handoff, build_dir, views, env):
 # ============================================================================
 
 def dump_abstract(handoff, out):
-    """Runs inside openroad -python: what OpenROAD reads from the abstract."""
+    """Dumps what OpenROAD reads from the abstract, inside openroad -python."""
     import openroad
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd", "lef")
@@ -214,7 +214,7 @@ def check_abstract(work, handoff):
 # ============================================================================
 
 def dump_layout(gds, out):
-    """Runs in a session of its own: the layout as KLayout reads it."""
+    """Dumps the layout as KLayout reads it, in a session of its own."""
     import klayout.db as db
 
     layout = db.Layout()
@@ -256,6 +256,16 @@ def check_layout(work, handoff):
         failures.append("mstg_top holds no shapes of its own")
     with open(os.path.join(handoff, "netlist", "mstg_top.v")) as file:
         netlist = file.read()
+
+    # The site's layout must be the one that the abstract describes.
+    with open(os.path.join(handoff, "abstract", "mstg_site.lef")) as file:
+        size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", file.read(), re.MULTILINE)
+    site = dump["cells"].get("mstg_site")
+    if size is None:
+        failures.append("mstg_site.lef gives no SIZE")
+    elif site is not None and any(abs(float(value) - drawn) > 0.005 for value, drawn in zip(size.groups(), site["size"])):
+        failures.append(f"mstg_site is {site['size'][0]:.2f} x {site['size'][1]:.2f} um in the layout, "
+                        f"{size.group(1)} x {size.group(2)} um in the abstract")
     macros = []
     for name in MACROS:
         expected = len(re.findall(rf"^\s*{name}\s+\S+\s*\(", netlist, re.MULTILINE))
@@ -425,7 +435,8 @@ def main():
     if all(present[view] for view in ("abstract", "netlist", "timing", "parasitics", "constraints")):
         for level in LEVELS:
             for corner, mode in [(corner, "func") for corner in CORNERS] + [("ss", "shift")]:
-                views = ["parasitics", "constraints"] + (["timing"] if level == "mstg_top" else [])
+                views = (["netlist"] if (corner, mode) == ("ss", "func") else []) + ["parasitics", "constraints"] \
+                    + (["timing"] if level == "mstg_top" else [])
                 tasks.append(lambda level=level, corner=corner, mode=mode, views=views: openroad_step(
                     work, f"timing_{level}_{corner}_{mode}", handoff, build_dir, views,
                     {"STEP": "timing", "LEVEL": level, "CORNER": corner, "MODE": mode}))

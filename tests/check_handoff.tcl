@@ -108,6 +108,16 @@ if {$step eq "timing"} {
   }
   read_verilog $handoff/netlist/$level.v
   link_design $level
+  if {$corner_key eq "ss" && $mode eq "func"} {
+    set cells [llength [get_cells *]]
+    set scan_flops [llength [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]
+    if {$scan_flops == 0} {
+      verdict 0 netlist "$level.v holds no scan flop"
+    } else {
+      verdict 1 netlist "$level.v: $cells cells, $scan_flops scan flops"
+    }
+  }
+
   read_spef $handoff/parasitics/${level}_$corner_key.spef
 
   # A driver without parasitics counts only where its net has a load, since
