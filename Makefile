@@ -261,7 +261,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl,8_eco2))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_eco2))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.
@@ -433,10 +433,11 @@ STA             := sta -no_init -no_splash -threads $(THREADS) -exit
 SPEF_CORNERS    := ss_100C_1v60 ff_n40C_1v95
 CASES_OUT       := $(TARGETS_OUT)/cases
 LATE_TOP        := $(CASES_OUT)/late_site_clock/mstg_top
+SLOW_TOP        := $(CASES_OUT)/slow_site_input/mstg_top
 HOLD_SITE_DB    := $(CASES_OUT)/extra_hold_buffers.odb
 TARGETS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: targets targets-timing targets-area targets-bad check-htree check-htree-bad
+.PHONY: targets targets-timing targets-area targets-bad site-budgets site-budgets-bad check-htree check-htree-bad
 
 # Every check runs, and the target fails after the last one if any missed.
 targets:
@@ -458,6 +459,18 @@ targets-timing:
 	done; \
 	grep -h -E '^(PASS|FAIL) |: (PASS|FAIL), |^Error' $(TARGETS_OUT)/flat_timing_*.log \
 	  $(TARGETS_OUT)/boundary_top_*.log $(TARGETS_OUT)/clock_targets_*.log; \
+	exit $$failed
+
+# Each site's port budgets in the site SDC against its placement in the
+# flat view, at each corner
+site-budgets:
+	@mkdir -p $(TARGETS_OUT)
+	@failed=0; \
+	for corner in ss ff; do \
+	  export CORNER=$$corner SITE_LAYOUT=$(SITE_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) SITE_VIEWS=$(SITE_VIEWS) OUT_DIR=$(TARGETS_OUT); \
+	  VIEW=flat $(STA) tests/site_budgets_flat.tcl > $(TARGETS_OUT)/site_budgets_$$corner.log 2>&1 || failed=1; \
+	done; \
+	grep -h -E '^(PASS|FAIL) |: (PASS|FAIL), |^Error' $(TARGETS_OUT)/site_budgets_*.log; \
 	exit $$failed
 
 targets-area:
@@ -489,6 +502,22 @@ targets-bad:
 	    done; \
 	  done < tests/cases/$$case.expect; \
 	done
+
+# The budget check must reject the top's SPEF with a resistive via at
+# u_site2's cfg_we pin, on that placement alone, as its .expect file lists.
+site-budgets-bad:
+	@mkdir -p $(SLOW_TOP)/layout $(SLOW_TOP)/parasitics
+	ln -sf $(abspath $(TOP_LAYOUT))/layout/final.v $(SLOW_TOP)/layout/final.v
+	for corner in $(SPEF_CORNERS); do \
+	  tclsh tests/cases/slow_site_input.tcl $(TOP_LAYOUT)/parasitics/$$corner.spef $(SLOW_TOP)/parasitics/$$corner.spef; \
+	done
+	! $(TARGETS_MAKE) site-budgets TARGETS_OUT=$(CASES_OUT)/slow_site_input TOP_LAYOUT=$(SLOW_TOP)
+	@while read -r logs pattern; do \
+	  for log in $(CASES_OUT)/slow_site_input/$$logs; do \
+	    grep -q -E -e "$$pattern" $$log || { echo "$$log: no line matches $$pattern"; exit 1; }; \
+	    echo "rejected: slow_site_input, $$(basename $$log): $$pattern"; \
+	  done; \
+	done < tests/cases/slow_site_input.expect
 
 # The H-tree nets' drawn wiring in the top's final DEF, and a copy with the
 # trunk moved to met3, which the check must reject

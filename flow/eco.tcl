@@ -28,6 +28,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set block [ord::get_db_block]
 
+# The top's drawn H-tree is balanced on the extracted layout first.
+if {$design_name eq "mstg_top"} {
+  source flow/htree_trim.tcl
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -884,16 +884,31 @@ foreach leaf {0 1 2 3} {
 }
 set heaviest [tcl::mathfunc::max {*}[lmap plan $leaf_plans {lindex $plan 5}]]
 set leaf_loads {}
+set lane [to_dbu $htree_trim_lane]
+set half [to_dbu 0.8]
 foreach plan $leaf_plans {
   lassign $plan net track branches west east load
   set stub [to_dbu [expr {($heaviest - $load) / [unit_capacitance met5]}]]
-  if {$east + $stub <= $row_east} {
+  set side [expr {$row_east - $east >= $west - $row_west ? 1 : -1}]
+  if {$side > 0} {
     set east [expr {$east + $stub}]
   } else {
     set west [expr {$west - $stub}]
   }
   draw_net $net $track $branches $west $east
   lappend leaf_loads [$net getName] [format "%.1f fF drawn, %.0f um stub" [expr {1000 * $load}] [to_microns $stub]]
+
+  # The track beyond the stub is kept free of routing, so that the stub can
+  # be lengthened on the routed layout.
+  if {$side > 0} {
+    set x0 [expr {$east + $half}]
+    set x1 [expr {min($row_east, $east + $lane)}]
+  } else {
+    set x0 [expr {max($row_west, $west - $lane)}]
+    set x1 [expr {$west - $half}]
+  }
+  odb::dbObstruction_create $block [layer_named met5] $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]
+  odb::dbIntProperty_create $net htree_side $side
 }
 foreach {name load} $leaf_loads {
   utl::info FLW 77 "$name: $load"

@@ -274,6 +274,12 @@ proc draw_net {net track_y branches west east} {
   foreach x [lrange $xs 1 end] {
     dict set at $x [wire_to $x $track_y]
   }
+
+  # The spine's ends, for the balancing stubs trimmed on the routed layout
+  foreach {key value} [list htree_track $track_y htree_west [lindex $xs 0] htree_east [lindex $xs end] \
+      htree_west_junction [dict get $at [lindex $xs 0]] htree_east_junction [dict get $at [lindex $xs end]]] {
+    odb::dbIntProperty_create $net $key $value
+  }
   foreach branch $branches {
     lassign $branch kind iterm points run_x bridge_y
     lassign $points px py x1 y1 x2 y2
@@ -294,12 +300,10 @@ proc draw_net {net track_y branches west east} {
   wire_end
 }
 
-# Capacitance of a spine and its branches from the layers' unit values,
-# for balancing the leaf loads
+# Capacitance of a spine and its branches, for balancing the leaf loads, at
+# the layers' extracted capacitance per micron
 proc unit_capacitance {layer_name} {
-  set layer [layer_named $layer_name]
-  set width [to_microns [$layer getWidth]]
-  return [expr {[$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance]}]
+  return [dict get $::htree_wire_capacitance $layer_name]
 }
 
 proc drawn_capacitance {track_y branches west east} {

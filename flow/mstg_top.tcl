@@ -151,8 +151,17 @@ set htree_direct_reach      30.0
 set htree_bridge_length     4.6
 set htree_macro_clearance   1.0
 
-# Leaf loads are balanced with the tap buffer's input capacitance at ss (pF)
+# Leaf loads are balanced at placement with the tap buffer's input
+# capacitance at ss and the extracted capacitance of the drawn wires (pF and
+# pF/um; the layers' own unit values read 4 times too low against the
+# extracted spines), then trimmed in each ECO round on the extracted layout:
+# a stub grows by the leaf's lateness over the leaf buffer's slope at ss
+# (ns/pF), within a kept lane of the track (um).
 set htree_pin_capacitance   0.00745
+set htree_wire_capacitance  {met4 0.00028 met5 0.00038}
+set htree_trim_slope        1.03
+set htree_trim_lane         1200.0
+set htree_trim_tolerance    0.005
 
 # Taps: a buffer of the leaves' own type north of each site's clock pin (its
 # run keeps clear of the site below), and one for each sink group of a
