@@ -381,14 +381,16 @@ proc place_clear {name master_name x y tracks} {
 }
 
 # One met5 track for each H-tree net near the trunk's height, reserved along
-# the whole row
+# the whole row. The tracks stand a gcell apart, since packed on adjacent
+# tracks they took every met5 track of four gcell rows in the boundary strip,
+# which overflowed in global routing.
 set track_y {}
 set wanted $trunk_y
 foreach level {trunk_0 root level1_0 level1_1 leaf_0 leaf_1 leaf_2 leaf_3} {
   set track [free_track $wanted $row_west $row_east]
   add_obstacle met5 $row_west [expr {$track - [to_dbu 0.8]}] $row_east [expr {$track + [to_dbu 0.8]}] clk_htree_$level
   dict set track_y $level $track
-  set wanted [expr {$track + [to_dbu 3.4]}]
+  set wanted [expr {$track + [to_dbu $htree_track_step]}]
 }
 
 # Trunk east at the port's height to the root, then a balanced tree of the

@@ -147,6 +147,7 @@ set htree_trunk_offset      10.0
 # than the direct reach from their track take a run and a met5 bridge of
 # the given length, and runs keep the clearance from macros and sites.
 set htree_column_step       2.76
+set htree_track_step        6.8
 set htree_direct_reach      30.0
 set htree_bridge_length     4.6
 set htree_macro_clearance   1.0
@@ -160,7 +161,7 @@ set htree_macro_clearance   1.0
 set htree_pin_capacitance   0.00745
 set htree_wire_capacitance  {met4 0.00028 met5 0.00038}
 set htree_trim_slope        1.03
-set htree_trim_lane         1200.0
+set htree_trim_lane         600.0
 set htree_trim_tolerance    0.005
 
 # Taps: a buffer of the leaves' own type north of each site's clock pin (its
