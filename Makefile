@@ -504,7 +504,8 @@ targets-bad:
 	done
 
 # The budget check must reject the top's SPEF with a resistive via at
-# u_site2's cfg_we pin, on that placement alone, as its .expect file lists.
+# u_site2's cfg_we pin and keep the other placements' same budget, as the
+# .expect file lists.
 site-budgets-bad:
 	@mkdir -p $(SLOW_TOP)/layout $(SLOW_TOP)/parasitics
 	ln -sf $(abspath $(TOP_LAYOUT))/layout/final.v $(SLOW_TOP)/layout/final.v
@@ -515,7 +516,7 @@ site-budgets-bad:
 	@while read -r logs pattern; do \
 	  for log in $(CASES_OUT)/slow_site_input/$$logs; do \
 	    grep -q -E -e "$$pattern" $$log || { echo "$$log: no line matches $$pattern"; exit 1; }; \
-	    echo "rejected: slow_site_input, $$(basename $$log): $$pattern"; \
+	    echo "matched: slow_site_input, $$(basename $$log): $$pattern"; \
 	  done; \
 	done < tests/cases/slow_site_input.expect
 
