@@ -450,45 +450,65 @@ over the sites.
 9 Clocking
 ==========
 
-The core clock enters on the west edge and runs east, through one repeater, to the root of a
-three-level H-tree at the centre of the site row, built by script (``flow/htree.tcl``) from
-``clkbuf_16`` cells placed at computed coordinates and fixed. Each leaf sits above the centre of its
-site and drives the site's clock tap through a branch buffer, and the top taps of its quarter
-through branch buffers of their own. Top sinks are grouped by quarter and band (boundary strip,
-core band, north strip), a group that reaches farther than 900 um is split, and each group's tap
-sits at its centroid. Clock gates and SRAM clock pins get taps of their own, and the pattern
-link's port registers get a tap at the receiver column. CTS builds only below the taps
-(``clock_tree_synthesis -clk_nets``). Delay cells in front of each tap match the tap arrivals, and
-delay stages below each top tap bring its earliest register to the site's earliest, read from the
-site's timing view.
+The core clock enters on the west edge at the boundary strip's height and is carried by an H-tree
+of ``clkbuf_16`` cells, built and drawn by script (``flow/htree.tcl``, ``flow/htree_wires.tcl``):
+one trunk buffer beside the port, the root at the centre of the site row, two level-1 nodes over
+the centres of the site pairs and four leaves over the site centres. Every leaf ends in buffers
+of the same type: one just north of its site's clock pin, and one tap buffer for each sink group
+of its quarter, at the end of a drawn run. Every branch from the root to a tap therefore carries
+the same cells in the same order, and the taps are matched by structure and wire, not by delay
+cells, whose delay scales differently from a buffer's between the corners. A tap is a site's
+clock pin or the output of a top tap buffer.
 
-The H-tree's nets are routed with the other clock nets on met1 to met5. The global router has no
-layer range for single nets, so holding them to met4 and met5 needs pre-routed wires, which the
-flow does not build yet. On the routed top these nets wander over met1 to met4, so the taps arrive
-6.2 to 7.6 ns after the clock at ss and spread by 1.4 to 1.7 ns (run 10).
+The H-tree's nets are drawn, not routed. Horizontal runs lie on met5 at its 1.6 um width, one
+track for each net a gcell apart between the met5 straps of the boundary strip, and vertical runs
+on met4 at 0.3 um, clear of the met4 straps. Each buffer pin is reached by a via stack from li1
+with steps on met1 and met3 for their minimum areas. A met4 piece that reaches a gate is a short
+stub, and the long met4 runs join the net on met5 only, so that no gate sees them alone when met4
+is etched. Each net keeps its drawing twice: as regular wiring, which extraction reads, and as
+special wiring of the same shapes, which both routers leave in place and route around. A check of
+the project's own (``make check-htree``) holds every H-tree net to met4 and met5 apart from the pin
+stacks.
+
+Top sinks are grouped by quarter, in the boundary strip and above it. Sinks north of the core
+band are reached through the gaps of the pattern-buffer row by the tree below the core band's tap,
+since runs of their own would load one leaf far more than another, and a group that reaches
+farther than 1,200 um is split. Below each tap the group's registers hang in clusters of at most
+120 sinks and 250 um on part buffers, and its clock gates and SRAM clock pins on the tap net
+itself. The tree builder builds only below these (``clock_tree_synthesis -clk_nets``), and each
+cluster, gate and SRAM pin is then padded with tap buffers, the last one of a smaller size, until
+the middle of its registers' insertion meets the middle of the site's, read from the site's timing
+view. Every top core register, the pattern link's port registers included, is so clocked at the
+depth of the site's registers.
+
+The leaf loads differ with the runs of each quarter. They are balanced with met5 stubs on the
+leaf spines at placement, and the stubs are lengthened on the extracted layout in each ECO round,
+into a lane of the leaf's track kept free of routing, until the four leaves' taps arrive together
+at ss.
 
 The site's own tree is built by the tree builder from the clock pin at the middle of its north
 edge. Its first two buffers stand beside the pin, its leaves drive up to 40 sinks, and the 16
-clock gates get a tree of their own. At 5,334 sinks and the clock slew limit of 150 ps at tt, a
-leaf clkbuf_16 drives about 40 sinks, so the tree needs three buffer stages below the split
-between registers and gates, and each stage takes 0.37 to 0.55 ns at ss. The tree is therefore
-2.0 to 2.3 ns deep at ss (run 09), not the 0.9 ns of the budget below, and the core skew limit is
-missed while the pattern link's registers stay at tap level.
+clock gates get a tree of their own. A flip-flop that the tree builder leaves on a branch net is
+moved to the nearest buffer of the next level, since it would be clocked a whole stage (about
+0.5 ns at ss) early.
 
-The clock budget at the slow corner is listed below. The subtrees were to be held to 0.9 ns so
-that the pattern link's port registers, clocked 0.4 to 0.5 ns after the taps, stay within 500 ps
-of the site clock pins and within the core skew limit together.
+The clock budget at the slow corner is listed below. It is derived from the kit's Liberty tables
+and the site's measured tree: a ``clkbuf_16`` stage driving one drawn span takes 0.3 to 0.5 ns at
+ss, and the site's tree is about 2.1 ns deep from its clock pin.
 
 =====================================================  ==========  =========
 Item                                                   Plan        Limit
 =====================================================  ==========  =========
-Port to taps (trunk and H-tree)                        2.5 ns
-Tap to flip-flops, site and top subtrees               0.9 ns
-Link port registers after the taps                     0.4-0.5 ns
-Insertion to any flip-flop                             3.4 ns      6.0 ns
+Port to taps (trunk, root, level 1, leaf, tap buffer)  3.0 ns
+Tap to flip-flops, site tree and top subtrees          2.1 ns
+Insertion to any flip-flop                             5.1 ns      6.0 ns
 Tap-to-tap spread (all taps), extracted, ss and ff     50 ps       100 ps
-Skew across the core domain, port registers included   0.5 ns      0.6 ns
+Skew across the core domain, every core flip-flop      0.45 ns     0.6 ns
 =====================================================  ==========  =========
+
+Boundary paths diverge at a leaf, so OCV acts on the site tree and the top subtree below it,
+about 5% of 4.2 ns (0.21 ns) at ss, which hold buffers on the top side cover. Paths from the central broadcast to the four sites diverge at the root and
+carry the OCV of the levels below it as well, about 0.45 ns at ss; they are long by construction.
 
 The ``reg_clk`` tree is a small tree at the west end. Clock gates are instances of a wrapper around
 ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``.
@@ -505,9 +525,11 @@ straps and to the SRAMs' rings. The IR-drop limit of 3% per rail is shared as 2.
 =======
 
 Both levels have full scan. Each site has four chains, brought out as site ports; the top wires them
-to top-level scan ports and adds four ``core_clk`` chains and one ``reg_clk`` chain, 21 in all. The
-site's 5,334 flip-flops make its chains 1,333 and 1,334 long, longer than the planned 1,000,
-because the plan fixes four site chains. Chains are stitched by location, never mix clock domains and
+to top-level scan ports and adds four ``core_clk`` chains and one ``reg_clk`` chain, 21 in all.
+The chain length is set by the tester's shift time: a chain holds at most 1,400 flip-flops,
+which load in 56 us at the 25 MHz shift clock. The site's 5,334 flip-flops over its four fixed
+chains give the longest chains of the design (1,333 and 1,334, 53.4 us), and the top's core
+chains hold about 1,130. Chains are stitched by location, never mix clock domains and
 never end on a synchronizer's first stage. In scan shift ``scan_en`` and ``test_mode`` are 1; with
 ``test_mode`` high the reset synchronizers pass the reset pins straight through, and the site
 ignores ``rst_n``.

@@ -207,13 +207,15 @@ set groute_repair           1
 # beside macro pins, and took 8.5 of the route's 10 minutes (run 09).
 set route_congestion_iterations 15
 
-# Antennas are repaired on the guides, so that the diodes are legalized
-# with the placement before the detailed route, and the routed nets get one
-# round more. Repair on the routed nets alone had taken 7,325 diodes on
-# 1,396 nets and left the router far from converging (run 10).
-set antenna_iterations      5
+# The routed top gets its diodes in the ECO rounds, where every other cell
+# stays locked and only the changed nets are routed again. Repair on the
+# guides placed 4,159 diodes and then spent over 15 minutes single-threaded in
+# its incremental route, as it had for 75 minutes in run 09; the detailed
+# route's own rounds move cells and left the router far from converging
+# (7,325 diodes on 1,396 nets, run 10).
+set antenna_iterations      0
 set antenna_ratio_margin    30
-set antenna_route_rounds    1
+set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 2 : 0}]
 
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12

@@ -48,6 +48,14 @@ name = "shift"
 sdc  = ["constraints/mstg_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port registers clocked apart
+# ----------------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_site0", "u_site1", "u_site2", "u_site3"]
+reason = "a site's clock pin leads its own registers by the site's insertion, which its timing view carries as the clock tree path (about 2.0 ns at ss); every top core register, the pattern link's port registers included, is clocked at the site registers' depth, so the sites' pins stand that far before the top's port registers"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
