@@ -8,7 +8,8 @@ Apapane-MSTG plan review
 
 The plan was reviewed before design work by working concrete cases through it. Findings R1 to
 R10 came from the first review and were fixed in the plan.
-R11 to R16 came from a second review of the plan and were fixed in the specification. Each
+R11 to R16 came from a second review of the plan and were fixed in the specification, and R17 to
+R21 from a review of the plan's revision at RTL freeze. Each
 finding is listed below with its failing case, severity, fix and the test or run that covers it.
 A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -131,3 +132,45 @@ The findings are listed below.
        counted in the core skew.
      - Skew figures after the clock tree; run 09: the site's own tree is 1.9 to 2.1 ns deep at
        ss, not 0.9 ns, so core skew is 1.92 ns (not met); site port skew 83 ps
+   * - R17
+     - The pattern link's port registers, clocked at tap level, stand about 2 ns before every
+       other core flip-flop, which is clocked at tap plus the 1.9 to 2.1 ns site tree; the core
+       skew is then about 2 ns at ss against 0.6 ns.
+     - High
+     - Every top core register, the link registers included, is padded below its tap to the
+       site registers' depth. The sites' clock pins, which lead their registers by the insertion
+       that the site's timing view carries, are listed as clocked apart for the sign-off's port
+       register check.
+     - The core skew script over every core flip-flop at ss and ff, and the sign-off's clocks
+       check, on the routed top (run 12)
+   * - R18
+     - Each leaf drives its site tap and its quarter's top taps, whose runs reach 340 to 1,300 um,
+       so leaf 3 (with the receiver column) arrives about 185 ps after leaf 0 and the site clock
+       pin sees about 0.48 ns of slew at tt.
+     - High
+     - Every leaf ends in buffers of one type: one north of its site's clock pin and one at the
+       end of each top tap's drawn run. Sinks north of the core band join the core band's tap, so
+       that each leaf carries at most three runs, and the leaf loads are balanced with met5 stubs.
+     - The tap-spread script at ss and ff, extracted, and the sign-off's clock slew at tt (run 12)
+   * - R19
+     - The plan's 1.8 ns from the port to the taps is below what the kit's buffers give over the
+       drawn spans (2.3 ns, and 2.8 to 3.2 ns with the tap runs).
+     - Medium
+     - The clock budget is derived again from the kit's Liberty tables and the site's measured
+       tree: one trunk stage, a root, two level-1 nodes and four leaves of ``clkbuf_16``.
+     - The insertion script at ss and ff on the routed top (run 12)
+   * - R20
+     - The locked site outline of 555,000 um2 holds 52% only up to 284,300 um2 of cells, while the
+       frozen site already places about 284,400 um2.
+     - Medium
+     - The site is sized for 280,000 um2 of placed cells at 52% (738.76 x 739.84 um), within the
+       locked range of 525,000 to 580,000 um2; the top widens to 3,456.76 um.
+     - The utilization script on the final site, within two points of 52%, and the sign-off goal
+       on die_area_um2 at both levels (run 11)
+   * - R21
+     - Eight timing sets are below the planned 16.
+     - Not a fault
+     - No change. The sizing parameter is set within its accepted range of 8 to 24 to come nearest
+       the planned size of the top logic: 8 sets give 11,925 cells against the planned 11,000, and
+       16 sets 13,067. The top keeps every unit at an accepted configuration.
+     - Not applicable

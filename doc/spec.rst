@@ -399,37 +399,42 @@ Macro                                  Count  Size (um)        Use
 8.1 Site
 --------
 
-The site outline is 639.86 x 696.32 um (aspect 1.09), and its synthesized cell area of
-201,565 um2 fills 46% of the core. At the planned 52% the core was 73% full once scan flip-flops,
-repair and the clock tree were added, and global routing overflowed (run 07), so the outline was
-widened to 640 um and the top's site pitch to 660 um. Scan flip-flops and taps bring the floorplan
-to 56.1%, placement with repair to 61.5% and the clock tree to 63.5% (run 09). Its 416 vernier pins sit on
-the south edge in the vernier pin order at a pitch of 1.38 um, so each channel has a 35.9 um slice
-of the edge. The 136-bit broadcast, the clock tap (at the centre), control, configuration, results
-and scan sit on the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
+The site outline is 738.76 x 739.84 um (aspect 1.001), with a core of 733.24 x 734.40 um. The
+core is sized for the placed cell area of the frozen site at 52% placement utilization: 280,000
+um2 of standard cells (scan flip-flops, taps, diodes, repair, clock and hold buffers, with fillers
+and decaps left out), against the 275,322 um2 that the routed site of run 09 held. Sized from the
+synthesized area at 52%, the core was 73% full after the clock tree and global routing overflowed
+(run 07). The die's width is a whole number of met4 pitches (0.92 um), so that the top can place
+every copy with its pins on the top's own tracks. The 416 vernier pins sit on the south edge in
+the vernier pin order, each on the met2 track nearest its even position at a step of 1.747 um, so
+the gaps between them are 1.38 and 1.84 um and each channel has a 45.4 um slice of the edge. The
+136-bit broadcast, the clock tap (at the centre), control, configuration, results and scan sit on
+the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
 
 Each channel's column (its deskew registers, adders, carry and code registers, expect line and
 compare, with its own copies of the time base and the compare latency) is fenced above its slice
-for global placement, from 16 um above the south edge to the band under the north edge, with 3 um
-lanes between the fences. The fences are released after global placement, so that repair and
+for global placement at 55% density, from 16 um above the south edge, with 3 um lanes between the
+fences. The fences are released after global placement, so that repair and
 clock buffers can be placed beside their loads. The broadcast registers, accumulator,
 configuration and match logic take the band along the north edge and the strips at the sides.
 
 8.2 Top
 -------
 
-The top is 3,040 x 1,909 um. Its width is set by the pattern-buffer row (four 683.1 um macros
-with 60 um between them) and an east channel of about 80 um for the write route. The boundary
-strip is 240 um high rather than the plan's 80 um: the log macros block met1 to met4 over the west
-half of the core band, and 600 to 830 nets cross there between the register file, the fail merge
-and the site interfaces, more than the tracks of an 80 or 160 um strip hold (runs 04 and 05). The
-bands are listed from south to north.
+The top is 3,456.76 x 1,950.24 um (6.74 mm2). Its width holds the site row (four 738.76 um sites at
+x = 20.24 + 759.00 k, origins on the met4 pitch) and the receiver column of 380 um east of it, and
+the pattern-buffer row (four 683.1 um macros with 60 um between them) starts 40 um east of the
+core's west edge, so that the west macro's side pins face a channel. The boundary strip is 240 um
+high rather than the plan's 80 um: the log macros block met1 to met4 over the west part of the
+core band, and 600 to 830 nets cross there between the register file, the fail merge and the site
+interfaces, more than the tracks of an 80 or 160 um strip hold (runs 04 and 05). The bands are
+listed from south to north.
 
 =====================  ===========  =================================================================
 Band                   Height (um)  Content
 =====================  ===========  =================================================================
 South I/O strip        20           port buffers for the vernier and link pins
-Site row               699          ``u_site0`` to ``u_site3`` at x = 20 + 660 k; receiver column east
+Site row               740          ``u_site0`` to ``u_site3`` at x = 20.24 + 759.00 k; receiver column east
 Boundary strip         240          H-tree leaves, per-site interfaces above each site
 Core band              440          fail-log macros at the west end, sequencer, timing sets, merge
 Pattern-buffer row     417          four 512x32 macros, flipped (FS), 60 um apart
@@ -440,8 +445,9 @@ Exclusive placement fences hold the pattern receiver in its column east of the s
 site interface and repeater bank in the boundary strip above its site, and the pattern-buffer
 write pipeline in the north strip; the sequencer, timing sets, central broadcast register, fail
 merge and register file are placed freely in the core band. Channels between partitions are at
-most 25 um. Every macro has a halo, and the channels between macros carry soft placement
-blockages. A soft blockage also keeps global placement out of the boundary strip from 300 um east
+most 25 um. Every macro has a halo, and the channels between macros carry hard placement
+blockages, since soft ones held off global placement only and legalization then put the log's port
+logic between the log macros (run 12). A soft blockage also keeps global placement out of the boundary strip from 300 um east
 of the core's west edge to the east halo of the log macros, so that the sequencer, timing sets,
 broadcast and fail merge settle east of the log macros and only the register port, the register
 file and the log's port logic stay at the west end (run 09). Routing uses met1 to met5, with met5

@@ -140,8 +140,10 @@ foreach inst [concat $pattern_macros $log_macros $sites] {
   block_area [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo}] 0
 }
 
-# Soft blockages keep logic out of the channels between neighbouring macros,
-# whose mouths would otherwise overflow in global routing.
+# Hard blockages keep cells out of the channels between neighbouring macros,
+# whose mouths would otherwise overflow in global routing. Soft ones held off
+# global placement only, and legalization then put the log's port logic
+# between the log macros (26 cells in run 12).
 proc block_channels {instances} {
   set previous ""
   foreach inst $instances {
@@ -149,7 +151,7 @@ proc block_channels {instances} {
       set left  [$previous getBBox]
       set right [$inst getBBox]
       block_area [microns [$left xMax]] [microns [expr {max([$left yMin], [$right yMin])}]] \
-        [microns [$right xMin]] [microns [expr {min([$left yMax], [$right yMax])}]] 1
+        [microns [$right xMin]] [microns [expr {min([$left yMax], [$right yMax])}]] 0
     }
     set previous $inst
   }

@@ -21,12 +21,17 @@ set hold_pattern {^hold\d+$}
 # Fillers come from filler_placement, which names them FILLER_<row>_<n>.
 set filler_pattern {^FILLER_}
 
-# The flow's own ceilings on placed utilization
+# The site is held to the specification's placement utilization, the top to
+# the flow's own ceiling.
 set ceilings {}
 foreach level {mstg_site mstg_top} {
   source flow/$level.tcl
   dict set ceilings $level $max_placed_utilization
+  if {$level eq "mstg_site"} {
+    set site_utilization $core_utilization
+  }
 }
+set site_utilization_tolerance 2.0
 
 # ============================================================================
 # Databases
@@ -144,11 +149,14 @@ say ""
 
 check hold_buffers:share [expr {$total_share < $hold_share_limit}] \
   [format "%.2f%% of the assembled standard-cell area, limit %.0f%%" $total_share $hold_share_limit]
-foreach level {mstg_site mstg_top} {
-  set ceiling [expr {100.0 * [dict get $ceilings $level]}]
-  check utilization:$level [expr {[dict get $utilization $level] <= $ceiling}] \
-    [format "%.1f%% with macros, flow ceiling %.0f%%" [dict get $utilization $level] $ceiling]
-}
+set placed [expr {100.0 * [dict get $site cells] / [dict get $site core]}]
+set planned [expr {100.0 * $site_utilization}]
+check utilization:mstg_site [expr {abs($placed - $planned) <= $site_utilization_tolerance}] \
+  [format "%.1f%% of the core placed (fillers and decaps left out), %.0f%% within %.0f points" \
+    $placed $planned $site_utilization_tolerance]
+set ceiling [expr {100.0 * [dict get $ceilings mstg_top]}]
+check utilization:mstg_top [expr {[dict get $utilization mstg_top] <= $ceiling}] \
+  [format "%.1f%% with macros, flow ceiling %.0f%%" [dict get $utilization mstg_top] $ceiling]
 
 set missed {}
 foreach entry $checks {

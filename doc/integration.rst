@@ -1,0 +1,423 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst: Apapane-MSTG site integration notes
+.. ----------------------------------------------------------------------------
+
+==============================
+Apapane-MSTG integration notes
+==============================
+
+The site partition ``mstg_site`` is hardened once and placed four times in the top level
+``mstg_top``. Every copy has the same netlist, layout and views. The top clocks the copies from an
+H-tree, joins their supply straps to its met5 grid and carries their edge codes and comparator
+returns straight south to the vernier pins. Over a site the top routes on met5 only, apart from its
+wires into the site pins. Function and ports are given in the Apapane-MSTG specification and the
+Apapane-MSTG interface specification.
+
+1 Outline and placement
+=======================
+
+The site is 738.76 x 739.84 um, and its core of 733.24 x 734.40 um lies 2.76 um inside the west and
+east edges and 2.72 um inside the south and north edges. The core is sized for 280,000 um2 of
+placed cells at 52% utilization. The width is 803 pitches of met4 (0.92 um), so the west and east
+edges lie on the met4 pitch, and the height is 272 rows of 2.72 um.
+
+The four placements are listed below. Their origins are x = 20.24 + 759.00 k um for ``u_siteK`` and
+y = 27.20 um, on the met4 pitch and on the rows above the south I/O strip, so every site pin lies
+on a routing track of the top. Every copy is placed R0, so the pins of all four stand in the same
+order.
+
+==========  ===========  =============  =============
+Instance    Orientation  Origin x (um)  Origin y (um)
+==========  ===========  =============  =============
+u_site0     R0           20.24          27.20
+u_site1     R0           779.24         27.20
+u_site2     R0           1,538.24       27.20
+u_site3     R0           2,297.24       27.20
+==========  ===========  =============  =============
+
+The 759.00 um pitch leaves channels of 20.24 um between neighbouring sites. Each site has a hard
+halo of 2 um and each SRAM macro one of 10 um, and the channels between neighbouring sites and
+between neighbouring macros carry soft placement blockages. The receiver column lies east of
+``u_site3``, from x = 3,056.24 um to the east edge of the core at 3,436.66 um.
+
+The routing layers of the two levels are listed below.
+
+============  ============  ===============================================================
+Level         Layers        Use
+============  ============  ===============================================================
+mstg_site     met1 to met4  signal pins on met2 (0.30 x 1.00 um) at the north and south edges,
+                            supply pins on met4
+mstg_top      met1 to met5  met5 over the sites, met2 into the site pin openings
+============  ============  ===============================================================
+
+The abstract obstructs li1 and met1 to met4 over the whole site except for an opening at each met2
+pin. An opening is one spacing wider than its pin on either side and reaches a spacing and half a
+wire past the inner end of the pin. A top wire to a site pin must therefore enter straight from the
+edge on met2 and end inside the opening, because the site routes other nets on the tracks right
+beside its pins.
+
+2 Clock
+=======
+
+2.1 Clock pin and site tree
+---------------------------
+
+The clock pin ``core_clk`` is on met2 at the centre of the north edge (x = 369.46 to 369.76 um),
+between the two halves of the broadcast. Its input capacitance is 28.7 fF at ss, 28.4 fF at tt and
+28.3 fF at ff. The tree inside the site is built from this pin by the tree builder, with its first
+two buffers beside the pin, leaves of up to 40 sinks and a separate tree for the 16 clock gates.
+
+The arrival of the rising clock at the site registers, measured from the clock pin, is listed
+below. The figures are those of run 11, taken from the minimum and maximum clock-tree paths of the
+site timing views.
+
+================  =============  ===========  ==========
+Corner            Earliest (ns)  Latest (ns)  Width (ns)
+================  =============  ===========  ==========
+ss_100C_1v60      1.699          2.187        0.488
+tt_025C_1v80      0.969          1.248        0.279
+ff_n40C_1v95      0.650          0.836        0.186
+================  =============  ===========  ==========
+
+The views carry the tree as these two arcs, so a top timed with them sees each site pin lead the
+site registers by this insertion. Every top core register, the port registers of the pattern link
+included, is clocked at the middle of this window. For that reason the sign-off configuration of
+the top lists the four sites as clocked apart from its port registers.
+
+2.2 H-tree
+----------
+
+The four site clock pins are taps of the ``core_clk`` H-tree, which the top builds and draws by
+script (flow/htree.tcl and flow/htree_wires.tcl) as the Apapane-MSTG specification, section 9,
+describes. The tree runs from the port on the west edge through one trunk buffer, the root at the
+centre of the site row, two level-1 nodes over the centres of the site pairs and four leaves over
+the site centres, and every buffer from the root to a tap is a ``sky130_fd_sc_hd__clkbuf_16``. Each
+leaf ends in a buffer of that type about 10 um north of the clock pin of its site, beyond the halo,
+and in one tap buffer for each group of top sinks in its quarter. Every branch from the root to a
+tap therefore carries the same cells in the same order. A tap is a site clock pin or the output of
+a top tap buffer.
+
+The H-tree nets are drawn, with horizontal runs on met5 at 1.6 um, vertical runs on met4 at 0.3 um
+and via stacks to the buffer pins. Each net also keeps its shapes as special wiring, so both
+routers leave it in place, and any routing or ECO at chip level must do the same. The leaf loads
+are balanced with met5 stubs on the leaf spines, which the ECO rounds lengthen on the extracted
+layout until the taps of the four leaves arrive together at ss. ``make check-htree`` holds every
+H-tree net to met4 and met5 apart from its pin stacks.
+
+**Figures at hand-off are listed in section 9.**
+
+3 Port budgets
+==============
+
+Every site port is timed against a budget for its path outside the site. The budgets are external
+delays relative to the mean clock arrival at the site registers, taken at the register whose
+arrival lies nearest the mean at every corner, and one set serves all four placements. The budgets
+of constraints/mstg_site.sdc are listed below.
+
+=============  =================================================  =====  ========  ========
+Group          Ports                                              Dir    Max (ns)  Min (ns)
+=============  =================================================  =====  ========  ========
+north          ``bcast[135:0]``, ``rst_n``, ``site_en``           in     6.0       0.0
+cfg            ``cfg_valid``, ``cfg_we``, ``cfg_addr[5:0]``,      in     6.0       0.0
+               ``cfg_wdata[15:0]``
+cfg_rdata      ``cfg_rdata[15:0]``                                out    6.0       0.0
+results        ``res_valid``, ``match``, ``fail_valid``,          out    6.0       0.0
+               ``fail_mask[15:0]``, ``res_tag[19:0]``
+edge_code      ``edge_code[383:0]``                               out    5.4       0.0
+cmp_ret        ``cmp_ret[31:0]``                                  in     6.0       0.0
+scan           ``scan_en``, ``test_mode``, ``scan_in[3:0]``       in     25%       0.0
+scan           ``scan_out[3:0]``                                  out    25%       0.0
+=============  =================================================  =====  ========  ========
+
+The scan budgets are a quarter of the clock period, 3.0 ns in the functional mode and 10.0 ns in
+the shift mode. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every port is loaded with
+10 fF. The clock carries 360 ps of setup and 50 ps of hold uncertainty, and cell and net delays are
+derated by 0.95 and 1.05.
+
+The groups on the north edge take half the 12.0 ns period, and the other half is left to the
+register and wire of the top on the far side (the repeater register, the result capture and
+configuration pipeline of the site interface, and the reset register). The vernier budgets are the
+vernier port budgets of the top (4.8 ns out, 5.4 ns in) plus 0.6 ns for its port buffer and the
+wire from the site pin to the top pin, since the top has no register between them. The scan budgets
+take a quarter of the period on each side of the site ports, as at the scan ports of the top. Every
+minimum is 0.0 ns, and the hold of a boundary path rests on the hold repair of the top, which
+repairs hold with a margin of 100 ps.
+
+3.1 Rebudget from flat timing
+-----------------------------
+
+The budgets are to be set again once, from flat timing across both levels, and remain an open item
+until then. ``make site-budgets`` runs tests/site_budgets_flat.tcl, which reads the site SDC, times
+the flat design and reports the flat arrival of each group at the four placements against its
+budget. On the run 10 layouts at ss it gave the results below.
+
+===============================  ===========  ==============================================
+Group                            Budget (ns)  Flat result at ss, run 10 layouts
+===============================  ===========  ==============================================
+north, cfg, cfg_rdata, results   6.0, 0.0     within the budgets at all four placements
+edge_code                        5.4, 0.0     within the budgets at all four placements, the
+                                              tightest 5.212 ns on u_site1
+cmp_ret, max                     6.0          broken at all four placements, 6.97 to 7.86 ns
+cmp_ret, min                     0.0          broken on u_site0 and u_site1
+scan, max                        25%          broken at all four placements
+===============================  ===========  ==============================================
+
+The top's path from each comparator-return port to its site pin carries about 1.2 ns of hold delay,
+for which the 6.0 ns input budget leaves no room. A quarter of the period on both sides of the scan
+ports leaves nothing for the path from the top scan port to the site pin. The run 10 layouts hold
+the earlier site of 639.86 x 696.32 um, so the new budgets are to be read from the hand-off layouts
+of both levels and written to constraints/mstg_site.sdc and signoff/mstg_site.toml together, and
+the site timed again against them.
+
+4 Supplies
+==========
+
+The site is powered through its met4 straps, which are its supply pins (VDD and VSS). Its met1
+rails (0.48 um) follow the rows, and the straps run the height of the core with the values listed
+below. The site draws nothing on met5.
+
+================  =====================================================
+Item              Value
+================  =====================================================
+Strap width       1.60 um
+Strap pitch       40.0 um for each net, VDD and VSS 20.0 um apart
+VSS straps        19, centred at x = 12.76 + 40.0 n um (n = 0 to 18)
+VDD straps        18, centred at x = 32.76 + 40.0 n um (n = 0 to 17)
+Strap extent      y = 2.48 to 737.36 um
+================  =====================================================
+
+The top runs met5 straps (1.60 um at a 60.0 um pitch) over the whole die, sites included, and joins
+them with met4-to-met5 vias to the site straps and to the met4 rings of the SRAMs. Its own met4
+straps (1.60 um at a 40.0 um pitch) cover its standard-cell areas and stop at the sites and the
+SRAMs. The supplies are fed at the met5 straps along the west, east and north edges, at the points
+that ``make power-sources`` writes for sign-off.
+
+The IR-drop limit of 3% per rail is shared as 2.0% for the top and 1.0% for the site, and each SRAM
+is counted at 4 mW.
+
+5 Scan
+======
+
+Both levels have full scan, and every chain is stitched by location on one clock. The site has four
+``core_clk`` chains, whose ports stand on the north edge west of the clock pin, in the order
+``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+from west to east. The site chains are listed below (runs 09 and 11).
+
+=====  ===========  ==============  ===============
+Chain  Flip-flops   Input           Output
+=====  ===========  ==============  ===============
+0      1,333        ``scan_in[0]``  ``scan_out[0]``
+1      1,334        ``scan_in[1]``  ``scan_out[1]``
+2      1,333        ``scan_in[2]``  ``scan_out[2]``
+3      1,334        ``scan_in[3]``  ``scan_out[3]``
+=====  ===========  ==============  ===============
+
+The chains hold all 5,334 flip-flops of the site, and its 16 clock gates take their test enable
+from ``scan_en``. The top wires the site chains to its own scan ports and adds four ``core_clk``
+chains and one ``reg_clk`` chain, 21 in all. Its scan ports stand on the west edge south of the
+core clock pin. The top chains are listed below (run 10).
+
+========  ==========  =============  ==================================================
+Chains    Clock       Flip-flops     Content
+========  ==========  =============  ==================================================
+0 to 15   core_clk    1,333, 1,334   site k's chain j as chain 4k + j
+16 to 19  core_clk    1,132, 1,133   top core registers
+20        reg_clk     90             register port
+========  ==========  =============  ==================================================
+
+The chains shift at 25 MHz, with ``core_clk`` and ``reg_clk`` at 40.0 ns. The functional mode holds
+``scan_en`` and ``test_mode`` at 0 by case analysis, and the shift mode holds both at 1. With
+``test_mode`` high the reset synchronizers pass the reset pins straight through and the site
+ignores ``rst_n``. The scan shift simulation (``make scan-sim``) flushed the four site chains in
+run 09 and the 21 top chains in run 10.
+
+6 Resets
+========
+
+The resets are listed below. Both top resets are asserted asynchronously and released through a
+two-stage reset synchronizer in their own domain, with the clock of the domain running.
+
+==============  =====================  ====================================  =====================
+Reset           Kind                   Resets                                Minimum length
+==============  =====================  ====================================  =====================
+``core_rst_n``  top input, active low  every ``core_clk`` register of the    4 ``core_clk`` cycles
+                                       top and the sites
+``reg_rst_n``   top input, active low  the ``reg_clk`` side of the register  4 ``reg_clk`` cycles
+                                       port
+``rst_n``       site input, active     every register of the site            --
+                low, synchronous
+==============  =====================  ====================================  =====================
+
+The site's ``rst_n`` is driven by one top register and held low from the assertion of
+``core_rst_n`` until the third ``core_clk`` rising edge after its release. The site registers it
+once more at its north edge, so its logic is in reset from the rising edge after ``rst_n`` falls
+until the fourth rising edge after ``core_rst_n`` is released, and all four sites leave reset in
+the same cycle. ``rst_n`` is timed as a north-edge input with the 6.0 ns budget. The reset inputs
+of the top are bounded to 12.0 ns without clock latency and have no hold check.
+
+7 South edge
+============
+
+7.1 Channel map and pin order
+-----------------------------
+
+The south-edge pin order of both levels is generated from the channel map of the Apapane-MSTG
+interface specification, section 8, by ``make pin-order`` (scripts/vernier_pins.py) into
+flow/vernier_pins.tcl, and ``make check-pin-order`` fails when the two differ. Changes are made in
+the map, and the file is generated again. Channel c owns site pins 26c to 26c + 25, in the order
+listed below from west to east.
+
+================  ==================================================  ==================
+Site pins         Ports                                               Use
+================  ==================================================  ==================
+26c to 26c + 7    ``edge_code[24c]`` to ``edge_code[24c + 7]``        edge A
+26c + 8 to + 15   ``edge_code[24c + 8]`` to ``edge_code[24c + 15]``   edge B
+26c + 16 to + 23  ``edge_code[24c + 16]`` to ``edge_code[24c + 23]``  edge C
+26c + 24          ``cmp_ret[2c]``                                     high comparator
+26c + 25          ``cmp_ret[2c + 1]``                                 low comparator
+================  ==================================================  ==================
+
+The 416 pins are on met2 along the south edge, spread evenly at a mean step of 1.747 um, each on
+the met2 track nearest its place, so the gaps are 1.38 and 1.84 um. ``edge_code[0]`` is centred at
+x = 6.67 um and ``cmp_ret[31]`` at x = 732.09 um, and each channel has about 45.4 um of the edge.
+
+7.2 Vernier and driver array
+----------------------------
+
+At the top, site k's south pins are top pins 416k to 416k + 415 in the same order, named with the
+suffix ``_sK`` (``edge_code_s2[0]``). Each top pin is placed on met2 at the south die edge directly
+below its site pin, at the site origin plus the x of the pin in the site, so the wires of each
+channel run straight south through the 20 um I/O strip, where the port buffers stand. The top has
+no register between a site pin and its vernier pin.
+
+The top assumes a vernier and driver array along its south edge that takes the pins in this order,
+one channel to 26 pins, and that:
+
+- fires each coded edge as the Apapane-MSTG specification, section 3.3, describes, with the fire
+  flag in bit 7 and the fine delay in bits [6:0] in time units of 93.75 ps
+- needs at most 4.8 ns of setup on the edge codes to the next ``core_clk`` edge and drives the
+  comparator returns at most 5.4 ns after an edge, both against the mean clock arrival at the
+  core registers and with minimums of 0.0 ns
+- returns the comparator state of a strobe that fires in code cycle k within the compare latency
+  L (1 to 16 cycles) that the host writes to CMP_LATENCY
+
+The 66 pattern link pins (``pl_valid``, ``pl_data[0]`` to ``pl_data[63]``, ``pl_ready``) follow
+east of site 3, centred over the receiver column at x = 3,246.45 um, at a step of 1.84 um (the gap
+of the first two site pins). The pattern receiver is fenced in the upper 460 um of that column,
+under the boundary strip, and the foot of the column is kept free for the port buffers of the link.
+The receiver registers every link input at the port and drives ``pl_ready`` from a register, and
+these port registers are clocked at the depth of the site registers like every top core register.
+The link has budgets of 6.0 ns in and out with minimums of 0.0 ns, and the host side follows the
+valid/ready protocol of the Apapane-MSTG interface specification, section 1.1.
+
+8 Hand-off views
+================
+
+``make handoff`` collects the views listed below into build/handoff from the final databases of
+both levels, and ``make check-handoff`` reads every view back with the tool that uses it.
+
+============  ===========  ==========================================================================
+Folder        Level        Content
+============  ===========  ==========================================================================
+abstract      mstg_site    LEF with the signal and supply pins, antenna gate and diffusion areas,
+                           and obstructions on met1 to met4 that leave an opening at each met2 pin
+netlist       both         final Verilog with the scan chains, plain and with supply pins (``_pg``)
+timing        mstg_site    Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+parasitics    both         SPEF of the final layout at the same three corners
+constraints   both         sign-off SDC of the func and shift modes with the shared file that they
+                           source, which reads the helper of the sign-off command
+                           (/opt/signoff/sdc.tcl)
+layout        mstg_top     assembled GDS with the four sites and the SRAMs merged
+budgets       mstg_site    port budget of each port group, and the register clock arrival from the
+                           clock pin at each corner
+clock         mstg_top     H-tree script and the tap report of the top clock-tree stage
+flat_timing   both         flat timing, boundary and clock-target reports at ss and ff, handed off
+                           whether the targets are met or not
+============  ===========  ==========================================================================
+
+9 Figures at hand-off
+=====================
+
+The figures of the hand-off builds are listed below against their limits. The site figures are
+pending run 11 and the top figures run 12. The previous builds (the site of 639.86 x 696.32 um of
+run 09, and the top of run 10 on it) are given for comparison, with the run that measured each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 36 18
+
+   * - Figure
+     - Limit
+     - Previous build
+     - Measured
+   * - Site setup, sign-off (ss, extracted, 5% OCV, 360 ps)
+     - 0
+     - -0.148 ns, 4 endpoints (run 09)
+     - pending run 11
+   * - Site hold, sign-off (ff)
+     - 0
+     - +0.038 ns (run 09)
+     - pending run 11
+   * - Top setup, sign-off (ss), estimate
+     - 0
+     - -3.804 ns, 60 endpoints (run 10)
+     - pending run 12
+   * - Top hold, sign-off (ff, tt), estimate
+     - 0
+     - -0.076 ns at ff, -0.104 ns at tt (run 10)
+     - pending run 12
+   * - Tap-to-tap spread (extracted, ss and ff)
+     - 100 ps
+     - 1.694 ns at ss, 0.635 ns at ff (run 10)
+     - pending run 12
+   * - Insertion to any flip-flop
+     - 6.0 ns
+     - 10.51 ns at ss, 3.87 ns at ff (run 10)
+     - pending run 12
+   * - Skew across the core domain
+     - 0.6 ns
+     - 3.160 ns at ss, 1.253 ns at ff (run 10)
+     - pending run 12
+   * - Site port skew
+     - 300 ps
+     - 83 ps (run 09)
+     - pending run 11
+   * - Top port skew (ss)
+     - 500 ps
+     - 1.97 ns (run 10)
+     - pending run 12
+   * - Site clock slew (tt)
+     - 150 ps
+     - 149 ps (run 09)
+     - pending run 11
+   * - Top clock slew (tt)
+     - 150 ps
+     - 1,192 ps (run 10)
+     - pending run 12
+   * - Site IR drop
+     - 1.0%
+     - 0.009% (run 09)
+     - pending run 11
+   * - Top IR drop
+     - 2.0%
+     - 1.05% on VDD, 1.04% on VSS (run 10)
+     - pending run 12
+   * - Site DRC, LVS, antennas
+     - clean
+     - 5 router markers, 2 shorts, 10 antenna nets (run 09)
+     - pending run 11
+   * - Top DRC, LVS, antennas
+     - clean
+     - 81 DRC and 115 router markers, 50 shorts, 1,352 antenna nets (run 10)
+     - pending run 12
+   * - Site utilization, placed
+     - 52%
+     - 64.9% (run 10)
+     - pending run 11
+   * - Top utilization, placed with the sites and SRAMs
+     - --
+     - 64.8% (run 10)
+     - pending run 12
+
+The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
+estimate, and the rows marked as estimates rest on such paths.
