@@ -215,7 +215,7 @@ set route_congestion_iterations 15
 # (7,325 diodes on 1,396 nets, run 10).
 set antenna_iterations      0
 set antenna_ratio_margin    30
-set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 2 : 0}]
+set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 1 : 0}]
 
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12
