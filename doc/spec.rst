@@ -445,9 +445,10 @@ Exclusive placement fences hold the pattern receiver in its column east of the s
 site interface and repeater bank in the boundary strip above its site, and the pattern-buffer
 write pipeline in the north strip; the sequencer, timing sets, central broadcast register, fail
 merge and register file are placed freely in the core band. Channels between partitions are at
-most 25 um. Every macro has a halo, and the channels between macros carry hard placement
-blockages, since soft ones held off global placement only and legalization then put the log's port
-logic between the log macros (run 12). A soft blockage also keeps global placement out of the boundary strip from 300 um east
+most 25 um. Every macro has a halo, and the channels between macros carry soft placement
+blockages, which hold off global placement only: legalization still puts some of the log's port
+logic between the log macros (26 cells in run 12). Hard blockages there left 1,830 cells out of
+rows at legalization, since the taps are placed in the channels' rows (run 12). A soft blockage also keeps global placement out of the boundary strip from 300 um east
 of the core's west edge to the east halo of the log macros, so that the sequencer, timing sets,
 broadcast and fail merge settle east of the log macros and only the register port, the register
 file and the log's port logic stay at the west end (run 09). Routing uses met1 to met5, with met5

@@ -140,10 +140,8 @@ foreach inst [concat $pattern_macros $log_macros $sites] {
   block_area [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo}] 0
 }
 
-# Hard blockages keep cells out of the channels between neighbouring macros,
-# whose mouths would otherwise overflow in global routing. Soft ones held off
-# global placement only, and legalization then put the log's port logic
-# between the log macros (26 cells in run 12).
+# Soft blockages keep logic out of the channels between neighbouring macros,
+# whose mouths would otherwise overflow in global routing.
 proc block_channels {instances} {
   set previous ""
   foreach inst $instances {
@@ -151,7 +149,7 @@ proc block_channels {instances} {
       set left  [$previous getBBox]
       set right [$inst getBBox]
       block_area [microns [$left xMax]] [microns [expr {max([$left yMin], [$right yMin])}]] \
-        [microns [$right xMin]] [microns [expr {min([$left yMax], [$right yMax])}]] 0
+        [microns [$right xMin]] [microns [expr {min([$left yMax], [$right yMax])}]] 1
     }
     set previous $inst
   }

@@ -410,7 +410,7 @@ if {$design_name eq "mstg_top"} {
   }
   check halos:blockages [expr {![llength $misses]}] "hard blockages cover every halo [lrange $misses 0 2]"
 
-  # Channels between neighbouring macros: a hard blockage and no logic
+  # Channels between neighbouring macros: a soft blockage and no logic
   set channels {}
   foreach row [list $sites $patterns $logs] {
     foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
@@ -421,8 +421,8 @@ if {$design_name eq "mstg_top"} {
   }
   set misses {}
   foreach channel $channels {
-    if {![covered $channel $hard]} {
-      lappend misses "no hard blockage $channel"
+    if {![covered $channel $soft]} {
+      lappend misses "no soft blockage $channel"
     }
   }
   set keepout [concat $channels]
@@ -444,7 +444,7 @@ if {$design_name eq "mstg_top"} {
       }
     }
   }
-  check channels:blockages [expr {![llength $misses]}] "[llength $channels] channels have hard blockages [lrange $misses 0 2]"
+  check channels:blockages [expr {![llength $misses]}] "[llength $channels] channels have soft blockages [lrange $misses 0 2]"
   check channels:logic [expr {![llength $intruders]}] "[llength $intruders] logic cells in halos and channels [lrange $intruders 0 4]"
 
   # Unit fences: receiver, one above each site, write pipeline
