@@ -195,8 +195,10 @@ proc release {inst} {
   odb::dbInst_destroy $inst
 }
 
+# A net never takes its driver's name: the SPEF reader takes such a net's
+# nodes for the instance's pins and drops its parasitics (STA-1652).
 proc output_net {inst name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $net
@@ -388,7 +390,7 @@ set track_y {}
 set wanted $trunk_y
 foreach level {trunk_0 root level1_0 level1_1 leaf_0 leaf_1 leaf_2 leaf_3} {
   set track [free_track $wanted $row_west $row_east]
-  add_obstacle met5 $row_west [expr {$track - [to_dbu 0.8]}] $row_east [expr {$track + [to_dbu 0.8]}] clk_htree_$level
+  add_obstacle met5 $row_west [expr {$track - [to_dbu 0.8]}] $row_east [expr {$track + [to_dbu 0.8]}] clk_htree_${level}_net
   dict set track_y $level $track
   set wanted [expr {$track + [to_dbu $htree_track_step]}]
 }
@@ -690,7 +692,7 @@ proc pad_unit {tap index cell} {
     lassign [$pin getAvgXY] found x y
   }
   set inst [place_buffer $name $cell $x $y]
-  set padded [odb::dbNet_create $::block $name]
+  set padded [odb::dbNet_create $::block ${name}_net]
   $padded setSigType CLOCK
   foreach iterm $loads {
     move_term $iterm $padded
