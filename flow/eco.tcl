@@ -61,7 +61,7 @@ global_route -end_incremental -allow_congestion
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set drc_report $out/${eco_output}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
+route_changed $drc_report $route_rounds
 
 # Diodes go into free sites only, with every other cell locked.
 set antenna_round 0
@@ -72,7 +72,7 @@ while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
   unlock $locked
   clear_changed_wires $nets
-  detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
+  route_changed $drc_report $route_rounds
   incr antenna_round
 }
 check_antennas -report_file $out/${eco_output}_antennas.rpt

@@ -105,3 +105,33 @@ proc clear_changed_wires {before} {
   }
   utl::info FLW 62 "$changed nets changed"
 }
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the round did not touch, next to a cell that it changed. That net's
+# wires are removed as well and the route runs again.
+proc route_changed {drc_report rounds} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $rounds -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      utl::error FLW 86 "detailed route failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 87 "detailed route stopped on $pin, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 88 "no access point on $pin: [$net getName] is routed again"
+  }
+  utl::error FLW 89 "detailed route stopped on pins without access points $attempt times"
+}
