@@ -6,18 +6,18 @@ mstg_site,bench_link_vectors_per_cycle,1
 mstg_site,bench_vectors_per_cycle,1
 mstg_site,bench_workload_end_ns,89820
 mstg_site,bench_workload_start_ns,17820
-mstg_site,cell_area_um2,275322
-mstg_site,core_area_um2,438253
-mstg_site,die_area_um2,445547
+mstg_site,cell_area_um2,274741
+mstg_site,core_area_um2,538491
+mstg_site,die_area_um2,546564
 mstg_site,excepted_endpoints,0
 mstg_site,exceptions,4
-mstg_site,hold_slack_ns,0.038482
+mstg_site,hold_slack_ns,0.050468
 mstg_site,period_ns,12
-mstg_site,power_mw,25.3255
-mstg_site,setup_slack_ns,-0.148402
+mstg_site,power_mw,25.4587
+mstg_site,setup_slack_ns,0.270567
 mstg_site,synth_cells,19314
 mstg_site,timed_endpoints,23790
-mstg_site,wire_length_um,1.24068e+06
+mstg_site,wire_length_um,1.22749e+06
 mstg_top,bench_cycles,15876
 mstg_top,bench_edge_fires_per_cycle,112.08
 mstg_top,bench_edges_per_cycle,192
