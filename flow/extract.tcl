@@ -18,6 +18,17 @@ set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # session of its own and the database is not written back.
 read_physical $hardened_blocks
 read_db $::env(DB)
+
+# A drawn net's special copy of its wiring would be extracted on top of its
+# regular wiring, doubling its capacitance and cutting its branches off the
+# network, so it is dropped in this session.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
 set tech [ord::get_db_tech]
 foreach {layer ohms} $cut_resistance {
   [$tech findLayer $layer] setResistance $ohms

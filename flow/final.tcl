@@ -28,6 +28,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 68 "$renamed nets renamed apart from cells"
 
+# The drawn nets keep only their regular wiring once routing is done: its
+# special copy, which held the routers off, would be extracted twice over.
+set drawn 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    incr drawn
+  }
+}
+utl::info FLW 90 "$drawn drawn nets left with their regular wiring"
+
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

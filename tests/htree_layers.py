@@ -66,7 +66,6 @@ def main():
         raise SystemExit("usage: htree_layers.py DEF")
     text = open(sys.argv[1]).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    special = {statement.split()[1] for statement in sections(text, "SPECIALNETS") if statement.startswith("-")}
     failed = False
     checked = 0
     for statement in sections(text, "NETS"):
@@ -77,8 +76,8 @@ def main():
             continue
         checked += 1
         misses = []
-        if name not in special:
-            misses.append("not special, so the routers may move it")
+        if not re.search(r"\+ FIXED\b", statement):
+            misses.append("wiring not fixed, so the routers may move it")
         lengths = {}
         for layer, x0, y0, x1, y1 in segments(statement, units):
             length = abs(x1 - x0) + abs(y1 - y0)
