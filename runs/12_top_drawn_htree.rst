@@ -37,26 +37,40 @@ around. The DEF carries both, and the GDS is streamed from it.
 12.2 Extracted spans
 ====================
 
-The first draft balanced the leaf loads from the layers' unit capacitance in the technology LEF
-(0.088 fF/um on met5). Extraction of the routed trial gave four to five times more:
+The trial extraction above gave the drawn nets four to five times the layers' unit capacitance
+(0.498 pF on the 1,294 um trunk), and the first ECO round of this run then timed the leaf taps
+0.33 ns apart. Both were wrong, for two reasons found in the run:
 
-===================  ===========  ===========  =============
-Net                  met5 (um)    met4 (um)    Extracted (pF)
-===================  ===========  ===========  =============
-clk_htree_trunk_0    1,294        2            0.498
-clk_htree_root       1,318        15           0.558
-clk_htree_level1_0   660          28           0.236
-clk_htree_leaf_0     1,071        416          0.554
-clk_htree_leaf_1     1,131        352          0.654
-clk_htree_leaf_2     1,076        410          0.518
-clk_htree_leaf_3     614          840          0.420
-===================  ===========  ===========  =============
+- Nets named after their driving instance lost their parasitics in the SPEF reader, which took
+  their nodes for the instance's pins (``STA-1652 pin clk_tap_0_south:16 not found``). The H-tree
+  script now names every net it makes apart from its cells.
+- OpenRCX extracted each drawn net's special copy on top of its regular wiring: the capacitance
+  doubled, and the branches came out as separate pieces, so ``report_parasitic_annotation`` listed
+  6 of the 8 H-tree drivers as partially unannotated (on ``clk_htree_root_net`` 15 of 52 nodes were
+  reachable from the driver, and neither load). The extraction session now drops the special copy
+  before it extracts, and the final database keeps the regular wiring only.
 
-A met5 span over the boundary strip's routing extracts at about 0.38 fF/um and a met4 run at about
-0.2 to 0.33 fF/um, and the spread between the leaves (0.23 pF, about 0.24 ns at ss through a
-``clkbuf_16``) does not follow the drawn lengths closely enough to balance from them. The stubs are
-therefore sized at the extracted values at placement and lengthened on the extracted layout in
-each ECO round, into a lane of each leaf's track kept free of routing (``flow/htree_trim.tcl``).
+With both fixed, every H-tree net's network reaches all its pins. The routed top extracts as
+follows at ss (``build/mstg_top/8_route_ss.spef``):
+
+======================  ===========  ===========  =============
+Net                     met5 (um)    met4 (um)    Extracted (pF)
+======================  ===========  ===========  =============
+clk_htree_trunk_0_net   1,492        3            0.465
+clk_htree_root_net      1,512        3            0.389
+clk_htree_level1_0_net  759          35           0.221
+clk_htree_level1_1_net  770          54           0.236
+clk_htree_leaf_0_net    918          109          0.301
+clk_htree_leaf_1_net    670          420          0.278
+clk_htree_leaf_2_net    308          884          0.238
+clk_htree_leaf_3_net    442          728          0.243
+======================  ===========  ===========  =============
+
+The unit values in the top's settings (0.38 fF/um on met5, 0.28 on met4) came from the doubled
+trial and are about twice the true ones. The stubs sized at placement do not depend on that scale,
+but each trim round lengthens a stub by about half of what its lateness asks for, so the second
+round finishes the balance. At the start of the first ECO round the leaves' taps arrived at 3.230
+to 3.256 ns at ss, 26 ps apart.
 
 12.3 Groups and padding
 =======================
