@@ -96,6 +96,11 @@ proc pin_stack_points {iterm toward_y} {
     R180 { set px [expr {$x0 + $width - $cx}];  set py [expr {$y0 + $height - $cy}] }
     default { utl::error FLW 71 "[$inst getName] has orientation [$inst getOrient]" }
   }
+  # The stack stands on the manufacturing grid, which a pin's centre can miss
+  # by half a step.
+  set grid [expr {[[ord::get_db_tech] getManufacturingGrid] > 0 ? [[ord::get_db_tech] getManufacturingGrid] : 1}]
+  set px [expr {round(double($px) / $grid) * $grid}]
+  set py [expr {round(double($py) / $grid) * $grid}]
   set middle [expr {$x0 + $width / 2}]
   set step1 [expr {$middle > $px ? [to_dbu 0.2] : -[to_dbu 0.2]}]
   set step3 [expr {$toward_y >= $py ? [to_dbu 0.4] : -[to_dbu 0.4]}]
