@@ -77,7 +77,8 @@ dict for {net time} $leaves {
   }
   set box [$lane getBBox]
   set far [expr {$side > 0 ? [$box xMax] - $half : [$box xMin] + $half}]
-  set length [expr {round($late / $htree_trim_slope / $unit * $dbu)}]
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+  set length [expr {round($late / $htree_trim_slope / $unit * $dbu / $grid) * $grid}]
   set room [expr {abs($far - $end)}]
   if {$length > $room} {
     utl::warn FLW 84 [format "%s: %.0f um of stub wanted, %.0f um of lane left" $name \

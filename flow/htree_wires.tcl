@@ -266,6 +266,9 @@ proc wire_end {} {
 # extent:   the spine's west and east ends, which may reach past the
 #           branches to carry a balancing stub
 proc draw_net {net track_y branches west east} {
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+  set west [expr {($west / $grid) * $grid}]
+  set east [expr {(($east + $grid - 1) / $grid) * $grid}]
   set xs [list $west $east]
   foreach branch $branches {
     set points [lindex $branch 2]
