@@ -9,17 +9,19 @@ port. The site (`mstg_site`) is hardened once and placed four times in the top (
 
 ![Site layout](doc/images/mstg_site_final.png)
 
-The picture shows the routed site of run 09 (runs/09_site_tree_top_strip.rst), drawn by `make
+The picture shows the signed-off site of run 11 (runs/11_site_outline.rst), drawn by `make
 pictures` from its final database: each channel's column, coloured by unit, stands above its
 slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
-band along the north edge. doc/images/mstg_top_final.png shows the routed top of run 10.
+band along the north edge. doc/images/mstg_top_final.png shows the routed top of run 12.
 
-The design is not signed off. Both levels have been through a whole `signoff run` from their
-GDS: the site in run 09 and the top in run 10 on the site's run 09 views, each SIGNOFF FAIL with
-every miss in signoff/pending. The flat-timing and target scripts have run on both levels'
-extracted layouts (run 10). The main misses are the top's H-tree, which is routed on the lower
-layers and misses the tap-spread, insertion and skew targets, the register read-back paths, and
-the top's antennas and routing faults.
+The site is signed off: its `signoff run` of run 11 ends SIGNOFF PASS with 28 checks passed, on
+the 738.76 x 739.84 um outline at 52.7% placement utilization. The design as a whole is not
+signed off: the top's `signoff run` of run 12 (runs/12_top_drawn_htree.rst), on the site's run 11
+views and with the H-tree drawn on met4 and met5, ends SIGNOFF FAIL with 22 checks passed and the
+routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending. The top's clocks
+check now passes, and its hold, IR drop and crossings. The site figures below come from commit
+a17114c's flow, the top's from commit b95e0a9; later commits put the H-tree's pin stacks on the
+manufacturing grid, which the top has not been rebuilt with.
 
 ## Targets and measured results
 
@@ -34,61 +36,65 @@ repeated by `make ci` on a clean checkout.
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI |
-| Site setup, sign-off (ss, extracted, 5% OCV, 360 ps) | 0 | -0.148 ns, 4 endpoints; not met | 09 |
-| Site hold, sign-off (ff) | 0 | +0.038 ns | 09 |
-| Site DRC, LVS, antennas | clean | 5 router markers, 2 shorts, 10 antenna nets; not met | 09 |
-| Site clock slew (tt) | 150 ps | 149 ps | 09 |
-| Site IR drop | 1.0% | 0.009% | 09 |
-| Site port skew | 300 ps | 83 ps | 09 |
-| Hold buffers | 8% of cell area (both levels) | 0.43% of the assembled area (654 cells, 6,536 um2) | 10 |
-| Site utilization | 52% | 46% of synthesized area, 64.9% placed; not met | 10 |
-| Top setup, sign-off (ss) | 0 | -3.804 ns, 60 endpoints (register read-back); not met | 10 |
-| Top hold, sign-off (ff, tt) | 0 | -0.076 ns at ff (46 endpoints), -0.104 ns at tt (39), inputs into the sites; not met | 10 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.216 ns worst; flat 51 to 106 ps below the top alone | 10 |
-| Flat timing, whole design | met | setup -3.804 ns at ss, hold -0.033 ns at ff; not met | 10 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 1.694 ns at ss, 0.635 ns at ff; not met | 10 |
-| Insertion to any flop | 6.0 ns | 10.51 ns at ss, 3.87 ns at ff; not met | 10 |
-| Skew across the core domain | 0.6 ns | 3.160 ns at ss, 1.253 ns at ff; not met | 10 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 1.97 ns at ss, 1,192 ps at tt; not met | 10 |
-| Top IR drop | 2.0% | 1.05% (VDD), 1.04% (VSS) | 10 |
-| Scan shift, both levels | every chain flushed | site 4 chains (09), top 21 chains (10) | 09, 10 |
-| Top DRC, LVS, antennas | clean | 81 DRC and 115 router markers, 50 shorts, 1,352 antenna nets; not met | 10 |
+| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 11 |
+| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.271 ns, +0.050 ns | 11 |
+| Site DRC, LVS, antennas, router markers | clean | clean | 11 |
+| Site clock slew (tt), port skew | 150 ps, 300 ps | 148 ps, 142 ps | 11 |
+| Site IR drop | 1.0% | 0.012% | 11 |
+| Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 11 |
+| Site utilization | 52% placed, within 2 points | 52.7% (274,741 um2 of cells) | 11 |
+| Hold buffers | 8% of cell area (both levels) | 0.15% of the assembled area | 12 |
+| Top setup, sign-off (ss) | 0 | -1.744 ns, 71 endpoints (register read-back); not met | 12 |
+| Top hold, sign-off (ff, tt) | 0 | +0.058 ns | 12 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 435 ps, 148 ps | 12 |
+| Top IR drop | 2.0% | 1.20% | 12 |
+| Top outline | at most 7,000,000 um2 | 3,456.76 x 1,950.24 um, 6,741,512 um2 | 12 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.101 ns worst | 12 |
+| Flat timing, whole design | met | setup -1.744 ns at ss, hold -0.028 ns at ff; not met | 12 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.227 ns at ss, 0.099 ns at ff; not met at ss | 12 |
+| Insertion to any flop | 6.0 ns | 6.580 ns at ss, 2.386 ns at ff; not met at ss | 12 |
+| Skew across the core domain | 0.6 ns | 0.840 ns at ss, 0.302 ns at ff; not met at ss | 12 |
+| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 12 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 12 |
+| Top DRC, LVS, antennas | clean | 1,635 DRC and 389 router markers (mostly off-grid at the H-tree's pin stacks), 2 shorts, 1,278 antenna nets; not met | 12 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The H-tree's trunk and branch nets are routed over met1 to met4 with the other clock nets,
-  since the global router takes no layer range for single nets. In the first build the second
-  trunk buffer drove 4.4 mm of wire to the root, which saw a 3.3 ns slew, so the taps arrived 6.2
-  to 7.6 ns after the clock at ss (run 10). Its wires need drawing on met4 and met5 by script,
-  with more trunk buffers.
-- The register read-back from the fail log into `response_rdata` misses setup by 3.80 ns at the
-  west end, where the register file stands 1 to 2.5 mm from its sources (runs 09 and 10).
-- The top's antenna rounds are off. Its 1,396 antenna nets took 7,325 diodes, and neither reroute
-  after them came near the first route's 141 markers (run 10).
-- The top's hold misses at ff and tt lie on the comparator and scan inputs into the sites, and
-  its route leaves 115 markers, mostly at the lower log macro, and 50 LVS shorts (run 10).
-- The site's sign-off leaves 5 routing markers, 2 shorts, 10 antenna nets, 50 slew pins and 4
-  setup endpoints (-0.148 ns) (run 09). The flow now extracts as sign-off does, and an ECO stage
-  repairs the routed site (run 10).
-- The site's own tree is 1.9 to 2.1 ns deep at ss, against the plan's 0.9 ns.
-- The site is sized at 46% of its synthesized area, not 52%, and its scan chains are 1,333 flops
-  long, against about 1,000.
-- The top's floorplan check fails `macros:side_pins` and `channels:logic` (run 09).
+- The H-tree is drawn on met5 and met4 and balanced on the extracted layout, and the sign-off's
+  clock checks now pass, but at ss its top taps spread by 0.227 ns and the latest flop is
+  clocked 6.58 ns after the port: each top tap buffer drives its group's part buffers over up to
+  1.2 mm of routed wire, and one trunk stage drives 0.465 pF (run 12).
+- The H-tree's pin stacks stood off the 5 nm manufacturing grid, which gave most of the top's
+  DRC and router markers. The script now puts them on the grid; the top has not been rebuilt
+  with it.
+- The register read-back into `response_rdata` misses setup by 1.74 ns. Its worst path runs
+  from `access_address[0]` through the register file's read-value mux, which the access FSM
+  gives two cycles; the registered log read-data select of this session did not reach it.
+- The top's ECO rounds did not converge: the first, after repairing 2,758 endpoints and retrying
+  past a pin without an access point, stalled at 5,467 router markers. The top's final database
+  is its detailed route's, so its antennas (1,278 nets) and slew pins are unrepaired.
+- The site's port budgets break in the flat view for the scan ports at every placement and for
+  the comparator returns at three (`make site-budgets`); the site is to be rebudgeted once from
+  flat timing.
+- The top's floorplan check fails `channels:logic` (26 cells of the log's port logic between the
+  log macros).
 
 ## RTL freeze
 
 The RTL is frozen at this commit. Later RTL changes need a reason from a report, a review or a
 failing test. The last changes came from the layout: the register file's lookup cycle for the
 registered timing-set read-back (run 05 path), the site's per-column copies of its time base and
-compare latency, and the site's registered reset (run 07). The measured areas and the outlines
-they give are listed below.
+compare latency, and the site's registered reset (run 07). After freeze, the fail log's read data
+is selected and registered beside the log macros (one cycle more per log read), from the run 10
+read-back report; bench, mutants and coverage passed again on it. The measured areas and the
+outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
-| `mstg_site` | 201,565 um2 (19,314 cells) | 275,322 um2, 64.5% (run 09) | 639.86 x 696.32 um, 46% of synthesized area |
-| `mstg_top` | 168,134 um2 | 338,825 um2, 64.8% of the core with blocks and SRAMs (run 10) | 3,040 x 1,909 um: bands of 20, 699, 240, 440, 417 and 80 um |
+| `mstg_site` | 201,565 um2 (19,314 cells) | 274,741 um2, 52.7% (run 11) | 738.76 x 739.84 um at 52% placement utilization |
+| `mstg_top` | 168,134 um2 | 352,338 um2, 61.9% of the core with blocks and SRAMs (run 12) | 3,456.76 x 1,950.24 um: bands of 20, 740, 240, 440, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -110,3 +116,29 @@ with its SRAM macros in `$PDK_ROOT`.
 | `make power-sources`, `make check-power-sources` | the top's supply feed points for sign-off, written or compared |
 | `make bench-long` | the bench run past 2^20 vectors, outside CI |
 | `make pictures` | the layout pictures in doc/images |
+| `make check-htree`, `make check-htree-bad` | the H-tree nets held to met4 and met5 in the top's final DEF, and the same check seen to fail with the trunk on met3 |
+| `make site-budgets`, `make site-budgets-bad` | each site port group's flat arrival at the four placements against the site's SDC, and the same check seen to fail on a slowed pin of u_site2 |
+| `make handoff` | the hand-off views of both levels in build/handoff |
+| `make check-handoff`, `make check-handoff-bad` | the views read back, and the same check seen to fail on a damaged copy |
+
+## Hand-off views
+
+`make handoff` collects the views of both levels into build/handoff from the final databases and
+the build outputs, and `make check-handoff` reads every view back with the tool that uses it.
+The SDC files source the sign-off command's helper at /opt/signoff/sdc.tcl, so they are read where
+that command is installed. The integration notes are in doc/integration.rst.
+
+| Folder | Level | Content |
+|---|---|---|
+| abstract | `mstg_site` | LEF with the signal and supply pins, antenna gate and diffusion areas, and obstructions on met1 to met4 that leave an opening at each met2 pin |
+| netlist | both | final Verilog with the scan chains, plain and with supply pins (`_pg`) |
+| timing | `mstg_site` | Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 |
+| parasitics | both | SPEF of the final layout at the same three corners |
+| constraints | both | sign-off SDC of the func and shift modes, with the shared file that they source |
+| layout | `mstg_top` | assembled GDS with the four sites and the SRAMs merged |
+| budgets | `mstg_site` | port budget of each port group, and the register clock arrival from the clock pin at each corner |
+| clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
+| flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
+
+`make handoff` has not been run end to end on the run 11 and 12 databases; its read-back check
+was run on a hand-staged copy of the views.
