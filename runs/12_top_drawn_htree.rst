@@ -105,3 +105,76 @@ the macros' south pins. A trial with the log macros at the east end of the core 
 Antenna repair on the guides placed 4,159 diodes and then ran single-threaded in its incremental
 route for over 15 minutes before it was stopped, as in run 09. The top's diodes now go in during
 the ECO rounds, with every other cell locked.
+
+12.6 ECO and final database
+===========================
+
+The first ECO round on the routed top repaired 286 slew and 64 capacitance violations and set
+about 2,758 setup endpoints of the flow's constraints, which leave the scan enables free. Its
+detailed route then stopped on a pin without an access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_playback.u_rx.desc_entry\[31\]_reg/RESET_B does not have access point
+
+The ECO stage now removes that pin's net's wires and routes again (``FLW-0088``). In this run the
+retry ran, but the route then stalled at 5,467 markers after ten rounds, so the round was stopped,
+and the top's final database is written from its detailed route (69 markers at its end) until the
+ECO route converges. Its antennas and slew pins are therefore unrepaired.
+
+12.7 Sign-off
+=============
+
+``signoff run signoff/mstg_top.toml --record`` on the site's run 11 views ends SIGNOFF FAIL with
+22 checks passed; clocks and levels fail only on their stale pending rows, which are removed.
+
+======================================  ======================  =====================================
+Figure                                  Run 10                  Run 12
+======================================  ======================  =====================================
+Setup, ss (func)                        -3.804 ns, 60 endpts    -1.744 ns, 71 endpoints
+Hold, ff                                -0.076 ns               +0.058 ns
+Port skew, clock slew (tt)              1.97 ns, 1,192 ps       435 ps, 148 ps (clocks check passes)
+IR drop                                 1.05%                   1.20%
+Router markers                          115                     389 (284 off-grid at H-tree stacks)
+DRC                                     81                      1,635 (1,448 off-grid at the stacks)
+LVS shorts                              50                      2
+Antenna nets                            1,352                   1,278
+Slew pins (ss)                          212                     167
+======================================  ======================  =====================================
+
+The H-tree's pin stacks stood at pin centres that can miss the 5 nm manufacturing grid by half a
+step, and the balancing stubs' ends at arbitrary lengths, which gave the off-grid markers; the
+script now rounds both to the grid (commits 41dfab3 and ef97e1e), and the top has not been rebuilt
+with it. The worst setup path runs from ``access_address[0]`` (named
+``u_fail_merge.log_read_high_reg`` by synthesis) through the register file's read-value mux into
+``response_rdata``, not through the log's read-data select that this run registered: the access
+FSM gives it two cycles (LOOKUP, then EXECUTE), which a multicycle constraint with a bench
+assertion, or a registered read value, can claim.
+
+12.8 Flat timing and targets
+============================
+
+``make targets`` on the sign-off runs' extracted layouts of runs 11 and 12:
+
+=====================================  ============  ============  =========
+Figure                                 ss            ff            Limit
+=====================================  ============  ============  =========
+Tap-to-tap spread, 12 taps             0.227 ns      0.099 ns      0.100 ns
+Insertion to the latest flop           6.580 ns      2.386 ns      6.0 ns
+Core skew, 25,898 flops                0.840 ns      0.302 ns      0.6 ns
+Flat setup / hold                      -1.744 ns     -0.028 ns     0
+Worst boundary hold                                  +0.101 ns     0
+=====================================  ============  ============  =========
+
+Hold buffers are 0.15% of the assembled cell area, the site's placed utilization is 52.7% and the
+top's 62.1% with macros. The sites' clock pins arrive at 3.635 to 3.694 ns at ss, within 59 ps,
+and the leaves' tap buffers within 26 ps, so the spread comes from the top tap buffers, each of
+which drives its group's part buffers over up to 1.2 mm of routed wire. The insertion is 3.25 ns
+from the port to the taps, through one trunk stage that drives 0.465 pF at the root's 0.93 ns
+input slew, plus the site's 2.0 ns tree. The scan shift simulation passed on all 21 chains, and
+``make check-htree`` holds all 8 H-tree nets to met4 and met5 in the final DEF.
+
+``make site-budgets`` finds the site's scan budgets (3.0 ns) broken at all four placements (up to
+6.48 ns), cmp_ret's -max at three (up to 6.045 ns against 6.0), its -min at all four and results
+and cfg_rdata -min at u_site0. The rebudget from flat timing, and the site's closure on it, were
+not done in this run.

@@ -25,6 +25,8 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 09    mstg_site rebuilt, signed  signed off    -0.148      -0.329      +0.038     --           5      275,322 placed
 09    mstg_top west strip        global route  -2.401      -40.3       +0.102     797          --     168,134 synth
 10    mstg_top route, sign-off   signed off    -3.804      -60.4       -0.076     663          115    338,825 placed
+11    mstg_site at 52 %, ECOs    signed off    +0.271      0.000       +0.050     0            0      274,741 placed
+12    mstg_top drawn H-tree      signed off    -1.744      -42.7       +0.058     399          389    352,338 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -33,4 +35,6 @@ withdrawn. Run 07's figures are the flow's own extraction of the routed site (ho
 site row the sign-off command's (DRC as router markers); run 08's top row is after global route
 without repair, before the detailed route, which the top has not reached. Run 09's top row is
 after repair on global-route parasitics (hold at ff). Run 10's top row is the sign-off command's on the
-second routed top (hold at ff, DRC as router markers), with the global route's overflow.
+second routed top (hold at ff, DRC as router markers), with the global route's overflow. Runs
+11 and 12 are the sign-off command's figures; run 11's site ends SIGNOFF PASS, and run 12's top
+is written from its detailed route, since its ECO round stalled.
