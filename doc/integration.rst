@@ -338,8 +338,8 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 9 Figures at hand-off
 =====================
 
-The figures of the hand-off builds are listed below against their limits. The site figures are
-pending run 11 and the top figures run 12. The previous builds (the site of 639.86 x 696.32 um of
+The figures of the hand-off builds are listed below against their limits: the site of run 11, which
+is signed off, and the top of run 12 on its views, which is not. The previous builds (the site of 639.86 x 696.32 um of
 run 09, and the top of run 10 on it) are given for comparison, with the run that measured each.
 
 .. list-table::
@@ -353,71 +353,71 @@ run 09, and the top of run 10 on it) are given for comparison, with the run that
    * - Site setup, sign-off (ss, extracted, 5% OCV, 360 ps)
      - 0
      - -0.148 ns, 4 endpoints (run 09)
-     - pending run 11
+     - +0.271 ns (run 11)
    * - Site hold, sign-off (ff)
      - 0
      - +0.038 ns (run 09)
-     - pending run 11
+     - +0.050 ns (run 11)
    * - Top setup, sign-off (ss), estimate
      - 0
      - -3.804 ns, 60 endpoints (run 10)
-     - pending run 12
+     - -1.744 ns, 71 endpoints (run 12)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
      - -0.076 ns at ff, -0.104 ns at tt (run 10)
-     - pending run 12
+     - +0.058 ns (run 12)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
      - 1.694 ns at ss, 0.635 ns at ff (run 10)
-     - pending run 12
+     - 0.227 ns at ss, 0.099 ns at ff (run 12)
    * - Insertion to any flip-flop
      - 6.0 ns
      - 10.51 ns at ss, 3.87 ns at ff (run 10)
-     - pending run 12
+     - 6.580 ns at ss, 2.386 ns at ff (run 12)
    * - Skew across the core domain
      - 0.6 ns
      - 3.160 ns at ss, 1.253 ns at ff (run 10)
-     - pending run 12
+     - 0.840 ns at ss, 0.302 ns at ff (run 12)
    * - Site port skew
      - 300 ps
      - 83 ps (run 09)
-     - pending run 11
+     - 142 ps (run 11)
    * - Top port skew (ss)
      - 500 ps
      - 1.97 ns (run 10)
-     - pending run 12
+     - 435 ps (run 12)
    * - Site clock slew (tt)
      - 150 ps
      - 149 ps (run 09)
-     - pending run 11
+     - 148 ps (run 11)
    * - Top clock slew (tt)
      - 150 ps
      - 1,192 ps (run 10)
-     - pending run 12
+     - 148 ps (run 12)
    * - Site IR drop
      - 1.0%
      - 0.009% (run 09)
-     - pending run 11
+     - 0.012% (run 11)
    * - Top IR drop
      - 2.0%
      - 1.05% on VDD, 1.04% on VSS (run 10)
-     - pending run 12
+     - 1.20% (run 12)
    * - Site DRC, LVS, antennas
      - clean
      - 5 router markers, 2 shorts, 10 antenna nets (run 09)
-     - pending run 11
+     - clean (run 11)
    * - Top DRC, LVS, antennas
      - clean
      - 81 DRC and 115 router markers, 50 shorts, 1,352 antenna nets (run 10)
-     - pending run 12
+     - 1,635 DRC and 389 router markers, 2 shorts, 1,278 antenna nets (run 12)
    * - Site utilization, placed
      - 52%
      - 64.9% (run 10)
-     - pending run 11
+     - 52.7% (run 11)
    * - Top utilization, placed with the sites and SRAMs
      - --
      - 64.8% (run 10)
-     - pending run 12
+     - 61.9% (run 12)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.
