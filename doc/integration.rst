@@ -74,9 +74,9 @@ site timing views.
 ================  =============  ===========  ==========
 Corner            Earliest (ns)  Latest (ns)  Width (ns)
 ================  =============  ===========  ==========
-ss_100C_1v60      1.699          2.187        0.488
-tt_025C_1v80      0.969          1.248        0.279
-ff_n40C_1v95      0.650          0.836        0.186
+ss_100C_1v60      1.967          2.174        0.207
+tt_025C_1v80      1.115          1.240        0.125
+ff_n40C_1v95      0.744          0.832        0.088
 ================  =============  ===========  ==========
 
 The views carry the tree as these two arcs, so a top timed with them sees each site pin lead the
