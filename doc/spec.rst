@@ -513,6 +513,12 @@ Tap-to-tap spread (all taps), extracted, ss and ff     50 ps       100 ps
 Skew across the core domain, every core flip-flop      0.45 ns     0.6 ns
 =====================================================  ==========  =========
 
+On the extracted top of run 12 the leaves' tap buffers take the clock 3.23 to 3.26 ns after the
+port at ss, the sites' clock pins 3.64 to 3.69 ns, and the latest flip-flop 6.58 ns, so the port
+to taps and the insertion exceed the plan. The tap spread is 0.227 ns at ss and 0.099 ns at ff,
+and the core skew 0.840 and 0.302 ns, because each top tap buffer drives its group's part buffers
+over up to 1.2 mm of routed wire.
+
 Boundary paths diverge at a leaf, so OCV acts on the site tree and the top subtree below it,
 about 5% of 4.2 ns (0.21 ns) at ss, which hold buffers on the top side cover. Paths from the central broadcast to the four sites diverge at the root and
 carry the OCV of the levels below it as well, about 0.45 ns at ss; they are long by construction.
