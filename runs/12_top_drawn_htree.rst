@@ -178,3 +178,24 @@ input slew, plus the site's 2.0 ns tree. The scan shift simulation passed on all
 6.48 ns), cmp_ret's -max at three (up to 6.045 ns against 6.0), its -min at all four and results
 and cfg_rdata -min at u_site0. The rebudget from flat timing, and the site's closure on it, were
 not done in this run.
+
+12.9 Run 13: pin stacks on the grid
+===================================
+
+The top was rebuilt from its clock-tree stage with the pin stacks and stub ends on the 5 nm grid
+(commit 625c83f, 12 threads), its final database again from the detailed route (69 markers at its
+end). ``signoff run signoff/mstg_top.toml --record`` ends SIGNOFF OPEN with 24 checks passed:
+everything that fails is on the pending list, and the clocks and levels checks pass.
+
+===========================  ==================  ==================
+Figure                       Run 12              Run 13
+===========================  ==================  ==================
+Router markers               389                 105
+DRC                          1,635               79 (54 m3.2, 20 m4.2, 5 m5.2)
+Setup, ss                    -1.744 ns           -1.741 ns
+Hold, ff                     +0.058 ns           +0.058 ns
+LVS shorts, antenna nets     2, 1,278            2, 1,278
+===========================  ==================  ==================
+
+The remaining m3.2 and m4.2 markers lie at the H-tree's pin stacks (the met3 step and the met4
+stub beside a neighbour's shape), and the shorts at the lower log macro's east edge.

@@ -27,6 +27,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 10    mstg_top route, sign-off   signed off    -3.804      -60.4       -0.076     663          115    338,825 placed
 11    mstg_site at 52 %, ECOs    signed off    +0.271      0.000       +0.050     0            0      274,741 placed
 12    mstg_top drawn H-tree      signed off    -1.744      -42.7       +0.058     399          389    352,338 placed
+13    mstg_top stacks on grid    signed off    -1.741      -42.6       +0.058     399          105    352,338 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS

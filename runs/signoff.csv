@@ -30,11 +30,11 @@ mstg_top,core_area_um2,6.62656e+06
 mstg_top,die_area_um2,6.74151e+06
 mstg_top,excepted_endpoints,8996
 mstg_top,exceptions,10
-mstg_top,hold_slack_ns,0.057824
+mstg_top,hold_slack_ns,0.057816
 mstg_top,max_delays_ns,12
 mstg_top,period_ns,12
 mstg_top,power_mw,191.255
-mstg_top,setup_slack_ns,-1.74367
+mstg_top,setup_slack_ns,-1.74055
 mstg_top,synth_cells,11957
 mstg_top,timed_endpoints,33239
-mstg_top,wire_length_um,4.51514e+06
+mstg_top,wire_length_um,4.51516e+06

@@ -16,12 +16,12 @@ band along the north edge. doc/images/mstg_top_final.png shows the routed top of
 
 The site is signed off: its `signoff run` of run 11 ends SIGNOFF PASS with 28 checks passed, on
 the 738.76 x 739.84 um outline at 52.7% placement utilization. The design as a whole is not
-signed off: the top's `signoff run` of run 12 (runs/12_top_drawn_htree.rst), on the site's run 11
-views and with the H-tree drawn on met4 and met5, ends SIGNOFF FAIL with 22 checks passed and the
-routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending. The top's clocks
-check now passes, and its hold, IR drop and crossings. The site figures below come from commit
-a17114c's flow, the top's from commit b95e0a9; later commits put the H-tree's pin stacks on the
-manufacturing grid, which the top has not been rebuilt with.
+signed off: the top's `signoff run` of run 13 (runs/12_top_drawn_htree.rst, section 12.9), on the
+site's run 11 views and with the H-tree drawn on met4 and met5, ends SIGNOFF OPEN with 24 checks
+passed and the routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending.
+The top's clocks check now passes, and its hold, IR drop and crossings. The site figures below
+come from commit a17114c's flow, the top's sign-off figures from commit 625c83f's (run 13) and its
+flat-timing figures from run 12, which differs from run 13 only by the H-tree's pin stacks.
 
 ## Targets and measured results
 
@@ -44,10 +44,10 @@ repeated by `make ci` on a clean checkout.
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 11 |
 | Site utilization | 52% placed, within 2 points | 52.7% (274,741 um2 of cells) | 11 |
 | Hold buffers | 8% of cell area (both levels) | 0.15% of the assembled area | 12 |
-| Top setup, sign-off (ss) | 0 | -1.744 ns, 71 endpoints (register read-back); not met | 12 |
-| Top hold, sign-off (ff, tt) | 0 | +0.058 ns | 12 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 435 ps, 148 ps | 12 |
-| Top IR drop | 2.0% | 1.20% | 12 |
+| Top setup, sign-off (ss) | 0 | -1.741 ns, 71 endpoints (register read-back); not met | 13 |
+| Top hold, sign-off (ff, tt) | 0 | +0.058 ns | 13 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 435 ps, 148 ps | 13 |
+| Top IR drop | 2.0% | 1.20% | 13 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 1,950.24 um, 6,741,512 um2 | 12 |
 | Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.101 ns worst | 12 |
 | Flat timing, whole design | met | setup -1.744 ns at ss, hold -0.028 ns at ff; not met | 12 |
@@ -56,7 +56,7 @@ repeated by `make ci` on a clean checkout.
 | Skew across the core domain | 0.6 ns | 0.840 ns at ss, 0.302 ns at ff; not met at ss | 12 |
 | H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 12 |
 | Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 12 |
-| Top DRC, LVS, antennas | clean | 1,635 DRC and 389 router markers (mostly off-grid at the H-tree's pin stacks), 2 shorts, 1,278 antenna nets; not met | 12 |
+| Top DRC, LVS, antennas | clean | 79 DRC and 105 router markers, 2 shorts, 1,278 antenna nets; not met | 13 |
 
 ## Known misses and open items
 
@@ -66,9 +66,8 @@ Every miss stands in signoff/pending with its figure. The main ones:
   clock checks now pass, but at ss its top taps spread by 0.227 ns and the latest flop is
   clocked 6.58 ns after the port: each top tap buffer drives its group's part buffers over up to
   1.2 mm of routed wire, and one trunk stage drives 0.465 pF (run 12).
-- The H-tree's pin stacks stood off the 5 nm manufacturing grid, which gave most of the top's
-  DRC and router markers. The script now puts them on the grid; the top has not been rebuilt
-  with it.
+- The H-tree's pin stacks stood off the 5 nm manufacturing grid in run 12 (1,448 DRC markers);
+  on the grid in run 13 they leave 74 met3 and met4 spacing markers at the stacks.
 - The register read-back into `response_rdata` misses setup by 1.74 ns. Its worst path runs
   from `access_address[0]` through the register file's read-value mux, which the access FSM
   gives two cycles; the registered log read-data select of this session did not reach it.
