@@ -199,3 +199,7 @@ LVS shorts, antenna nets     2, 1,278            2, 1,278
 
 The remaining m3.2 and m4.2 markers lie at the H-tree's pin stacks (the met3 step and the met4
 stub beside a neighbour's shape), and the shorts at the lower log macro's east edge.
+
+``make targets`` on run 13's extracted layout gives the figures of section 12.8 again within
+1 ps (tap spread 0.227 ns and 0.099 ns, insertion 6.579 ns at ss, core skew 0.840 ns and
+0.302 ns, flat hold -0.027 ns at ff).

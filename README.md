@@ -20,8 +20,8 @@ signed off: the top's `signoff run` of run 13 (runs/12_top_drawn_htree.rst, sect
 site's run 11 views and with the H-tree drawn on met4 and met5, ends SIGNOFF OPEN with 24 checks
 passed and the routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending.
 The top's clocks check now passes, and its hold, IR drop and crossings. The site figures below
-come from commit a17114c's flow, the top's sign-off figures from commit 625c83f's (run 13) and its
-flat-timing figures from run 12, which differs from run 13 only by the H-tree's pin stacks.
+come from commit a17114c's flow, the top's sign-off figures from commit 625c83f's (run 13); its
+flat-timing figures are run 12's, which run 13 repeats within 1 ps.
 
 ## Targets and measured results
 
