@@ -48,6 +48,23 @@ set_max_delay 12.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ============================================================================
+# Register file read-back
+# ============================================================================
+
+# An access's address and direction are taken in IDLE and hold until the next
+# IDLE, and the response register loads from them in EXECUTE, one LOOKUP cycle
+# later, or later still in WAIT_READ: the paths between them have two core
+# cycles. The register file's assertions a_access_stable_at_execute and
+# a_access_stable_at_read hold every bench run to this. Synthesis names the
+# address register after the nets that it drives: bit 0 after the fail log's
+# read_high, bits 1 to 5 after access_offset, and bits 6 to 15 keep
+# the register file's name.
+set access_registers [get_cells {u_reg_file.access_address[*]_reg access_offset[*]_reg u_fail_merge.log_read_high_reg access_write_reg}]
+set_multicycle_path 2 -setup -from $access_registers -to [get_cells {response_rdata[*]_reg}]
+# The hold check stays on the launch edge, as for a one-cycle path.
+set_multicycle_path 1 -hold -from $access_registers -to [get_cells {response_rdata[*]_reg}]
+
+# ============================================================================
 # Port environment
 # ============================================================================
 

@@ -212,6 +212,16 @@ module mstg_reg_file (
     end
   end
 
+  // The address and direction of an access are taken in IDLE and hold until the next IDLE.
+  // The response register loads from them in EXECUTE, after LOOKUP, or later in WAIT_READ,
+  // so the paths from them into the response register have two core cycles. The sign-off
+  // constraints give those paths a multicycle of two, and these assertions hold them to it:
+  // neither may have changed on the edge that began a cycle in which the response loads.
+  a_access_stable_at_execute: assert property (@(posedge clk) disable iff (!rst_n)
+    execute |-> $stable(access_address) && $stable(access_write));
+  a_access_stable_at_read: assert property (@(posedge clk) disable iff (!rst_n)
+    read_arrived |-> $stable(access_address) && $stable(access_write));
+
   // response data
   // Not reset: the register port samples it on an acknowledge that may be seen after a core
   // reset has begun, so it must stay stable through the reset.
