@@ -10,3 +10,10 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period $reg_period  [get_ports reg_clk]
 
 source [file join [file dirname [info script]] mstg_top.sdc]
+
+# Scan enable and test mode are held by the tester in both sign-off modes and
+# change only between a shift and a capture, which the tester spaces by the
+# shift period. Sign-off holds them constant in each mode, so the flow bounds
+# their paths by the shift mode's budget, three quarters of its 40 ns period,
+# instead of the functional period; their hold checks stay.
+set_max_delay [expr {0.75 * 40.0}] -from [get_ports {scan_en test_mode}]
