@@ -103,9 +103,27 @@ proc pin_stack_points {iterm toward_y} {
   set py [expr {round(double($py) / $grid) * $grid}]
   set middle [expr {$x0 + $width / 2}]
   set step1 [expr {$middle > $px ? [to_dbu 0.2] : -[to_dbu 0.2]}]
-  set step3 [expr {$toward_y >= $py ? [to_dbu 0.4] : -[to_dbu 0.4]}]
   set x1 [expr {$px + $step1}]
-  return [list $px $py $x1 $py $x1 [expr {$py + $step3}]]
+  # The met3 step keeps the pads of its two vias a met3 spacing apart
+  # (0.165 + 0.3 + 0.16 um); at 0.4 um they stood 0.075 um apart, a notch
+  # that the rule deck and the router flag (run 13).
+  set toward [expr {$toward_y >= $py ? 1 : -1}]
+  set step3 [to_dbu 0.63]
+  # The met4 piece from the via that lands from met5 at toward_y to the
+  # step's end must either let the two met4 pads overlap (0.59 + 0.165 um)
+  # or keep them a met4 spacing apart (0.3 um more).
+  set overlap [to_dbu 0.755]
+  set apart   [to_dbu 1.055]
+  set y2 [expr {$py + $toward * $step3}]
+  set piece [expr {abs($toward_y - $y2)}]
+  if {$piece > $overlap && $piece < $apart} {
+    if {($toward_y - $y2) * $toward > 0} {
+      set step3 [expr {$step3 + $piece - $overlap}]
+    } else {
+      set step3 [expr {$step3 + $apart - $piece}]
+    }
+  }
+  return [list $px $py $x1 $py $x1 [expr {$py + $toward * $step3}]]
 }
 
 # ============================================================================
