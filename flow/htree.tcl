@@ -899,6 +899,11 @@ foreach plan $leaf_plans {
   } else {
     set west [expr {$west - $stub}]
   }
+  # The spine's ends on the manufacturing grid, as draw_net puts them, so
+  # that the lane starts where the stub ends.
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+  set west [expr {($west / $grid) * $grid}]
+  set east [expr {(($east + $grid - 1) / $grid) * $grid}]
   draw_net $net $track $branches $west $east
   lappend leaf_loads [$net getName] [format "%.1f fF drawn, %.0f um stub" [expr {1000 * $load}] [to_microns $stub]]
 

@@ -63,12 +63,13 @@ dict for {net time} $leaves {
   set end [net_property $net $end_key]
   set junction [net_property $net ${end_key}_junction]
 
-  # The lane beyond the stub's end
+  # The lane beyond the stub's end, which starts within a grid step of it
+  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
   set lane ""
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] ne $met5 || [$box yMin] != $track - $half} continue
-    if {($side > 0 && abs([$box xMin] - $end - $half) <= 1) || ($side < 0 && abs([$box xMax] - $end + $half) <= 1)} {
+    if {($side > 0 && abs([$box xMin] - $end - $half) <= $grid) || ($side < 0 && abs([$box xMax] - $end + $half) <= $grid)} {
       set lane $obstruction
     }
   }
@@ -77,7 +78,6 @@ dict for {net time} $leaves {
   }
   set box [$lane getBBox]
   set far [expr {$side > 0 ? [$box xMax] - $half : [$box xMin] + $half}]
-  set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
   set length [expr {round($late / $htree_trim_slope / $unit * $dbu / $grid) * $grid}]
   set room [expr {abs($far - $end)}]
   if {$length > $room} {
