@@ -16,7 +16,7 @@ read_db $out/7_groute.odb
 
 # The router stops after the level's route_rounds, and what remains is
 # reported.
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_level_routing_layers
 set drc_report   $out/8_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 

@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
 set cells [cell_places]
 set nets  [net_pins]
 
+set_level_routing_layers
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
@@ -59,7 +60,6 @@ global_route -end_incremental -allow_congestion
 # Detailed route and antennas
 # ============================================================================
 
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set drc_report $out/${eco_output}_drc.rpt
 route_changed $drc_report $route_rounds
 

@@ -28,7 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_level_routing_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -119,6 +119,12 @@ if {$antenna_iterations > 0} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+}
+# Jumpers move a net's long lower-layer pieces up a layer on its guides, with
+# no cells added.
+if {[info exists antenna_jumper_iterations] && $antenna_jumper_iterations > 0} {
+  repair_antennas -jumper_only -iterations $antenna_jumper_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+  estimate_parasitics -global_routing
 }
 check_antennas -report_file $out/7_groute_antennas.rpt
 check_placement

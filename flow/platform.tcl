@@ -110,6 +110,14 @@ proc read_corners {{blocks {}}} {
 }
 
 # Layer parasitics for placement estimates, the kit's correlated values.
+# Routing layers of a level. A level may keep its clock nets off the lower
+# layers with clock_min_layer, so that their wires have the resistance that
+# the tree's estimate gives them.
+proc set_level_routing_layers {} {
+  set clock_min [expr {[info exists ::clock_min_layer] ? $::clock_min_layer : $::min_layer}]
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $clock_min-$::max_layer
+}
+
 proc set_layer_parasitics {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -signal -layer met2
