@@ -325,6 +325,25 @@ bench-long:
 	$(BENCH_LONG)/obj/bench +test=long +period_ns=12 | tee $(BENCH_LONG)/run.log | grep -E '^(BENCH|FIGURE)'
 	tail -n 5 $(BENCH_LONG)/run.log | grep -q '^BENCH PASS'
 
+# The bench must fail the register file's access assertions when the FSM
+# skips LOOKUP, which would give the read-back paths one cycle instead of the
+# two that the sign-off SDC allows.
+ACCESS_BAD := $(BUILD_DIR)/access_bad
+
+.PHONY: access-bad
+access-bad:
+	@mkdir -p $(ACCESS_BAD)/kit $(ACCESS_BAD)/rtl
+	for master in $(SRAM_MASTERS); do sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(KIT_REF)/sky130_sram_macros/verilog/$$master.v > $(ACCESS_BAD)/kit/$$master.v; done
+	sed -f tests/cases/access_skip_lookup.sed rtl/top/mstg_reg_file.sv > $(ACCESS_BAD)/rtl/mstg_reg_file.sv
+	! cmp -s rtl/top/mstg_reg_file.sv $(ACCESS_BAD)/rtl/mstg_reg_file.sv
+	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) --top-module mstg_tb -Itb \
+	  $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv)) \
+	  $(patsubst rtl/top/mstg_reg_file.sv,$(ACCESS_BAD)/rtl/mstg_reg_file.sv,$(TOP_RTL)) $(ACCESS_BAD)/kit/*.v \
+	  $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	  -Mdir $(ACCESS_BAD)/obj -o bench > $(ACCESS_BAD)/build.log
+	! $(ACCESS_BAD)/obj/bench +test=registers +period_ns=12 > $(ACCESS_BAD)/run.log 2>&1
+	grep -q 'a_access_stable_at_execute' $(ACCESS_BAD)/run.log
+	@echo "rejected: access_skip_lookup, a_access_stable_at_execute failed"
 
 # ============================================================================
 # Scan shift simulation
@@ -548,7 +567,7 @@ signoff: site top
 	@status=0; \
 	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site || status=1; \
 	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top || status=1; \
-	for target in scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad check-htree check-htree-bad; do \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad targets targets-bad check-htree check-htree-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
