@@ -484,15 +484,17 @@ targets-timing:
 	exit $$failed
 
 # Each site's port budgets in the site SDC against its placement in the
-# flat view, at each corner
+# flat view, in each mode at each corner
 site-budgets:
 	@mkdir -p $(TARGETS_OUT)
 	@failed=0; \
-	for corner in ss ff; do \
-	  export CORNER=$$corner SITE_LAYOUT=$(SITE_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) SITE_VIEWS=$(SITE_VIEWS) OUT_DIR=$(TARGETS_OUT); \
-	  VIEW=flat $(STA) tests/site_budgets_flat.tcl > $(TARGETS_OUT)/site_budgets_$$corner.log 2>&1 || failed=1; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    export MODE=$$mode CORNER=$$corner SITE_LAYOUT=$(SITE_LAYOUT) TOP_LAYOUT=$(TOP_LAYOUT) SITE_VIEWS=$(SITE_VIEWS) OUT_DIR=$(TARGETS_OUT); \
+	    VIEW=flat $(STA) tests/site_budgets_flat.tcl > $(TARGETS_OUT)/site_budgets_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  done; \
 	done; \
-	grep -h -E '^(PASS|FAIL) |: (PASS|FAIL), |^Error' $(TARGETS_OUT)/site_budgets_*.log; \
+	grep -h -E '^(PASS|FAIL) |: (PASS|FAIL), |^Error' $(TARGETS_OUT)/site_budgets_func_*.log $(TARGETS_OUT)/site_budgets_shift_*.log; \
 	exit $$failed
 
 targets-area:

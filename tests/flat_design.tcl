@@ -111,8 +111,9 @@ if {$section ne "partial" || [llength $unannotated] || [llength $partial]} {
 # Constraints
 # ============================================================================
 
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set ::clock_tree_built 1
-read_sdc constraints/mstg_top_func.sdc
+read_sdc constraints/mstg_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Arrivals are searched here, ahead of the path iterators below.

@@ -6,14 +6,15 @@ source tests/flat_design.tcl
 if {$view ne "flat"} {
   error "the site budgets are read on the flat view"
 }
-set report [open $out_dir/site_budgets_$corner_key.rpt w]
+set report [open $out_dir/site_budgets_${mode}_$corner_key.rpt w]
+set label  "site_budgets $corner, $mode mode"
 
-set budget_sdc   [expr {[info exists ::env(BUDGET_SDC)] ? $::env(BUDGET_SDC) : "constraints/mstg_site_func.sdc"}]
+set budget_sdc   [expr {[info exists ::env(BUDGET_SDC)] ? $::env(BUDGET_SDC) : "constraints/mstg_site_$mode.sdc"}]
 set budget_clock core_clk
 set helpers_sdc  /opt/signoff/sdc.tcl
 set mean_marker  mean_arrival
 
-say "Site port budgets in the flat view, $corner, func mode"
+say "Site port budgets in the flat view, $corner, $mode mode"
 say "Budgets from $budget_sdc; times in ns from the mean $budget_clock arrival at each site's registers"
 say ""
 
@@ -188,7 +189,7 @@ proc read_budgets {file} {
 lassign [read_budgets $budget_sdc] readable groups
 if {!$readable} {
   check sdc:read 0 $groups
-  exit [verdict "site_budgets $corner"]
+  exit [verdict $label]
 }
 check sdc:read 1 "[dict size $groups] port groups from $budget_sdc"
 
@@ -196,11 +197,45 @@ check sdc:read 1 "[dict size $groups] port groups from $budget_sdc"
 set flat_period [get_property [get_clocks $budget_clock] period]
 if {![dict exists $periods $budget_clock]} {
   check sdc:period 0 "$budget_sdc creates no $budget_clock"
-  exit [verdict "site_budgets $corner"]
+  exit [verdict $label]
 }
 set period [dict get $periods $budget_clock]
 check sdc:period [expr {abs($period - $flat_period) < 1e-6}] \
   [format "%s %.3f ns in the site SDC, %.3f ns in the flat view" $budget_clock $period $flat_period]
+
+# ============================================================================
+# Groups timed in this mode
+# ============================================================================
+
+# Func mode holds scan_en and test_mode at 0 and shift mode holds them at 1,
+# so the scan groups are judged in shift mode and every other group in func
+# mode.
+set scan_groups {scan_inputs scan_out}
+set held_at     {func 0 shift 1}
+if {![dict exists $held_at $mode]} {
+  check sdc:mode 0 "no port groups are judged in $mode mode"
+  exit [verdict $label]
+}
+set held [dict get $held_at $mode]
+
+set missing {}
+foreach group $scan_groups {
+  if {![dict exists $groups $group]} {
+    lappend missing $group
+  }
+}
+check sdc:mode [expr {![llength $missing]}] [expr {[llength $missing] \
+  ? "$budget_sdc has no group [join $missing { or }]" : "scan groups [join $scan_groups { and }] in $budget_sdc"}]
+
+set judged {}
+set left   {}
+dict for {group budget} $groups {
+  if {($group in $scan_groups) == ($mode eq "shift")} {
+    lappend judged $group
+  } else {
+    lappend left $group
+  }
+}
 
 # ============================================================================
 # Site pins by group
@@ -386,7 +421,8 @@ sta::find_requireds
 set rows {}
 foreach site $site_instances {
   lassign [dict get $references $site] reference
-  dict for {group budget} $groups {
+  foreach group $judged {
+    set budget    [dict get $groups $group]
     set direction [dict get $budget direction]
     set pins      [site_pins $site [dict get $budget patterns]]
     set row       [list timed 0 constant 0 total [llength $pins]]
@@ -500,6 +536,14 @@ dict for {site entries} $rows {
 }
 say ""
 
+# Groups left out
+foreach group $left {
+  say [format "%-12s  not judged in %s mode: scan_en and test_mode held at %d" $group $mode $held]
+}
+if {[llength $left]} {
+  say ""
+}
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -521,4 +565,4 @@ dict for {site entries} $rows {
   }
 }
 
-exit [verdict "site_budgets $corner"]
+exit [verdict $label]
