@@ -48,22 +48,53 @@ set cells [cell_places]
 set nets  [net_pins]
 
 set_level_routing_layers
-global_route -start_incremental
+set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
+if {!$route_all} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
 legalize_changed $cells
 clear_changed_wires $nets
-global_route -end_incremental -allow_congestion
 
 # ============================================================================
 # Detailed route and antennas
 # ============================================================================
 
 set drc_report $out/${eco_output}_drc.rpt
-route_changed $drc_report $route_rounds
+if {$route_all} {
+  # A level whose changed nets the router cannot fit among the old wires is
+  # routed again as a whole. Its first diodes go in on the old wires, so that
+  # the new route includes them.
+  if {$antenna_route_rounds > 0 && [check_antennas] > 0} {
+    set before [cell_places]
+    set locked [lock_unchanged $before]
+    repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
+    unlock $locked
+    legalize_changed $before
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+  if {[info exists antenna_jumper_iterations] && $antenna_jumper_iterations > 0} {
+    repair_antennas -jumper_only -iterations $antenna_jumper_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
+} else {
+  global_route -end_incremental -allow_congestion
+  route_changed $drc_report $route_rounds
+}
 
-# Diodes go into free sites only, with every other cell locked.
+# Diodes go into free sites only, with every other cell locked, and are
+# legalized with the tie cells' padding before their nets are routed again.
 set antenna_round 0
 while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   set cells [cell_places]
@@ -71,6 +102,7 @@ while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   set locked [lock_unchanged $cells]
   repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
   unlock $locked
+  legalize_changed $cells
   clear_changed_wires $nets
   route_changed $drc_report $route_rounds
   incr antenna_round

@@ -577,6 +577,24 @@ clock_tree_synthesis -clk_nets [join $cts_nets] -root_buf $cts_root_buffer -buf_
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
 set_propagated_clock [all_clocks]
 
+# The tree builder puts its root buffer below a top tap at the tree's centre,
+# so each tap drove up to 0.19 pF of wire and the taps' outputs spread by
+# 0.23 ns at ss (run 13). The root buffer moves beside its tap, which then
+# drives one buffer input over a short wire, as a site tap drives its site.
+dict for {tap entry} $taps {
+  if {[string match site_* $tap]} continue
+  set tap_inst [dict get $entry buffer]
+  lassign [$tap_inst getLocation] x y
+  set x [expr {$x + [[$tap_inst getMaster] getWidth]}]
+  foreach iterm [[[$tap_inst findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $tap_inst || ![string match clkbuf_* [$inst getName]]} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
 # Tree buffers inside a fence join its group, so that legalization keeps
 # them there.
 set tree_buffers {}

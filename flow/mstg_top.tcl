@@ -29,11 +29,6 @@ set core_top_margin         5.44
 
 set min_layer               met1
 set max_layer               met5
-# Clock nets below the taps route on met3 to met5, where the wire has the
-# resistance of the tree's estimate (set_wire_rc -clock, met4). On met1 and
-# met2 it has about six times as much: a tap's subtree over 1,100 um came
-# out 0.57 ns later than its estimate, and its registers as late (run 13).
-set clock_min_layer         met3
 set pin_layer_ns            met2
 set pin_layer_we            met3
 set pin_size                {0.30 1.00}
@@ -225,6 +220,10 @@ set antenna_ratio_margin    30
 # in 30 s on the run 13 route.
 set antenna_jumper_iterations 1
 set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 1 : 0}]
+
+# The ECO routes the whole top again after its repair and diodes, since
+# routing only the changed nets among the old wires did not converge.
+set eco_route_all           1
 
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12
