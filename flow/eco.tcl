@@ -72,6 +72,7 @@ if {$route_all} {
     set locked [lock_unchanged $before]
     repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
     unlock $locked
+    free_new $before
     legalize_changed $before
   }
   foreach net [$block getNets] {
@@ -102,6 +103,7 @@ while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   set locked [lock_unchanged $cells]
   repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
   unlock $locked
+  free_new $cells
   legalize_changed $cells
   clear_changed_wires $nets
   route_changed $drc_report $route_rounds

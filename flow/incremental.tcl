@@ -73,6 +73,17 @@ proc unlock {locked} {
   }
 }
 
+# New cells are made movable, so that legalization can also move a diode
+# that antenna repair fixed inside a tie cell's padding (40 such diodes
+# stopped check_placement in the top's first whole-route ECO).
+proc free_new {before} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "FIXED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Only the changed cells move; if they find no room, their neighbours may
 # move too.
 proc legalize_changed {before} {
