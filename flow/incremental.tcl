@@ -77,11 +77,15 @@ proc unlock {locked} {
 # that antenna repair fixed inside a tie cell's padding (40 such diodes
 # stopped check_placement in the top's first whole-route ECO).
 proc free_new {before} {
+  set freed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "FIXED"} {
+    set status [$inst getPlacementStatus]
+    if {![dict exists $before [$inst getName]] && $status ni {PLACED NONE UNPLACED}} {
       $inst setPlacementStatus PLACED
+      dict incr freed $status
     }
   }
+  utl::info FLW 66 "new cells made movable: [expr {[dict size $freed] ? $freed : 0}]"
 }
 
 # Only the changed cells move; if they find no room, their neighbours may
