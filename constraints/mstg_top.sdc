@@ -122,11 +122,7 @@ for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-# The sites' scan pins take a quarter of the period on each side, and the
-# top's port buffers and repeaters between a scan port and a site pin up to
-# 3.7 ns at ss in shift mode (run 13), so the top's core scan ports take
-# 0.15 of the period and leave the rest to that path.
-set core_budget [expr {0.15 * $core_period}]
+set core_budget [expr {0.25 * $core_period}]
 set_input_delay  {*}$core_outside -max $core_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_budget $core_scan_out
