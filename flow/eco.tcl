@@ -96,7 +96,10 @@ if {$route_all} {
 
 # Diodes go into free sites only, with every other cell locked, and are
 # legalized with the tie cells' padding before their nets are routed again.
-set antenna_round 0
+# A level routed again as a whole takes its diodes before that route only:
+# on the top, 4,269 more diodes after it left the incremental route of their
+# 1,093 nets at 57,964 markers (run 15).
+set antenna_round [expr {$route_all ? $antenna_route_rounds : 0}]
 while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   set cells [cell_places]
   set nets  [net_pins]
