@@ -114,7 +114,11 @@ while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
 }
 check_antennas -report_file $out/${eco_output}_antennas.rpt
 
+# The tie cells' padding guides legalization only. The routed stages check
+# placement without it, as the detailed route does: 39 cells of the top
+# stood inside it before this round (run 15).
 filler_placement $filler_cells
+set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
 check_placement
 global_connect
 
