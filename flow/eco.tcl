@@ -47,8 +47,11 @@ foreach inst [$block getInsts] {
 set cells [cell_places]
 set nets  [net_pins]
 
+# A level that routes again as a whole does so in its first round only;
+# later rounds route the nets that they change.
 set_level_routing_layers
-set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
+set route_all [expr {[info exists eco_route_all] && $eco_route_all && $eco_input eq "8_route"}]
+set whole_level [expr {[info exists eco_route_all] && $eco_route_all}]
 if {!$route_all} {
   global_route -start_incremental
 }
@@ -99,7 +102,7 @@ if {$route_all} {
 # A level routed again as a whole takes its diodes before that route only:
 # on the top, 4,269 more diodes after it left the incremental route of their
 # 1,093 nets at 57,964 markers (run 15).
-set antenna_round [expr {$route_all ? $antenna_route_rounds : 0}]
+set antenna_round [expr {$whole_level ? $antenna_route_rounds : 0}]
 while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
   set cells [cell_places]
   set nets  [net_pins]
@@ -115,8 +118,8 @@ while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
 check_antennas -report_file $out/${eco_output}_antennas.rpt
 
 # The tie cells' padding guides legalization only. The routed stages check
-# placement without it, as the detailed route does: 39 cells of the top
-# stood inside it before this round (run 15).
+# placement without it, as the detailed route does: the top's detailed
+# route already held 40 cells inside it (run 15).
 filler_placement $filler_cells
 set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
 check_placement
