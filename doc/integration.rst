@@ -130,7 +130,8 @@ scan           ``scan_out[3:0]``                                  out    25%    
 =============  =================================================  =====  ========  ========
 
 The scan budgets are a quarter of the clock period, 3.0 ns in the functional mode and 10.0 ns in
-the shift mode. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every port is loaded with
+the shift mode, and are judged in the shift mode only, since the functional mode holds
+``scan_en`` and ``test_mode`` at 0. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every port is loaded with
 10 fF. The clock carries 360 ps of setup and 50 ps of hold uncertainty, and cell and net delays are
 derated by 0.95 and 1.05.
 
@@ -139,7 +140,10 @@ register and wire of the top on the far side (the repeater register, the result 
 configuration pipeline of the site interface, and the reset register). The vernier budgets are the
 vernier port budgets of the top (4.8 ns out, 5.4 ns in) plus 0.6 ns for its port buffer and the
 wire from the site pin to the top pin, since the top has no register between them. The scan budgets
-take a quarter of the period on each side of the site ports, as at the scan ports of the top. Every
+take a quarter of the period on each side of the site ports, as at the scan ports of the top,
+whose quarter the sign-off limits fix. That leaves nothing for the top's port buffers and
+repeaters between a scan port and a site pin (up to 3.5 ns at ss in shift on the run 13
+layouts), so the site's scan budgets are to grow at its next build (section 3.1). Every
 minimum is 0.0 ns, and the hold of a boundary path rests on the hold repair of the top, which
 repairs hold with a margin of 100 ps.
 
@@ -149,25 +153,47 @@ repairs hold with a margin of 100 ps.
 The budgets are to be set again once, from flat timing across both levels, and remain an open item
 until then. ``make site-budgets`` runs tests/site_budgets_flat.tcl, which reads the site SDC, times
 the flat design and reports the flat arrival of each group at the four placements against its
-budget. On the run 10 layouts at ss it gave the results below.
+budget, each group in the mode that times it. On the run 16 layouts at ss it gave the results
+below.
 
 ===============================  ===========  ==============================================
-Group                            Budget (ns)  Flat result at ss, run 10 layouts
+Group                            Budget (ns)  Flat result at ss, run 16 layouts
 ===============================  ===========  ==============================================
-north, cfg, cfg_rdata, results   6.0, 0.0     within the budgets at all four placements
+north, cfg, cfg_rdata            6.0, 0.0     within the budgets at all four placements
+results                          6.0, 0.0     -min broken on u_site0 (-0.160 ns)
 edge_code                        5.4, 0.0     within the budgets at all four placements, the
-                                              tightest 5.212 ns on u_site1
-cmp_ret, max                     6.0          broken at all four placements, 6.97 to 7.86 ns
-cmp_ret, min                     0.0          broken on u_site0 and u_site1
-scan, max                        25%          broken at all four placements
+                                              tightest 4.815 ns on u_site0
+cmp_ret, max                     6.0          broken at all four placements, 7.195 to 7.250 ns
+cmp_ret, min                     0.0          broken at all four placements, down to -0.061 ns
+scan, max (shift mode)           10.0         broken at all four placements, up to 14.14 ns
 ===============================  ===========  ==============================================
 
-The top's path from each comparator-return port to its site pin carries about 1.2 ns of hold delay,
-for which the 6.0 ns input budget leaves no room. A quarter of the period on both sides of the scan
-ports leaves nothing for the path from the top scan port to the site pin. The run 10 layouts hold
-the earlier site of 639.86 x 696.32 um, so the new budgets are to be read from the hand-off layouts
-of both levels and written to constraints/mstg_site.sdc and signoff/mstg_site.toml together, and
-the site timed again against them.
+Every one of these paths meets in the flat view: the comparator returns with 3.15 ns of setup
+slack, the scan ports with at least 23.3 ns in shift, and every boundary hold by at least 0.145 ns
+at ff. The budgets, not the paths, are wrong. The sign-off limits hold the top's scan ports to a
+quarter of the period, as the site's, so the path between them (up to 4.1 ns at ss) has to come
+out of the site's scan budgets. The new budgets are to be written to constraints/mstg_site.sdc
+from these figures and the site timed again against them at its next build.
+
+3.2 The four placements
+-----------------------
+
+The clock arrives at the four site pins within 14 ps at ss and 25 ps at ff, and each site's
+registers sit its own tree's insertion behind its pin, as the table below gives for the run 16
+layouts (``make site-budgets``, times from the clock's source).
+
+=========  ============  ==================  ============  ==================
+Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)
+=========  ============  ==================  ============  ==================
+u_site0    3.722         5.694               1.333         2.083
+u_site1    3.717         5.689               1.308         2.059
+u_site2    3.708         5.682               1.313         2.065
+u_site3    3.709         5.683               1.318         2.070
+=========  ============  ==================  ============  ==================
+
+At ss every group holds or breaks alike at all four placements, except the results' -min, which
+breaks on u_site0 only (-0.160 ns). At ff the comparator returns' -max breaks on u_site1 and
+u_site2 only (6.021 and 6.004 ns).
 
 4 Supplies
 ==========
@@ -339,8 +365,8 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 11, which
-is signed off, and the top of run 12 on its views, which is not. The previous builds (the site of 639.86 x 696.32 um of
-run 09, and the top of run 10 on it) are given for comparison, with the run that measured each.
+is signed off, and the top of run 16 on its views, which is not. The previous builds (the site of 639.86 x 696.32 um of
+run 09, and the top of run 12) are given for comparison, with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -360,64 +386,64 @@ run 09, and the top of run 10 on it) are given for comparison, with the run that
      - +0.050 ns (run 11)
    * - Top setup, sign-off (ss), estimate
      - 0
-     - -3.804 ns, 60 endpoints (run 10)
      - -1.744 ns, 71 endpoints (run 12)
+     - -1.229 ns, 37 endpoints (run 16)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
-     - -0.076 ns at ff, -0.104 ns at tt (run 10)
      - +0.058 ns (run 12)
+     - +0.090 ns (run 16)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
-     - 1.694 ns at ss, 0.635 ns at ff (run 10)
      - 0.227 ns at ss, 0.099 ns at ff (run 12)
+     - 0.063 ns at ss, 0.042 ns at ff (run 16)
    * - Insertion to any flip-flop
      - 6.0 ns
-     - 10.51 ns at ss, 3.87 ns at ff (run 10)
      - 6.580 ns at ss, 2.386 ns at ff (run 12)
+     - 6.438 ns at ss, 2.336 ns at ff (run 16)
    * - Skew across the core domain
      - 0.6 ns
-     - 3.160 ns at ss, 1.253 ns at ff (run 10)
      - 0.840 ns at ss, 0.302 ns at ff (run 12)
+     - 0.656 ns at ss, 0.240 ns at ff (run 16)
    * - Site port skew
      - 300 ps
      - 83 ps (run 09)
      - 142 ps (run 11)
    * - Top port skew (ss)
      - 500 ps
-     - 1.97 ns (run 10)
      - 435 ps (run 12)
+     - 311 ps (run 16)
    * - Site clock slew (tt)
      - 150 ps
      - 149 ps (run 09)
      - 148 ps (run 11)
    * - Top clock slew (tt)
      - 150 ps
-     - 1,192 ps (run 10)
      - 148 ps (run 12)
+     - 139 ps (run 16)
    * - Site IR drop
      - 1.0%
      - 0.009% (run 09)
      - 0.012% (run 11)
    * - Top IR drop
      - 2.0%
-     - 1.05% on VDD, 1.04% on VSS (run 10)
      - 1.20% (run 12)
+     - 1.20% (run 16)
    * - Site DRC, LVS, antennas
      - clean
      - 5 router markers, 2 shorts, 10 antenna nets (run 09)
      - clean (run 11)
    * - Top DRC, LVS, antennas
      - clean
-     - 81 DRC and 115 router markers, 50 shorts, 1,352 antenna nets (run 10)
      - 1,635 DRC and 389 router markers, 2 shorts, 1,278 antenna nets (run 12)
+     - 7 DRC and 94 router markers, 1 short and 4 macro-edge faults, 696 antenna nets (run 16)
    * - Site utilization, placed
      - 52%
      - 64.9% (run 10)
      - 52.7% (run 11)
    * - Top utilization, placed with the sites and SRAMs
      - --
-     - 64.8% (run 10)
      - 61.9% (run 12)
+     - 62.1% (run 16)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

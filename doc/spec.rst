@@ -522,11 +522,13 @@ Tap-to-tap spread (all taps), extracted, ss and ff     50 ps       100 ps
 Skew across the core domain, every core flip-flop      0.45 ns     0.6 ns
 =====================================================  ==========  =========
 
-On the extracted top of run 12 the leaves' tap buffers take the clock 3.23 to 3.26 ns after the
-port at ss, the sites' clock pins 3.64 to 3.69 ns, and the latest flip-flop 6.58 ns, so the port
-to taps and the insertion exceed the plan. The tap spread is 0.227 ns at ss and 0.099 ns at ff,
-and the core skew 0.840 and 0.302 ns, because each top tap buffer drives its group's part buffers
-over up to 1.2 mm of routed wire.
+The tree builder's root buffer below each top tap is moved beside the tap, so that a top tap,
+like a site tap, drives one buffer input over a short wire. On the extracted top of run 16 the
+leaves' tap buffers take the clock 3.25 to 3.28 ns after the port at ss, the twelve taps
+3.66 to 3.72 ns (a spread of 0.063 ns at ss and 0.042 ns at ff), and the latest flip-flop
+6.44 ns, so the port to taps and the insertion exceed the plan. The core skew is 0.656 ns at ss
+and 0.240 ns at ff. The subtrees below the widest top taps come out 0.4 to 0.7 ns later than the
+placement estimate on which their padding is chosen, and set both figures.
 
 Boundary paths diverge at a leaf, so OCV acts on the site tree and the top subtree below it,
 about 5% of 4.2 ns (0.21 ns) at ss, which hold buffers on the top side cover. Paths from the central broadcast to the four sites diverge at the root and

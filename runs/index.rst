@@ -28,6 +28,9 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 11    mstg_site at 52 %, ECOs    signed off    +0.271      0.000       +0.050     0            0      274,741 placed
 12    mstg_top drawn H-tree      signed off    -1.744      -42.7       +0.058     399          389    352,338 placed
 13    mstg_top stacks on grid    signed off    -1.741      -42.6       +0.058     399          105    352,338 placed
+14    mstg_top stacks, clock     routed        -3.698      -77.1       --         447          86     --
+15    mstg_top whole-route ECO   signed off    -1.522      -19.2       +0.054     407          162    365,215 placed
+16    mstg_top second ECO round  signed off    -1.229      -16.4       +0.090     407          94     366,288 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -38,4 +41,7 @@ without repair, before the detailed route, which the top has not reached. Run 09
 after repair on global-route parasitics (hold at ff). Run 10's top row is the sign-off command's on the
 second routed top (hold at ff, DRC as router markers), with the global route's overflow. Runs
 11 and 12 are the sign-off command's figures; run 11's site ends SIGNOFF PASS, and run 12's top
-is written from its detailed route, since its ECO round stalled.
+is written from its detailed route, since its ECO round stalled. Run 14's row is the flow's own
+extraction of its detailed route, without an ECO (runs/14_top_eco_reroute.rst). Runs 15 and 16
+are the sign-off command's figures on the first and second ECO rounds; run 15's was run outside
+the checkout, without the lock comparison, and run 16's ends SIGNOFF OPEN.

@@ -12,16 +12,15 @@ port. The site (`mstg_site`) is hardened once and placed four times in the top (
 The picture shows the signed-off site of run 11 (runs/11_site_outline.rst), drawn by `make
 pictures` from its final database: each channel's column, coloured by unit, stands above its
 slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
-band along the north edge. doc/images/mstg_top_final.png shows the routed top of run 12.
+band along the north edge. doc/images/mstg_top_final.png shows the routed top of run 16.
 
-The site is signed off: its `signoff run` of run 11 ends SIGNOFF PASS with 28 checks passed, on
-the 738.76 x 739.84 um outline at 52.7% placement utilization. The design as a whole is not
-signed off: the top's `signoff run` of run 13 (runs/12_top_drawn_htree.rst, section 12.9), on the
-site's run 11 views and with the H-tree drawn on met4 and met5, ends SIGNOFF OPEN with 24 checks
-passed and the routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending.
-The top's clocks check now passes, and its hold, IR drop and crossings. The site figures below
-come from commit a17114c's flow, the top's sign-off figures from commit 625c83f's (run 13); its
-flat-timing figures are run 12's, which run 13 repeats within 1 ps.
+The site is signed off: its `signoff run` ends SIGNOFF PASS with 28 checks passed, on the
+738.76 x 739.84 um outline at 52.7% placement utilization (run 11, run again on the same layout
+in run 16). The design as a whole is not signed off: the top's `signoff run` of run 16
+(runs/14_top_eco_reroute.rst), after two ECO rounds, ends SIGNOFF OPEN with 24 checks passed and
+the routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending. The site
+figures below come from commit a17114c's flow, the top's from commit f9da84a's (run 16; its
+stages up to the detailed route were built at b38bfa0, whose inputs to them are the same).
 
 ## Targets and measured results
 
@@ -43,40 +42,40 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 11 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 11 |
 | Site utilization | 52% placed, within 2 points | 52.7% (274,741 um2 of cells) | 11 |
-| Hold buffers | 8% of cell area (both levels) | 0.15% of the assembled area | 12 |
-| Top setup, sign-off (ss) | 0 | -1.741 ns, 71 endpoints (register read-back); not met | 13 |
-| Top hold, sign-off (ff, tt) | 0 | +0.058 ns | 13 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 435 ps, 148 ps | 13 |
-| Top IR drop | 2.0% | 1.20% | 13 |
+| Hold buffers | 8% of cell area (both levels) | 0.21% of the assembled area | 16 |
+| Top setup, sign-off (ss) | 0 | -1.229 ns, 37 endpoints (receiver and fail counters); not met | 16 |
+| Top hold, sign-off (ff, tt) | 0 | +0.090 ns | 16 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 311 ps, 139 ps | 16 |
+| Top IR drop | 2.0% | 1.20% | 16 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 1,950.24 um, 6,741,512 um2 | 12 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.101 ns worst | 12 |
-| Flat timing, whole design | met | setup -1.744 ns at ss, hold -0.028 ns at ff; not met | 12 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.227 ns at ss, 0.099 ns at ff; not met at ss | 12 |
-| Insertion to any flop | 6.0 ns | 6.580 ns at ss, 2.386 ns at ff; not met at ss | 12 |
-| Skew across the core domain | 0.6 ns | 0.840 ns at ss, 0.302 ns at ff; not met at ss | 12 |
-| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 12 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 12 |
-| Top DRC, LVS, antennas | clean | 79 DRC and 105 router markers, 2 shorts, 1,278 antenna nets; not met | 13 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.145 ns worst | 16 |
+| Flat timing, whole design | met | setup -1.229 ns at ss, hold +0.090 ns at ff; setup not met | 16 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.063 ns at ss, 0.042 ns at ff | 16 |
+| Insertion to any flop | 6.0 ns | 6.438 ns at ss, 2.336 ns at ff; not met at ss | 16 |
+| Skew across the core domain | 0.6 ns | 0.656 ns at ss, 0.240 ns at ff; not met at ss | 16 |
+| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 16 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 16 |
+| Top DRC, LVS, antennas | clean | 7 DRC and 94 router markers, 1 short and 4 macro-edge faults, 696 antenna nets; not met | 16 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The H-tree is drawn on met5 and met4 and balanced on the extracted layout, and the sign-off's
-  clock checks now pass, but at ss its top taps spread by 0.227 ns and the latest flop is
-  clocked 6.58 ns after the port: each top tap buffer drives its group's part buffers over up to
-  1.2 mm of routed wire, and one trunk stage drives 0.465 pF (run 12).
-- The H-tree's pin stacks stood off the 5 nm manufacturing grid in run 12 (1,448 DRC markers);
-  on the grid in run 13 they leave 74 met3 and met4 spacing markers at the stacks.
-- The register read-back into `response_rdata` misses setup by 1.74 ns. Its worst path runs
-  from `access_address[0]` through the register file's read-value mux, which the access FSM
-  gives two cycles; the registered log read-data select of this session did not reach it.
-- The top's ECO rounds did not converge: the first, after repairing 2,758 endpoints and retrying
-  past a pin without an access point, stalled at 5,467 router markers. The top's final database
-  is its detailed route's, so its antennas (1,278 nets) and slew pins are unrepaired.
-- The site's port budgets break in the flat view for the scan ports at every placement and for
-  the comparator returns at three (`make site-budgets`); the site is to be rebudgeted once from
-  flat timing.
+- The top misses setup by 1.229 ns at ss on 37 endpoints, most in the pattern receiver
+  (`skid_count_q` to `commit_q` and `desc_new` to `body_count_q`, 17 to 19 levels). The register
+  read-back paths, which the access FSM gives two cycles, carry a multicycle of two, held by two
+  assertions in the register file that `make access-bad` shows failing.
+- The insertion (6.438 ns) and the core skew (0.656 ns) miss at ss: the subtrees below the widest
+  top taps come out 0.4 to 0.7 ns later than the placement estimate on which their padding was
+  chosen. The tap spread is met (0.063 ns at ss).
+- 696 antenna nets remain at the top after 4,443 diodes and jumpers, and all 94 router markers,
+  the 7 DRC markers and the LVS faults lie over the lower log macro (its supply rings and the
+  met5 straps above it).
+- 271 slew pins at ss, 89 of them SRAM address and mask pins held to the kit's 0.04 ns, which
+  has no SDC limit or `[[timing.macro_pin]]` entry yet.
+- The site's port budgets break in the flat view for the comparator returns and, in shift mode,
+  for the scan ports at every placement (`make site-budgets`); the site is to be rebudgeted from
+  flat timing at its next build.
 - The top's floorplan check fails `channels:logic` (26 cells of the log's port logic between the
   log macros).
 
@@ -87,13 +86,14 @@ failing test. The last changes came from the layout: the register file's lookup 
 registered timing-set read-back (run 05 path), the site's per-column copies of its time base and
 compare latency, and the site's registered reset (run 07). After freeze, the fail log's read data
 is selected and registered beside the log macros (one cycle more per log read), from the run 10
-read-back report; bench, mutants and coverage passed again on it. The measured areas and the
+read-back report, and the register file carries two assertions that hold its access registers
+stable for the read-back multicycle (run 14); bench, mutants and coverage passed again on both. The measured areas and the
 outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 274,741 um2, 52.7% (run 11) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 168,134 um2 | 352,338 um2, 61.9% of the core with blocks and SRAMs (run 12) | 3,456.76 x 1,950.24 um: bands of 20, 740, 240, 440, 417 and 80 um |
+| `mstg_top` | 168,134 um2 | 366,288 um2, 62.1% of the core with blocks and SRAMs (run 16) | 3,456.76 x 1,950.24 um: bands of 20, 740, 240, 440, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -116,7 +116,8 @@ with its SRAM macros in `$PDK_ROOT`.
 | `make bench-long` | the bench run past 2^20 vectors, outside CI |
 | `make pictures` | the layout pictures in doc/images |
 | `make check-htree`, `make check-htree-bad` | the H-tree nets held to met4 and met5 in the top's final DEF, and the same check seen to fail with the trunk on met3 |
-| `make site-budgets`, `make site-budgets-bad` | each site port group's flat arrival at the four placements against the site's SDC, and the same check seen to fail on a slowed pin of u_site2 |
+| `make site-budgets`, `make site-budgets-bad` | each site port group's flat arrival at the four placements against the site's SDC, scan groups in shift mode and the others in func mode, and the same check seen to fail on a slowed pin of u_site2 |
+| `make access-bad` | the bench built on a register file that skips LOOKUP, which must stop on its access assertion |
 | `make handoff` | the hand-off views of both levels in build/handoff |
 | `make check-handoff`, `make check-handoff-bad` | the views read back, and the same check seen to fail on a damaged copy |
 
@@ -139,5 +140,5 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` has not been run end to end on the run 11 and 12 databases; its read-back check
+`make handoff` has not been run end to end on the run 11 and 16 databases; its read-back check
 was run on a hand-staged copy of the views.
