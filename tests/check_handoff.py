@@ -334,17 +334,26 @@ def check_clock(work, handoff):
     with open(os.path.join(handoff, "netlist", "mstg_top.v")) as file:
         sites = len(re.findall(r"^\s*mstg_site\s+\S+\s*\(", file.read(), re.MULTILINE))
     row = re.compile(r"^(\S+)\s+(\S+)\s+(\d+|-)\s+(\d+|-)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+|-)\s+(-?\d+\.\d+|-)\s+(\d+)$")
+    # Each top tap's units (part buffers, clock gates and SRAM clock pins) follow it, indented
+    unit = re.compile(r"^\s+(\S+)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\d+)$")
     with open(os.path.join(handoff, "clock", "mstg_top_taps.rpt")) as file:
         lines = [line.rstrip("\n") for line in file]
     if len(lines) < 3 or not lines[0].startswith("Core clock taps") or lines[2].split()[:2] != ["tap", "pin"]:
         return results + [("clock", False, "mstg_top_taps.rpt has no tap table heading")]
     # The tap table, then a blank line and the tree's figures
     figure = re.compile(r"^(\S.*?)\s+(-?\d+\.\d+)(\s+-?\d+\.\d+)?\s+ns(\s+\S+)?$")
-    rows, figures, unparsed = [], {}, []
+    rows, units, figures, unparsed = [], [], {}, []
     table = True
     for line in lines[3:]:
         if not line.strip():
             table = False
+            continue
+        if table and line.startswith(" "):
+            match = unit.match(line)
+            if match:
+                units.append(match)
+            else:
+                unparsed.append(line)
             continue
         match = (row if table else figure).match(line)
         if not match:
@@ -361,7 +370,7 @@ def check_clock(work, handoff):
     elif "tap spread" not in figures or "core skew" not in figures:
         results.append(("clock", False, "mstg_top_taps.rpt gives no tap spread or core skew"))
     else:
-        results.append(("clock", True, f"mstg_top_taps.rpt: {len(rows)} taps, {site_taps} at the sites, "
+        results.append(("clock", True, f"mstg_top_taps.rpt: {len(rows)} taps with {len(units)} units, {site_taps} at the sites, "
                         f"tap spread {figures['tap spread']:.3f} ns, core skew {figures['core skew']:.3f} ns"))
     return results
 

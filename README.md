@@ -140,5 +140,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` has not been run end to end on the run 11 and 16 databases; its read-back check
-was run on a hand-staged copy of the views.
+`make handoff` was run on the site's run 11 and the top's run 16 databases, and `make
+check-handoff` passes 38 checks on the 9 views; `make check-handoff-bad` rejects the damaged
+abstract and parasitics. No release is made from them, since the design is not signed off.
