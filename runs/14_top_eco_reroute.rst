@@ -201,6 +201,12 @@ placement (scan_in up to 14.14 ns against 10.0 ns, with at least 23.3 ns of flat
 locked limits hold the top's scan ports to a quarter of the period as well, so the scan split
 has to come from the site's budgets, at the site's next build.
 
+The scan shift simulation (``make scan-sim``) flushed all 21 chains of the run 16 netlists and
+rejected its faulty case. The four-state reset check (``make xcheck``) passed on the synthesized
+netlists of both levels and rejected its two faulty cases. ``make handoff`` built the views of
+the site's run 11 and the top's run 16 databases, and ``make check-handoff`` passes 38 checks on
+its 9 views.
+
 14.9 Not done
 =============
 
