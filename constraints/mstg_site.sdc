@@ -54,26 +54,34 @@ set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*]}]
 # Results (north edge)
 # ============================================================================
 
+# The minimum is set from flat timing (run 16): the top's result registers
+# hold on u_site0's outputs as if their outside delay were -0.160 ns at ss
+# and -0.067 ns at ff, so the site holds its results to -0.25 ns.
 set results [get_ports {res_valid match fail_valid fail_mask[*] res_tag[*]}]
 set_output_delay {*}$outside -max 6.0 $results
-set_output_delay {*}$outside -min 0.0 $results
+set_output_delay {*}$outside -min -0.25 $results
 
 # ============================================================================
 # Vernier (south edge)
 # ============================================================================
 
-# The top's budgets (4.8 ns out, 5.4 ns in) plus 0.6 ns for its port buffer
-# and wire.
+# edge_code: the top's budget (4.8 ns out) plus 0.6 ns for its port buffer
+# and wire. cmp_ret is set from flat timing (run 16): the returns reach the
+# four sites' pins at 7.195 to 7.250 ns at ss and as early as -0.061 ns, so
+# the site takes them at 7.5 ns latest and -0.15 ns earliest.
 set_output_delay {*}$outside -max 5.4 [get_ports {edge_code[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {edge_code[*]}]
-set_input_delay  {*}$outside -max 6.0 [get_ports {cmp_ret[*]}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {cmp_ret[*]}]
+set_input_delay  {*}$outside -max 7.5 [get_ports {cmp_ret[*]}]
+set_input_delay  {*}$outside -min -0.15 [get_ports {cmp_ret[*]}]
 
 # ============================================================================
 # Scan
 # ============================================================================
 
-set scan_budget [expr {0.25 * $core_period}]
+# The scan budgets are set from flat timing in shift mode (run 16): the
+# sites' scan inputs arrive up to 14.14 ns and their outputs are wanted up
+# to 12.33 ns before the edge, of a 40 ns period, so each side takes 40%.
+set scan_budget [expr {0.40 * $core_period}]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 0.0 $scan_inputs

@@ -38,7 +38,7 @@ set pin_layer_ns            met2
 set pin_size                {0.30 1.00}
 set pin_edge_margin         6.0
 set pin_clearance           0.5
-set scan_max_length         1000
+set scan_max_length         1400
 
 # Column fences: 16 channels of 26 pins, a free strip over the south pins
 # and free lanes between the fences (um)

@@ -32,7 +32,7 @@ set max_layer               met5
 set pin_layer_ns            met2
 set pin_layer_we            met3
 set pin_size                {0.30 1.00}
-set scan_max_length         1000
+set scan_max_length         1400
 
 # Bands above the core's south edge (um). The log macros block met1 to met4
 # in the west half of the core band, so about 600 to 800 nets between the west

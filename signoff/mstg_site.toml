@@ -49,9 +49,14 @@ modes     = ["func", "shift"]
 input_ns  = [0.0, 6.0]
 
 [[timing.port]]
-name      = ["res_valid", "match", "fail_valid", "fail_mask*", "res_tag*", "cfg_rdata*"]
+name      = ["cfg_rdata*"]
 modes     = ["func", "shift"]
 output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["res_valid", "match", "fail_valid", "fail_mask*", "res_tag*"]
+modes     = ["func", "shift"]
+output_ns = [-0.25, 6.0]
 
 [[timing.port]]
 name      = ["edge_code*"]
@@ -61,13 +66,13 @@ output_ns = [0.0, 5.4]
 [[timing.port]]
 name      = ["cmp_ret*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 6.0]
+input_ns  = [-0.15, 7.5]
 
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func", "shift"]
-input_pct  = [0.0, 25.0]
-output_pct = [0.0, 25.0]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 # ----------------------------------------------------------------------------
 # Scan
