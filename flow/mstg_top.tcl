@@ -34,13 +34,17 @@ set pin_layer_we            met3
 set pin_size                {0.30 1.00}
 set scan_max_length         1400
 
-# Bands above the core's south edge (um). The log macros block met1 to met4
+# Bands above the core's south edge (um). The core band leaves 72.5 um
+# between the log macros' read ports (north edge) and the pattern macros'
+# read ports (south edge), which face each other: at 32.5 um, all 94 router
+# markers and 117 overflowed gcells at the lower log macro lay in that gap
+# (run 16). The log macros block met1 to met4
 # in the west half of the core band, so about 600 to 800 nets between the west
 # end and the centre cross x = 700 to 1,300 um in the boundary strip or on met5
 # alone. The strip is three times the first height to carry them.
 set io_strip_height         20.0
 set boundary_height         240.0
-set core_band_height        440.0
+set core_band_height        480.0
 set north_strip_height      80.0
 
 # Site row: u_siteK at x = site_x0 + K * site_pitch. Origins on the met4
@@ -66,13 +70,19 @@ set min_side_channel        20.0
 set west_logic_width        300.0
 
 # Unit regions: registers by name, site k's patterns with K for the index.
+# Synthesis names a register that drives a module's output after the net
+# outside it, so the receiver's output registers (pattern-buffer write,
+# commit and descriptor pointers, ready, error and level) are named here:
+# left free, they freed the receiver's whole skid and decode logic, which
+# stayed 1,300 um west of its registers (run 16, -1.229 ns on commit_q).
 # Repair buffers join no group and are legalized within 100 rows, so every
 # fence leaves a free lane beside it: the receiver the foot of its column for
 # the link's port buffers, the site interfaces and repeaters the upper
 # boundary strip, and the write pipeline the top of the north strip.
-set receiver_units          {{^u_playback\.u_rx\.}}
+set receiver_units          {{^u_playback\.u_rx\.} {^u_playback\.u_pbuf\.write_} {^u_playback\.(commit_ptr|desc_write_ptr)\[}
+                             {^pl_ready_reg$} {^st_pattern_error_reg$} {^st_buffer_level\[}}
 set site_units              {{^g_site_if\[K\]\.} {^u_bcast\.g_repeater\[K\]\.}}
-set write_units             {{^u_playback\.u_pbuf\.(write_|g_bank\[\d\]\.u_\w+\.p0_)}}
+set write_units             {{^u_playback\.u_pbuf\.g_bank\[\d\]\.u_\w+\.p0_}}
 set receiver_region_height  460.0
 set site_region_height      80.0
 set write_region_height     40.0
@@ -166,12 +176,15 @@ set htree_trim_tolerance    0.005
 
 # Taps: a buffer of the leaves' own type north of each site's clock pin (its
 # run keeps clear of the site below), and one for each sink group of a
-# quarter at the end of its run
+# quarter at the end of its run. A group reaching farther than 600 um is
+# split: below the taps of 1,095 and 1,193 um, the tree builder's buffers
+# drove each part buffer over up to 1,670 um of wire, and those subtrees came
+# out 0.4 to 0.7 ns later than their placement estimate (run 16).
 set htree_tap_buffer        sky130_fd_sc_hd__clkbuf_16
 set htree_site_buffer       sky130_fd_sc_hd__clkbuf_16
 set htree_site_tap_offset   8.0
 set htree_min_tap_sinks     32
-set htree_max_reach         1200.0
+set htree_max_reach         600.0
 
 # Below a tap, registers hang in clusters of at most the given sinks and
 # reach (um) on part buffers, each padded to the sites' insertion with tap

@@ -56,6 +56,14 @@ name   = ["u_site0", "u_site1", "u_site2", "u_site3"]
 reason = "a site's clock pin leads its own registers by the site's insertion, which its timing view carries as the clock tree path (about 2.0 ns at ss); every top core register, the pattern link's port registers included, is clocked at the site registers' depth, so the sites' pins stand that far before the top's port registers"
 
 # ----------------------------------------------------------------------------
+# Macro pins held to the SDC's limit
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAMs' views limit the slew at their address and write-mask pins to 0.04 ns, the last point of their tables, which no cell of the kit drives over any wire; the SDC holds these pins to the views' own default limit of 0.5 ns"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
