@@ -61,7 +61,7 @@ reason = "a site's clock pin leads its own registers by the site's insertion, wh
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAMs' views limit the slew at their address and write-mask pins to 0.04 ns, the last point of their tables, which no cell of the kit drives over any wire; the SDC holds these pins to the views' own default limit of 0.5 ns"
+reason = "the SRAMs' views limit the slew at their address and write-mask pins to 0.04 ns, the last point of their tables, which no cell of the kit drives over any wire; they are held to the SDC's limit of 1.5 ns, the kit cells' own"
 
 # ----------------------------------------------------------------------------
 # Crossings
