@@ -71,12 +71,7 @@ if {$route_all} {
   # routed again as a whole. Its first diodes go in on the old wires, so that
   # the new route includes them.
   if {$antenna_route_rounds > 0 && [check_antennas] > 0} {
-    set before [cell_places]
-    set locked [lock_unchanged $before]
-    repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
-    unlock $locked
-    free_new $before
-    legalize_changed $before
+    legalize_changed [locked_diodes $antenna_ratio_margin]
   }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -91,6 +86,17 @@ if {$route_all} {
   if {[info exists antenna_jumper_iterations] && $antenna_jumper_iterations > 0} {
     repair_antennas -jumper_only -iterations $antenna_jumper_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
   }
+  # The nets that the jumpers leave over the ratio get diodes on the new
+  # guides, legalized with every other cell locked, before the detailed
+  # route: on the old wires' diodes and one round of jumpers alone, 780 nets
+  # stayed over at global route and 696 after the detailed route (run 16).
+  if {$antenna_route_rounds > 0 && [check_antennas] > 0} {
+    set before [locked_diodes $antenna_ratio_margin]
+    global_route -start_incremental
+    legalize_changed $before
+    global_route -end_incremental -allow_congestion
+    check_antennas
+  }
   detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 } else {
   global_route -end_incremental -allow_congestion
@@ -104,12 +110,8 @@ if {$route_all} {
 # 1,093 nets at 57,964 markers (run 15).
 set antenna_round [expr {$whole_level ? $antenna_route_rounds : 0}]
 while {[check_antennas] > 0 && $antenna_round < $antenna_route_rounds} {
-  set cells [cell_places]
   set nets  [net_pins]
-  set locked [lock_unchanged $cells]
-  repair_antennas -ratio_margin $antenna_ratio_margin -allow_congestion
-  unlock $locked
-  free_new $cells
+  set cells [locked_diodes $antenna_ratio_margin]
   legalize_changed $cells
   clear_changed_wires $nets
   route_changed $drc_report $route_rounds

@@ -121,6 +121,27 @@ foreach region [$block getRegions] {
   }
 }
 
+# Gaps between the rows of one level are occupied too: a padding buffer
+# fixed in such a gap stopped the tree stage's placement check.
+set level_spans [dict create]
+foreach row $rows {
+  set box [$row getBBox]
+  dict lappend level_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+dict for {y spans} $level_spans {
+  set x $row_west
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span span_x0 span_x1
+    if {$span_x0 > $x} {
+      occupy $x $y $span_x0 [expr {$y + $row_step}]
+    }
+    set x [expr {max($x, $span_x1)}]
+  }
+  if {$x < $row_east} {
+    occupy $x $y $row_east [expr {$y + $row_step}]
+  }
+}
+
 # Nearest free slot of the given width to x in one row, or nothing
 proc row_slot {row x width} {
   global occupied row_west row_east site_step
@@ -577,6 +598,33 @@ clock_tree_synthesis -clk_nets [join $cts_nets] -root_buf $cts_root_buffer -buf_
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
 set_propagated_clock [all_clocks]
 
+# The tree builder starts every tree with a root buffer at its net's driver,
+# so each part buffer drove one clkbuf_16 beside it over a few microns, a
+# stage of 0.29 ns at ss that only repeats the part buffer (run 16). Each
+# part buffer drives its tree's next level itself instead.
+proc merge_part_roots {} {
+  set merged 0
+  foreach part [$::block getInsts] {
+    if {![string match clk_part_* [$part getName]]} continue
+    set part_net [[$part findITerm X] getNet]
+    set loads [lmap iterm [$part_net getITerms] {expr {[$iterm getInst] eq $part ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} continue
+    set tree_root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_* [$tree_root getName]]} continue
+    set tree_root_net [[$tree_root findITerm X] getNet]
+    foreach iterm [$tree_root_net getITerms] {
+      if {[$iterm getInst] ne $tree_root} {
+        move_term $iterm $part_net
+      }
+    }
+    odb::dbInst_destroy $tree_root
+    odb::dbNet_destroy $tree_root_net
+    incr merged
+  }
+  utl::info FLW 92 "$merged tree root buffers below part buffers removed"
+}
+merge_part_roots
+
 # The tree builder puts its root buffer below a top tap at the tree's centre,
 # so each tap drove up to 0.19 pF of wire and the taps' outputs spread by
 # 0.23 ns at ss (run 13). The root buffer moves beside its tap, which then
@@ -594,6 +642,80 @@ dict for {tap entry} $taps {
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
 }
+
+# The tree builder puts each branch buffer below a top tap at the centre of
+# its share of the tap's sinks, which for a tap that also feeds SRAM clock
+# pins lay inside a log macro; legalization then moved it past the macro,
+# 580 um from its part buffers (clkbuf_1_0__f_clk_tap_0_south_net at
+# y = 1,429 um drove 1,668 um of wire, and those parts' registers came out
+# 0.4 to 0.7 ns later than placed, run 16). Each branch buffer goes to the
+# free place nearest the centroid of its loads instead, the deepest first,
+# so that each one above it sees its loads where they end up.
+# Whether a cell of the master at (x, y) lies inside one row: the rows are
+# cut at the macros and sites, and the free places are kept by level.
+proc in_row {x y master} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + [$master getWidth] <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre_branch_buffers {} {
+  set branch_levels {}
+  dict for {tap entry} $::taps {
+    if {[string match site_* $tap]} continue
+    set tap_net [[[dict get $entry buffer] findITerm X] getNet]
+    set nets [list $tap_net]
+    set level 0
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![string match clkbuf_* [$inst getName]] || [[$iterm getMTerm] getName] ne "A"} continue
+          set output [[$inst findITerm X] getNet]
+          if {$output eq "NULL"} continue
+          lappend next $output
+          if {$net ne $tap_net} {
+            dict lappend branch_levels $level $inst
+          }
+        }
+      }
+      set nets $next
+      incr level
+    }
+  }
+  set moved 0
+  foreach level [lsort -integer -decreasing [dict keys $branch_levels]] {
+    foreach inst [dict get $branch_levels $level] {
+      set count 0
+      set sum_x 0
+      set sum_y 0
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load getInst] eq $inst} continue
+        lassign [$load getAvgXY] found x y
+        if {!$found} {
+          lassign [instance_centre [$load getInst]] x y
+        }
+        incr count
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {!$count} continue
+      lassign [free_place [$inst getMaster] [expr {$sum_x / $count}] [expr {$sum_y / $count}]] left bottom orient
+      if {![in_row $left $bottom [$inst getMaster]]} continue
+      $inst setOrient $orient
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 91 "$moved branch buffers below the top taps moved to their loads' centroids"
+}
+centre_branch_buffers
 
 # Tree buffers inside a fence join its group, so that legalization keeps
 # them there.
@@ -688,15 +810,17 @@ proc subtree_insertion {tap} {
     [tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]]
 }
 
-# One more tap buffer in front of a unit: behind a part buffer, which keeps
-# driving the tree's root, or in front of a clock gate's or SRAM's pin
+# One more tap buffer in front of a unit: in front of its part buffer, which
+# drives the part's tree, or of a clock gate's or SRAM's pin, so that every
+# padding cell drives one input. Behind the part buffer, a trim cell drove
+# the part's first tree level once the tree's root buffer was removed.
 proc pad_unit {tap index cell} {
   set unit [lindex [dict get $::taps $tap units] $index]
   set count [llength [dict get $unit padding]]
   if {[dict get $unit kind] eq "part"} {
     set anchor [dict get $unit buffer]
-    set net [[$anchor findITerm X] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $anchor ? [continue] : $iterm}}]
+    set net [[$anchor findITerm A] getNet]
+    set loads [list [$anchor findITerm A]]
     set name clk_pad_[$anchor getName]_$count
   } else {
     set pin [dict get $unit pin]
@@ -766,7 +890,8 @@ proc padding_for {delay} {
 
 # Every unit below a top tap, the pattern link's port registers' included,
 # is padded until the middle of its registers' insertion meets the middle
-# of the sites'. The padding is made of clock buffers, which scale between
+# of the sites', less the lateness that routing adds to the top's subtrees
+# over their placement estimate. The padding is made of clock buffers, which scale between
 # the corners as the site's own tree does.
 estimate_parasitics -placement
 set site_middle [expr {($site_insertion_min + $site_insertion_max) / 2}]
@@ -776,7 +901,7 @@ dict for {tap entry} $taps {
   set index 0
   foreach unit [dict get $entry units] {
     lassign [unit_insertion $tap $unit] low high
-    lappend plans $tap $index [padding_for [expr {$site_middle - ($low + $high) / 2}]]
+    lappend plans $tap $index [padding_for [expr {$site_middle - $htree_route_lateness - ($low + $high) / 2}]]
     incr index
   }
 }

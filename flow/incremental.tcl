@@ -88,6 +88,17 @@ proc free_new {before} {
   utl::info FLW 66 "new cells made movable: [expr {[dict size $freed] ? $freed : 0}]"
 }
 
+# Diodes by antenna repair with every other cell locked; the new diodes
+# are left movable for legalization. Returns the places from before.
+proc locked_diodes {ratio_margin} {
+  set before [cell_places]
+  set locked [lock_unchanged $before]
+  repair_antennas -ratio_margin $ratio_margin -allow_congestion
+  unlock $locked
+  free_new $before
+  return $before
+}
+
 # Only the changed cells move; if they find no room, their neighbours may
 # move too.
 proc legalize_changed {before} {

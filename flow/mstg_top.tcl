@@ -34,17 +34,13 @@ set pin_layer_we            met3
 set pin_size                {0.30 1.00}
 set scan_max_length         1400
 
-# Bands above the core's south edge (um). The core band leaves 72.5 um
-# between the log macros' read ports (north edge) and the pattern macros'
-# read ports (south edge), which face each other: at 32.5 um, all 94 router
-# markers and 117 overflowed gcells at the lower log macro lay in that gap
-# (run 16). The log macros block met1 to met4
+# Bands above the core's south edge (um). The log macros block met1 to met4
 # in the west half of the core band, so about 600 to 800 nets between the west
 # end and the centre cross x = 700 to 1,300 um in the boundary strip or on met5
 # alone. The strip is three times the first height to carry them.
 set io_strip_height         20.0
 set boundary_height         240.0
-set core_band_height        480.0
+set core_band_height        440.0
 set north_strip_height      80.0
 
 # Site row: u_siteK at x = site_x0 + K * site_pitch. Origins on the met4
@@ -113,7 +109,11 @@ set place_release_fences    0
 set place_lift_fences       1
 set place_density           0.55
 set place_pad               1
-set repair_slew_margin      20
+# Slew is repaired to half the limit: at 20% the routed top kept 182 cell
+# pins over the limit after two ECO rounds (up to 4.59 ns on the fail log's
+# reset pins, whose nets ran up to 4 mm through the crowded core band, run
+# 16), since repair judges new wires by their estimate.
+set repair_slew_margin      50
 set repair_cap_margin       20
 set repair_setup            1
 set repair_setup_margin     0.0
@@ -176,15 +176,12 @@ set htree_trim_tolerance    0.005
 
 # Taps: a buffer of the leaves' own type north of each site's clock pin (its
 # run keeps clear of the site below), and one for each sink group of a
-# quarter at the end of its run. A group reaching farther than 600 um is
-# split: below the taps of 1,095 and 1,193 um, the tree builder's buffers
-# drove each part buffer over up to 1,670 um of wire, and those subtrees came
-# out 0.4 to 0.7 ns later than their placement estimate (run 16).
+# quarter at the end of its run
 set htree_tap_buffer        sky130_fd_sc_hd__clkbuf_16
 set htree_site_buffer       sky130_fd_sc_hd__clkbuf_16
 set htree_site_tap_offset   8.0
 set htree_min_tap_sinks     32
-set htree_max_reach         600.0
+set htree_max_reach         1200.0
 
 # Below a tap, registers hang in clusters of at most the given sinks and
 # reach (um) on part buffers, each padded to the sites' insertion with tap
@@ -192,6 +189,12 @@ set htree_max_reach         600.0
 set htree_part_sinks        120
 set htree_part_reach        250.0
 set htree_trim_cells        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+
+# The routed subtrees below the top taps came out 0.1 to 0.6 ns later than
+# their placement estimate, about 0.3 ns for most taps (run 16 against its
+# tap report), while the sites' insertion comes from their routed views. The
+# padding aims this much short of the sites' insertion.
+set htree_route_lateness    0.25
 set clock_gate_cells        {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
 
 # Trees below the taps and the reg_clk tree
