@@ -149,6 +149,16 @@ $$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_
 $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
 	LEVEL=$(2) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco2.log
 
+# A third round where a level's second one leaves repairs undone.
+$$($(1))/8_eco2_%.spef: $$($(1))/8_eco2.odb flow/extract.tcl
+	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco2_extract_$$*.log
+
+$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+	@$$(KEY) $$@ -- $$^
+
+$$($(1))/8_eco3.odb: $$($(1))/8_eco3.key
+	LEVEL=$(2) ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco3 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco3.log
+
 $$($(1))/final.odb: $$($(1))/$(4).odb flow/final.tcl
 	LEVEL=$(2) ROUTED=$(4) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
 
@@ -207,7 +217,9 @@ $(SITE)/5_timing.rpt: $(SITE)/5_placed.odb flow/timing.tcl $(SITE_SDC)
 	for mode in func shift; do LEVEL=mstg_site MODE=$$mode $(OPENROAD) flow/timing.tcl > $(SITE)/5_timing_$$mode.log; done
 	cat $(SITE)/5_timing_func.summary $(SITE)/5_timing_shift.summary > $@
 
-$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_eco2))
+# The site's second round left 13 slew and 4 capacitance pins over their
+# limits (run 17), so it takes a third.
+$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_eco3))
 
 # One session for each corner's timing view; the slow one also writes the LEF.
 $(SITE)/mstg_site.lef: $(SITE)/final.odb $(foreach view,ss tt ff,$(SITE)/final_$(view).spef) flow/abstract.tcl $(SITE_SDC)
