@@ -47,11 +47,13 @@ foreach inst [$block getInsts] {
 set cells [cell_places]
 set nets  [net_pins]
 
-# A level that routes again as a whole does so in its first round only;
-# later rounds route the nets that they change.
+# A level that routes again as a whole does so in every round: on the top,
+# a second round that routed only its changed nets among the old wires
+# (553 nets, after legalization had to move neighbours of resized cells)
+# stalled at 12,873 markers (run 17).
 set_level_routing_layers
-set route_all [expr {[info exists eco_route_all] && $eco_route_all && $eco_input eq "8_route"}]
-set whole_level [expr {[info exists eco_route_all] && $eco_route_all}]
+set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
+set whole_level $route_all
 if {!$route_all} {
   global_route -start_incremental
 }

@@ -237,7 +237,7 @@ set antenna_ratio_margin    30
 set antenna_jumper_iterations 1
 set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 1 : 0}]
 
-# The ECO routes the whole top again after its repair and diodes, since
+# Each ECO round routes the whole top again after its repair and diodes, since
 # routing only the changed nets among the old wires did not converge.
 set eco_route_all           1
 
