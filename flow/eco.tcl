@@ -57,10 +57,7 @@ set whole_level $route_all
 if {!$route_all} {
   global_route -start_incremental
 }
-# A level may cap its wires' length in the ECO's repair: repair judges a net
-# by its estimate, which can be half its routed length.
-set wire_limit [expr {[info exists eco_max_wire_length] ? [list -max_wire_length $eco_max_wire_length] : {}}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin {*}$wire_limit
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
 legalize_changed $cells

@@ -78,10 +78,6 @@ set place_density           0.70
 set place_pad               1
 set repair_slew_margin      20
 set repair_cap_margin       20
-# The ECO rounds buffer every wire longer than this: after three rounds a
-# deskew register still drove 1,385 um of routed wire (291 fF, run 17),
-# which its estimate had not shown over the limits.
-set eco_max_wire_length     500
 set repair_setup            1
 set repair_setup_margin     0.0
 
