@@ -149,7 +149,10 @@ $$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_
 $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
 	LEVEL=$(2) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco2.log
 
-# A third round where a level's second one leaves repairs undone.
+# A third round where a level's second one leaves repairs undone: the site's
+# second left 13 slew and 4 capacitance pins over, and the top's second,
+# routed again as a whole, a setup path of -3.4 ns through a new wire buffer
+# (run 17).
 $$($(1))/8_eco2_%.spef: $$($(1))/8_eco2.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco2_extract_$$*.log
 
@@ -276,7 +279,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 # The top's final database is written from its detailed route for now: its
 # first ECO round, after repairing 2,758 endpoints and retrying past a pin
 # without an access point, stalled at 5,467 router markers (run 12).
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_eco2))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_eco3))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

@@ -118,6 +118,11 @@ set repair_cap_margin       20
 set repair_setup            1
 set repair_setup_margin     0.0
 
+# Repair buffers no long wire with the smallest buffers: after the ECO's
+# whole route, its clkbuf_1 wire buffers drove 0.33 to 0.45 pF at 6 to 8 ns
+# of slew (run 17).
+lappend repair_dont_use sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1
+
 # Gain-based buffering first builds trees on the high-fanout reset nets,
 # where plain repair strings buffers in a chain across the core.
 set repair_gain_buffering   1
