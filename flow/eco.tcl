@@ -11,6 +11,8 @@ set_thread_count $::env(THREADS)
 # Setup is repaired with a little to spare, on parasitics extracted as for
 # sign-off. Each round repairs the routed database of the round before.
 set eco_setup_margin 0.05
+# Buffer put at the output of a driver that is still over its limits
+set drive_buffer     sky130_fd_sc_hd__buf_8
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 
@@ -58,6 +60,7 @@ if {!$route_all} {
   global_route -start_incremental
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+buffer_overloaded_drivers $drive_buffer $out/${eco_output}_overloaded.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
 legalize_changed $cells

@@ -161,3 +161,62 @@ proc route_changed {drc_report rounds} {
   }
   utl::error FLW 89 "detailed route stopped on pins without access points $attempt times"
 }
+
+# A driver whose net the extracted parasitics still show over a slew or
+# capacitance limit after repair gets a buffer of the given cell at its
+# output, which takes over the net's loads: repair judges a net by its
+# estimate, which can be half its routed length (a site deskew register drove
+# 1,385 um of routed wire, 291 fF, through three rounds, run 17). Returns the
+# nets so buffered.
+proc buffer_overloaded_drivers {buffer_cell report_file} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $report_file
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    if {![dict exists $insts $inst_name]} {
+      utl::error FLW 93 "violating pin $inst_name/$pin_name not found in the database"
+    }
+    set net [[[dict get $insts $inst_name] findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set buffered {}
+  foreach net $nets {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} continue
+    set driver [lindex $drivers 0]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    set name drive_[$net getId]
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend buffered $net
+  }
+  utl::info FLW 94 "[llength $buffered] of [llength $nets] nets over their limits buffered at their drivers"
+  return $buffered
+}
