@@ -338,16 +338,24 @@ proc split_group {members} {
   return $parts
 }
 
-# A group that reaches farther than the limit from its centroid is split
-# until every part is within it.
-set limit [to_dbu $htree_max_reach]
-foreach name [lsort [dict keys $groups]] {
-  set parts [list [dict get $groups $name]]
+# Members split until each part has at most the given count and reach (um)
+proc split_until {members count reach} {
+  set limit [to_dbu $reach]
+  set parts [list $members]
   while {1} {
-    set wide [lsearch -exact [lmap part $parts {expr {[llength $part] > 1 && [reach $part] > $limit}}] 1]
+    set wide [lsearch -exact [lmap part $parts {expr {[llength $part] > 1 && \
+      ([llength $part] > $count || [reach $part] > $limit)}}] 1]
     if {$wide < 0} break
     set parts [concat [lreplace $parts $wide $wide] [split_group [lindex $parts $wide]]]
   }
+  return $parts
+}
+
+# A group that reaches farther than the limit from its centroid is split
+# until every part is within it.
+foreach name [lsort [dict keys $groups]] {
+  set members [dict get $groups $name]
+  set parts [split_until $members [llength $members] $htree_max_reach]
   if {[llength $parts] > 1} {
     dict unset groups $name
     set parts [lsort -command {apply {{a b} {expr {[lindex [centroid $a] 0] - [lindex [centroid $b] 0]}}}} $parts]
@@ -376,6 +384,95 @@ proc gated_sinks {iterm} {
     }
   }
   return $sinks
+}
+
+# A clock gate is split when it drives registers only. Below a tap, a gate
+# drove its tree's root buffer and that tree's first level, so that its
+# registers came out about a gate's delay after those of the part buffers:
+# up to 0.64 ns at ss on the routed top of run 17 (flops 5.575 to 6.215 ns),
+# which no padding of the parts can take back under the insertion limit.
+# Each gate now hangs on part buffers of its own, and its registers on
+# clones of the strongest size, about eight a clone, with no tree. A part
+# buffer, its gate's clones and their registers are then as deep as a part
+# buffer, its tree's leaf buffers and their registers. In a tree-stage trial
+# on the run 19 placement, the gated units' latest register moved from
+# 2.665 ns below its tap to 1.887 ns (parts: up to 1.724 ns), and the
+# gated registers' clock slew rose from 0.165 to 0.227 ns at ss.
+proc gate_clonable {iterm} {
+  set sinks [gated_sinks $iterm]
+  if {![llength $sinks]} {
+    return 0
+  }
+  foreach sink $sinks {
+    set inst [$sink getInst]
+    if {[is_clock_gate $inst] || [[$inst getMaster] isBlock] || [[$sink getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The gate takes the strongest size of its type and the first cluster; each
+# further cluster gets a clone at its centroid, with the gate's enables.
+proc clone_gate {clock_iterm gate_parts} {
+  set gate [$clock_iterm getInst]
+  set clock_pin [[$clock_iterm getMTerm] getName]
+  if {![regexp {^(.*_)(\d+)$} [[$gate getMaster] getName] -> stem size]} {
+    utl::error FLW 95 "clock gate [$gate getName] of [[$gate getMaster] getName] has no size"
+  }
+  set master [[ord::get_db] findMaster $stem$::clock_gate_size]
+  if {$master eq "NULL"} {
+    utl::error FLW 96 "no clock gate $stem$::clock_gate_size for [$gate getName]"
+  }
+  set output ""
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set output_pin [[$output getMTerm] getName]
+  set gated_net [$output getNet]
+  set group [$gate getGroup]
+  set index 0
+  set count 0
+  foreach {part_net clusters} $gate_parts {
+    foreach cluster $clusters {
+      incr count [llength $cluster]
+      lassign [centroid $cluster] x y
+      if {$index == 0} {
+        set inst $gate
+        $inst swapMaster $master
+        lassign [free_place $master $x $y] left bottom orient
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        set box [$inst getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      } else {
+        set inst [place_buffer [$gate getName]_clone$index [$master getName] $x $y]
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
+        foreach iterm [$gate getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {[$iterm isInputSignal] && $pin ne $clock_pin && [$iterm getNet] ne "NULL"} {
+            [$inst findITerm $pin] connect [$iterm getNet]
+          }
+        }
+        set net [odb::dbNet_create $::block [$gated_net getName]_clone$index]
+        $net setSigType CLOCK
+        [$inst findITerm $output_pin] connect $net
+        foreach member $cluster {
+          move_term [lindex $member 0] $net
+        }
+      }
+      [$inst findITerm $clock_pin] disconnect
+      [$inst findITerm $clock_pin] connect $part_net
+      # Legalized with the rest, inside the gate's fence where it has one
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+  }
+  utl::info FLW 97 "[$gate getName]: $count registers on $index gates below [expr {[llength $gate_parts] / 2}] part buffers"
 }
 
 # ============================================================================
@@ -507,12 +604,15 @@ proc make_tap {name members leaf} {
   lassign [instance_centre $inst] tap_x tap_y
   set reach 0
   set registers {}
+  set gates {}
   set units {}
   foreach member $members {
     lassign $member iterm sink_x sink_y
     set reach [expr {max($reach, abs($sink_x - $tap_x) + abs($sink_y - $tap_y))}]
     set sink [$iterm getInst]
-    if {[is_clock_gate $sink] || [[$sink getMaster] isBlock]} {
+    if {[is_clock_gate $sink] && [gate_clonable $iterm]} {
+      lappend gates $iterm
+    } elseif {[is_clock_gate $sink] || [[$sink getMaster] isBlock]} {
       $iterm connect $net
       lappend units [dict create kind pin pin $iterm sinks [gated_sinks $iterm] padding {}]
     } else {
@@ -524,12 +624,8 @@ proc make_tap {name members leaf} {
   if {[llength $registers]} {
     set parts [list [lmap iterm $registers {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]]
   }
-  set limit [to_dbu $::htree_part_reach]
-  while {1} {
-    set wide [lsearch -exact [lmap part $parts {expr {[llength $part] > 1 && \
-      ([llength $part] > $::htree_part_sinks || [reach $part] > $limit)}}] 1]
-    if {$wide < 0} break
-    set parts [concat [lreplace $parts $wide $wide] [split_group [lindex $parts $wide]]]
+  if {[llength $parts]} {
+    set parts [split_until [lindex $parts 0] $::htree_part_sinks $::htree_part_reach]
   }
   set nets [list $net]
   set index 0
@@ -544,6 +640,25 @@ proc make_tap {name members leaf} {
     lappend nets $part_net
     lappend units [dict create kind part buffer $buffer sinks [lmap member $part {lindex $member 0}] padding {}]
     incr index
+  }
+  # Each clock gate hangs on a part buffer of its own at its registers'
+  # centroid, split into clones that drive their registers directly. Its
+  # part net and the clones' outputs get no tree.
+  foreach iterm $gates {
+    set gate_members [lmap sink [gated_sinks $iterm] {concat $sink [lrange [$sink getAvgXY] 1 2]}]
+    set gate_parts {}
+    set unit_sinks {}
+    set buffers {}
+    foreach part [split_until $gate_members $::htree_part_sinks $::htree_gate_part_reach] {
+      lassign [centroid $part] x y
+      set buffer [place_buffer clk_part_${name}_$index $htree_tap_buffer $x $y]
+      [$buffer findITerm A] connect $net
+      set part_net [output_net $buffer clk_part_${name}_$index]
+      lappend gate_parts $part_net [split_until $part $::htree_gate_sinks $::htree_gate_reach]
+      lappend units [dict create kind part buffer $buffer sinks [lmap member $part {lindex $member 0}] padding {}]
+      incr index
+    }
+    clone_gate $iterm $gate_parts
   }
   utl::info FLW 49 [format "%s: %d sinks in %d units, tap %.0f %.0f, run at x = %.0f, reach %.0f um" $tap_name \
     [llength $members] [llength $units] [to_microns $tap_x] [to_microns $tap_y] [to_microns $column] [to_microns $reach]]

@@ -195,12 +195,21 @@ set htree_part_sinks        120
 set htree_part_reach        250.0
 set htree_trim_cells        {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 
+# A clock gate below a tap hangs on part buffers of its own, one for each
+# cluster of its registers within the given reach (um), and is split into
+# clones of the given size, each driving at most the given registers within
+# the given reach without a tree.
+set htree_gate_part_reach   120.0
+set htree_gate_sinks        8
+set htree_gate_reach        50.0
+
 # The routed subtrees below the top taps came out 0.1 to 0.6 ns later than
 # their placement estimate, about 0.3 ns for most taps (run 16 against its
 # tap report), while the sites' insertion comes from their routed views. The
 # padding aims this much short of the sites' insertion.
 set htree_route_lateness    0.25
 set clock_gate_cells        {sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*}
+set clock_gate_size         4
 
 # Trees below the taps and the reg_clk tree
 set cts_root_buffer         sky130_fd_sc_hd__clkbuf_16
