@@ -121,15 +121,15 @@ north          ``bcast[135:0]``, ``rst_n``, ``site_en``           in     6.0    
 cfg            ``cfg_valid``, ``cfg_we``, ``cfg_addr[5:0]``,      in     6.0       0.0
                ``cfg_wdata[15:0]``
 cfg_rdata      ``cfg_rdata[15:0]``                                out    6.0       0.0
-results        ``res_valid``, ``match``, ``fail_valid``,          out    6.0       0.0
+results        ``res_valid``, ``match``, ``fail_valid``,          out    6.0       -0.25
                ``fail_mask[15:0]``, ``res_tag[19:0]``
 edge_code      ``edge_code[383:0]``                               out    5.4       0.0
-cmp_ret        ``cmp_ret[31:0]``                                  in     6.0       0.0
-scan           ``scan_en``, ``test_mode``, ``scan_in[3:0]``       in     25%       0.0
-scan           ``scan_out[3:0]``                                  out    25%       0.0
+cmp_ret        ``cmp_ret[31:0]``                                  in     7.5       -0.15
+scan           ``scan_en``, ``test_mode``, ``scan_in[3:0]``       in     40%       0.0
+scan           ``scan_out[3:0]``                                  out    40%       0.0
 =============  =================================================  =====  ========  ========
 
-The scan budgets are a quarter of the clock period, 3.0 ns in the functional mode and 10.0 ns in
+The scan budgets are 40% of the clock period, 4.8 ns in the functional mode and 16.0 ns in
 the shift mode, and are judged in the shift mode only, since the functional mode holds
 ``scan_en`` and ``test_mode`` at 0. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every port is loaded with
 10 fF. The clock carries 360 ps of setup and 50 ps of hold uncertainty, and cell and net delays are
@@ -137,15 +137,12 @@ derated by 0.95 and 1.05.
 
 The groups on the north edge take half the 12.0 ns period, and the other half is left to the
 register and wire of the top on the far side (the repeater register, the result capture and
-configuration pipeline of the site interface, and the reset register). The vernier budgets are the
-vernier port budgets of the top (4.8 ns out, 5.4 ns in) plus 0.6 ns for its port buffer and the
-wire from the site pin to the top pin, since the top has no register between them. The scan budgets
-take a quarter of the period on each side of the site ports, as at the scan ports of the top,
-whose quarter the sign-off limits fix. That leaves nothing for the top's port buffers and
-repeaters between a scan port and a site pin (up to 3.5 ns at ss in shift on the run 13
-layouts), so the site's scan budgets are to grow at its next build (section 3.1). Every
-minimum is 0.0 ns, and the hold of a boundary path rests on the hold repair of the top, which
-repairs hold with a margin of 100 ps.
+configuration pipeline of the site interface, and the reset register). The edge-code budget is the
+top's vernier output budget (4.8 ns) plus 0.6 ns for its port buffer and the wire from the site
+pin to the top pin, since the top has no register between them. The comparator returns, the
+results' minimum and the scan budgets were set again from flat timing on the run 16 layouts
+(section 3.1). Every other minimum is 0.0 ns, and the hold of a boundary path rests on the hold
+repair of the top, which repairs hold with a margin of 100 ps.
 
 3.1 Rebudget from flat timing
 -----------------------------

@@ -394,10 +394,13 @@ proc gated_sinks {iterm} {
 # Each gate now hangs on part buffers of its own, and its registers on
 # clones of the strongest size, about eight a clone, with no tree. A part
 # buffer, its gate's clones and their registers are then as deep as a part
-# buffer, its tree's leaf buffers and their registers. In a tree-stage trial
-# on the run 19 placement, the gated units' latest register moved from
-# 2.665 ns below its tap to 1.887 ns (parts: up to 1.724 ns), and the
-# gated registers' clock slew rose from 0.165 to 0.227 ns at ss.
+# buffer, its tree's leaf buffers and their registers. In tree-stage trials
+# on the run 19 placement (placement parasitics, ss), the gated units'
+# latest register lay 1.887 ns below its tap (parts: up to 1.724 ns),
+# against 2.665 ns with each gate driving its tree's first level without
+# the root buffer; with the root buffer kept, one gated register measured
+# 0.65 ns later than with the clones. The gated registers' clock slew rose
+# from 0.165 to 0.227 ns.
 proc gate_clonable {iterm} {
   set sinks [gated_sinks $iterm]
   if {![llength $sinks]} {
