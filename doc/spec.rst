@@ -490,12 +490,18 @@ Top sinks are grouped by quarter, in the boundary strip and above it. Sinks nort
 band are reached through the gaps of the pattern-buffer row by the tree below the core band's tap,
 since runs of their own would load one leaf far more than another, and a group that reaches
 farther than 1,200 um is split. Below each tap the group's registers hang in clusters of at most
-120 sinks and 250 um on part buffers, and its clock gates and SRAM clock pins on the tap net
-itself. The tree builder builds only below these (``clock_tree_synthesis -clk_nets``), and each
-cluster, gate and SRAM pin is then padded with tap buffers, the last one of a smaller size, until
-the middle of its registers' insertion meets the middle of the site's, read from the site's timing
-view. Every top core register, the pattern link's port registers included, is so clocked at the
-depth of the site's registers.
+120 sinks and 250 um on part buffers, and its SRAM clock pins on the tap net itself. The tree
+builder builds only below the part buffers (``clock_tree_synthesis -clk_nets``), and each part
+buffer then drives its tree's first level directly. A clock gate's registers hang in clusters of
+at most 120 um on part buffers of their own, and each part buffer drives clones of the gate, of
+the strongest ``sdlclkp`` size, each driving up to eight of the gate's registers within 50 um
+without a tree. A gated register is so as deep as a part's register: part buffer, gate clone and
+register against part buffer, leaf buffer and register. Each part and SRAM pin is then padded with
+tap buffers in front of its part buffer or pin, the last one of a smaller size, until the middle of
+its registers' insertion meets the middle of the site's, read from the site's timing view, less
+0.25 ns for the lateness that routing adds to the top's subtrees over their placement estimate.
+Every top core register, the pattern link's port registers included, is so clocked at the depth of
+the site's registers.
 
 The leaf loads differ with the runs of each quarter. They are balanced with met5 stubs on the
 leaf spines at placement, and the stubs are lengthened on the extracted layout in each ECO round,
