@@ -31,6 +31,9 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 14    mstg_top stacks, clock     routed        -3.698      -77.1       --         447          86     --
 15    mstg_top whole-route ECO   signed off    -1.522      -19.2       +0.054     407          162    365,215 placed
 16    mstg_top second ECO round  signed off    -1.229      -16.4       +0.090     407          94     366,288 placed
+17    mstg_site new budgets      signed off    +0.292      0.000       +0.053     0            0      275,465 placed
+17    mstg_top clock, two ECOs   routed        -3.446      --          +0.079     --           93     --
+18    mstg_top third ECO round   stopped       --          --          --         --           --     --
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -44,4 +47,8 @@ second routed top (hold at ff, DRC as router markers), with the global route's o
 is written from its detailed route, since its ECO round stalled. Run 14's row is the flow's own
 extraction of its detailed route, without an ECO (runs/14_top_eco_reroute.rst). Runs 15 and 16
 are the sign-off command's figures on the first and second ECO rounds; run 15's was run outside
-the checkout, without the lock comparison, and run 16's ends SIGNOFF OPEN.
+the checkout, without the lock comparison, and run 16's ends SIGNOFF OPEN. Run 17's site row is
+the sign-off command's after its third ECO round (SIGNOFF FAIL on 4 slew pins and 1 capacitance
+pin), its top row the flow's own extraction after the second ECO round (router markers as DRC).
+Run 18 was cut off by the machine's replacement and its database lost
+(record 'Runs 17 and 18: site budgets, the receiver's fence and top clocks').
