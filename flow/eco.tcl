@@ -88,6 +88,18 @@ if {$route_all} {
   }
   pin_access
   global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+  # Repair again on the new guides: the whole route lengthens nets that the
+  # repair above judged by their estimate, which runs straight over the
+  # macros. After the top's first ECO round of run 19 the worst path (-3.528
+  # ns, log_read_reg to the log's read pointer) ran through a buf_6 wire
+  # buffer of that round driving 0.75 pF at 2.1 ns of slew.
+  estimate_parasitics -global_routing
+  set before [cell_places]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+  global_route -start_incremental
+  legalize_changed $before
+  global_route -end_incremental -allow_congestion
   if {[info exists antenna_jumper_iterations] && $antenna_jumper_iterations > 0} {
     repair_antennas -jumper_only -iterations $antenna_jumper_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
   }
