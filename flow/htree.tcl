@@ -435,7 +435,6 @@ proc clone_gate {clock_iterm gate_parts} {
   }
   set output_pin [[$output getMTerm] getName]
   set gated_net [$output getNet]
-  set group [$gate getGroup]
   set index 0
   set count 0
   foreach {part_net clusters} $gate_parts {
@@ -445,16 +444,8 @@ proc clone_gate {clock_iterm gate_parts} {
       if {$index == 0} {
         set inst $gate
         $inst swapMaster $master
-        lassign [free_place $master $x $y] left bottom orient
-        $inst setOrient $orient
-        $inst setLocation $left $bottom
-        set box [$inst getBBox]
-        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       } else {
-        set inst [place_buffer [$gate getName]_clone$index [$master getName] $x $y]
-        if {$group ne "NULL"} {
-          $group addInst $inst
-        }
+        set inst [odb::dbInst_create $::block $master [$gate getName]_clone$index]
         foreach iterm [$gate getITerms] {
           set pin [[$iterm getMTerm] getName]
           if {[$iterm isInputSignal] && $pin ne $clock_pin && [$iterm getNet] ne "NULL"} {
@@ -470,7 +461,18 @@ proc clone_gate {clock_iterm gate_parts} {
       }
       [$inst findITerm $clock_pin] disconnect
       [$inst findITerm $clock_pin] connect $part_net
-      # Legalized with the rest, inside the gate's fence where it has one
+      # Each gate stands at its registers' centroid, in their fence where they
+      # have one, and is legalized with the rest. Clock buffers go to free
+      # places outside the fences, which put the receiver's clones 100 to 140
+      # um north of their registers in run 19 (250 ps of clock slew at tt).
+      set group [[[lindex $cluster 0 0] getInst] getGroup]
+      if {[$inst getGroup] ne $group && [$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      if {$group ne "NULL" && [$inst getGroup] ne $group} {
+        $group addInst $inst
+      }
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
       incr index
     }
