@@ -529,12 +529,14 @@ Skew across the core domain, every core flip-flop      0.45 ns     0.6 ns
 =====================================================  ==========  =========
 
 The tree builder's root buffer below each top tap is moved beside the tap, so that a top tap,
-like a site tap, drives one buffer input over a short wire. On the extracted top of run 16 the
-leaves' tap buffers take the clock 3.25 to 3.28 ns after the port at ss, the twelve taps
-3.66 to 3.72 ns (a spread of 0.063 ns at ss and 0.042 ns at ff), and the latest flip-flop
-6.44 ns, so the port to taps and the insertion exceed the plan. The core skew is 0.656 ns at ss
-and 0.240 ns at ff. The subtrees below the widest top taps come out 0.4 to 0.7 ns later than the
-placement estimate on which their padding is chosen, and set both figures.
+like a site tap, drives one buffer input over a short wire. In the flat view of the run 19
+sign-off extraction the twelve taps spread by 0.120 ns at ss and 0.043 ns at ff, the latest
+flip-flop is clocked at 6.374 ns at ss (2.265 ns at ff), and the core skew is 0.771 ns at ss and
+0.260 ns at ff, so the spread at ss, the port to taps and the insertion exceed the plan. The
+latest registers are the timing-set table's, behind its gates, and the earliest
+``site_reset_n_reg``; the gate clones of the receiver stood up to 147 um from their registers and
+raised the clock slew at tt to 250 ps, which the clones' placement beside their registers is to
+remove.
 
 Boundary paths diverge at a leaf, so OCV acts on the site tree and the top subtree below it,
 about 5% of 4.2 ns (0.21 ns) at ss, which hold buffers on the top side cover. Paths from the central broadcast to the four sites diverge at the root and

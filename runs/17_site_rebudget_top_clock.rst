@@ -18,14 +18,14 @@ built at 8 threads and the top at 10, each in a snapshot worktree of the commits
 The budgets come from ``make site-budgets`` on the run 16 layouts (integration notes, section 3.1)
 and are written to constraints/mstg_site.sdc and signoff/mstg_site.toml (commit 39db35e):
 
-===============  ==================  ==================  =========================================
-Group            Run 16 budget (ns)  Run 17 budget (ns)  Flat figure on the run 16 layouts (ss)
-===============  ==================  ==================  =========================================
-cmp_ret, max     6.0                 7.5                 7.195 to 7.250 ns at the four placements
-cmp_ret, min     0.0                 -0.15               down to -0.061 ns
-results, min     0.0                 -0.25               -0.160 ns at u_site0 (-0.067 ns at ff)
-scan, max        25% (10.0 in shift) 40% (16.0 in shift) scan_in up to 14.14 ns, scan_out 12.33 ns
-===============  ==================  ==================  =========================================
+===============  ====================  ====================  =========================================
+Group            Run 16 budget (ns)    Run 17 budget (ns)    Flat figure on the run 16 layouts (ss)
+===============  ====================  ====================  =========================================
+cmp_ret, max     6.0                   7.5                   7.195 to 7.250 ns at the four placements
+cmp_ret, min     0.0                   -0.15                 down to -0.061 ns
+results, min     0.0                   -0.25                 -0.160 ns at u_site0 (-0.067 ns at ff)
+scan, max        25% (10.0 in shift)   40% (16.0 in shift)   scan_in up to 14.14 ns, scan_out 12.33 ns
+===============  ====================  ====================  =========================================
 
 The site's chains also warn above 1,400 flip-flops now, as the specification allows. The site
 was rebuilt from synthesis on these budgets. Its detailed route ended clean and its second ECO

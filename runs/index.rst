@@ -34,6 +34,8 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 17    mstg_site new budgets      signed off    +0.292      0.000       +0.053     0            0      275,465 placed
 17    mstg_top clock, two ECOs   routed        -3.446      --          +0.079     --           93     --
 18    mstg_top third ECO round   stopped       --          --          --         --           --     --
+19    mstg_site rebuilt          signed off    +0.159      0.000       +0.051     0            0      275,020 placed
+19    mstg_top clones, 3 ECOs    signed off    -1.047      -31.0       +0.024     455          60     395,736 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -51,4 +53,7 @@ the checkout, without the lock comparison, and run 16's ends SIGNOFF OPEN. Run 1
 the sign-off command's after its third ECO round (SIGNOFF FAIL on 4 slew pins and 1 capacitance
 pin), its top row the flow's own extraction after the second ECO round (router markers as DRC).
 Run 18 was cut off by the machine's replacement and its database lost
-(record 'Runs 17 and 18: site budgets, the receiver's fence and top clocks').
+(record 'Runs 17 and 18: site budgets, the receiver's fence and top clocks'). Run 19's rows are the sign-off
+command's on both levels rebuilt from synthesis (record 'Run 19: both levels rebuilt from
+synthesis, the top's gates cloned'); the site ends SIGNOFF PASS, the top SIGNOFF FAIL (clock
+slew at tt), with the top's global-route overflow and the sign-off's router markers.

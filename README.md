@@ -9,18 +9,21 @@ port. The site (`mstg_site`) is hardened once and placed four times in the top (
 
 ![Site layout](doc/images/mstg_site_final.png)
 
-The picture shows the signed-off site of run 11 (runs/11_site_outline.rst), drawn by `make
-pictures` from its final database: each channel's column, coloured by unit, stands above its
-slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
-band along the north edge. doc/images/mstg_top_final.png shows the routed top of run 16.
+The picture shows the signed-off site of run 19 (record 'Run 19: both levels rebuilt from
+synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
+channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
+accumulator, configuration and match logic take the band along the north edge.
+doc/images/mstg_top_final.png shows the routed top of run 19.
 
-The site is signed off: its `signoff run` ends SIGNOFF PASS with 28 checks passed, on the
-738.76 x 739.84 um outline at 52.7% placement utilization (run 11, run again on the same layout
-in run 16). The design as a whole is not signed off: the top's `signoff run` of run 16
-(runs/14_top_eco_reroute.rst), after two ECO rounds, ends SIGNOFF OPEN with 24 checks passed and
-the routing, antenna, DRC, LVS, slack and electrical checks open in signoff/pending. The site
-figures below come from commit a17114c's flow, the top's from commit f9da84a's (run 16; its
-stages up to the detailed route were built at b38bfa0, whose inputs to them are the same).
+The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
+`signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
+placement utilization (run 19, commit defec95's flow). The design as a whole is not signed off:
+the top's `signoff run` of run 19, after three ECO rounds, ends SIGNOFF FAIL with 23 checks passed,
+the clocks check failed (clock slew at tt) and the routing, antenna, DRC, LVS, slack and
+electrical checks open in signoff/pending. The top's figures come from commit df9a3d7's flow (its
+stages up to the first ECO round were built at 7a6bba0, whose inputs to them differ only in
+flow/eco.tcl). Commit 7e75be8 changes the top's clock-tree stage after that build (the gate
+clones' placement, signoff/pending); the top has not been built with it.
 
 ## Targets and measured results
 
@@ -35,48 +38,48 @@ repeated by `make ci` on a clean checkout.
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI |
-| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 11 |
-| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.271 ns, +0.050 ns | 11 |
-| Site DRC, LVS, antennas, router markers | clean | clean | 11 |
-| Site clock slew (tt), port skew | 150 ps, 300 ps | 148 ps, 142 ps | 11 |
-| Site IR drop | 1.0% | 0.012% | 11 |
-| Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 11 |
-| Site utilization | 52% placed, within 2 points | 52.7% (274,741 um2 of cells) | 11 |
-| Hold buffers | 8% of cell area (both levels) | 0.21% of the assembled area | 16 |
-| Top setup, sign-off (ss) | 0 | -1.229 ns, 37 endpoints (receiver and fail counters); not met | 16 |
-| Top hold, sign-off (ff, tt) | 0 | +0.090 ns | 16 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 311 ps, 139 ps | 16 |
-| Top IR drop | 2.0% | 1.20% | 16 |
+| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 19 |
+| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 19 |
+| Site DRC, LVS, antennas, router markers | clean | clean | 19 |
+| Site clock slew (tt), port skew | 150 ps, 300 ps | 146.9 ps, 119 ps | 19 |
+| Site IR drop | 1.0% | 0.012% | 19 |
+| Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
+| Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
+| Hold buffers | 8% of cell area (both levels) | 0.27% of the assembled area | 19 |
+| Top setup, sign-off (ss) | 0 | -1.047 ns, 51 endpoints (fail log read path); not met | 19 |
+| Top hold, sign-off (ff, tt) | 0 | +0.024 ns | 19 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 134 ps, 250.2 ps; clock slew not met | 19 |
+| Top IR drop | 2.0% | 1.20% | 19 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 1,950.24 um, 6,741,512 um2 | 12 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.145 ns worst | 16 |
-| Flat timing, whole design | met | setup -1.229 ns at ss, hold +0.090 ns at ff; setup not met | 16 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.063 ns at ss, 0.042 ns at ff | 16 |
-| Insertion to any flop | 6.0 ns | 6.438 ns at ss, 2.336 ns at ff; not met at ss | 16 |
-| Skew across the core domain | 0.6 ns | 0.656 ns at ss, 0.240 ns at ff; not met at ss | 16 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.256 ns worst | 19 |
+| Flat timing, whole design | met | setup -1.047 ns at ss, hold +0.024 ns at ff; setup not met | 19 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.120 ns at ss, 0.043 ns at ff; not met at ss | 19 |
+| Insertion to any flop | 6.0 ns | 6.374 ns at ss, 2.265 ns at ff; not met at ss | 19 |
+| Skew across the core domain | 0.6 ns | 0.771 ns at ss, 0.260 ns at ff; not met at ss | 19 |
 | H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 16 |
 | Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 16 |
-| Top DRC, LVS, antennas | clean | 7 DRC and 94 router markers, 1 short and 4 macro-edge faults, 696 antenna nets; not met | 16 |
+| Top DRC, LVS, antennas | clean | 17 DRC and 60 router markers, 1 short and 4 macro-edge faults, 214 antenna nets; not met | 19 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top misses setup by 1.229 ns at ss on 37 endpoints, most in the pattern receiver
-  (`skid_count_q` to `commit_q` and `desc_new` to `body_count_q`, 17 to 19 levels). The register
-  read-back paths, which the access FSM gives two cycles, carry a multicycle of two, held by two
-  assertions in the register file that `make access-bad` shows failing.
-- The insertion (6.438 ns) and the core skew (0.656 ns) miss at ss: the subtrees below the widest
-  top taps come out 0.4 to 0.7 ns later than the placement estimate on which their padding was
-  chosen. The tap spread is met (0.063 ns at ss).
-- 696 antenna nets remain at the top after 4,443 diodes and jumpers, and all 94 router markers,
-  the 7 DRC markers and the LVS faults lie over the lower log macro (its supply rings and the
-  met5 straps above it).
-- 271 slew pins at ss, 89 of them SRAM address and mask pins held to the kit's 0.04 ns, which
-  has no SDC limit or `[[timing.macro_pin]]` entry yet.
-- The site's port budgets break in the flat view for the comparator returns and, in shift mode,
-  for the scan ports at every placement (`make site-budgets`); the site is to be rebudgeted from
-  flat timing at its next build.
-- The top's floorplan check fails `channels:logic` (26 cells of the log's port logic between the
+- The top misses setup by 1.047 ns at ss on 51 endpoints, all from `log_read_reg` to the fail
+  log's pointers, the fail merge's record and the log's counters (21 to 22 levels, nine wire and
+  drive buffers over about 2 mm). The register read-back paths, which the access FSM gives two
+  cycles, carry a multicycle of two, held by two assertions in the register file that `make
+  access-bad` shows failing.
+- The top's clock slew at tt is 250 ps on 53 pins of the receiver's gate clones, which the tree
+  stage placed outside the receiver's fence; commit 7e75be8 places them beside their registers
+  but has not been built.
+- The insertion (6.374 ns), the core skew (0.771 ns) and the tap spread (0.120 ns) miss at ss:
+  the timing-set table's gated registers are the latest, and the tap spread is set at the
+  leaves.
+- 214 antenna nets remain at the top after three ECO rounds, and the router markers, DRC markers
+  and LVS faults lie over the lower log macro (its edges and the met5 straps above it), but for
+  5 met1 spacing markers.
+- 51 slew pins at ss (worst `scan_out[9]`, 5.04 ns); no capacitance pin is over.
+- The top's floorplan check fails `channels:logic` (25 cells of the log's port logic between the
   log macros).
 
 ## RTL freeze
@@ -92,8 +95,8 @@ outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
-| `mstg_site` | 201,565 um2 (19,314 cells) | 274,741 um2, 52.7% (run 11) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 168,134 um2 | 366,288 um2, 62.1% of the core with blocks and SRAMs (run 16) | 3,456.76 x 1,950.24 um: bands of 20, 740, 240, 440, 417 and 80 um |
+| `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
+| `mstg_top` | 168,134 um2 | 395,736 um2, 62.6% of the core with blocks and SRAMs (run 19) | 3,456.76 x 1,950.24 um: bands of 20, 740, 240, 440, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
