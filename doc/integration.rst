@@ -63,20 +63,20 @@ beside its pins.
 ---------------------------
 
 The clock pin ``core_clk`` is on met2 at the centre of the north edge (x = 369.46 to 369.76 um),
-between the two halves of the broadcast. Its input capacitance is 28.7 fF at ss, 28.4 fF at tt and
-28.3 fF at ff. The tree inside the site is built from this pin by the tree builder, with its first
+between the two halves of the broadcast. Its input capacitance in the run 19 views is 29.0 fF at
+ss, 28.7 fF at tt and 28.5 fF at ff. The tree inside the site is built from this pin by the tree builder, with its first
 two buffers beside the pin, leaves of up to 40 sinks and a separate tree for the 16 clock gates.
 
 The arrival of the rising clock at the site registers, measured from the clock pin, is listed
-below. The figures are those of run 11, taken from the minimum and maximum clock-tree paths of the
+below. The figures are those of run 19, taken from the minimum and maximum clock-tree paths of the
 site timing views.
 
 ================  =============  ===========  ==========
 Corner            Earliest (ns)  Latest (ns)  Width (ns)
 ================  =============  ===========  ==========
-ss_100C_1v60      1.967          2.174        0.207
-tt_025C_1v80      1.115          1.240        0.125
-ff_n40C_1v95      0.744          0.832        0.088
+ss_100C_1v60      2.018          2.212        0.194
+tt_025C_1v80      1.123          1.262        0.139
+ff_n40C_1v95      0.744          0.844        0.100
 ================  =============  ===========  ==========
 
 The views carry the tree as these two arcs, so a top timed with them sees each site pin lead the
@@ -147,50 +147,44 @@ repair of the top, which repairs hold with a margin of 100 ps.
 3.1 Rebudget from flat timing
 -----------------------------
 
-The budgets are to be set again once, from flat timing across both levels, and remain an open item
-until then. ``make site-budgets`` runs tests/site_budgets_flat.tcl, which reads the site SDC, times
-the flat design and reports the flat arrival of each group at the four placements against its
-budget, each group in the mode that times it. On the run 16 layouts at ss it gave the results
-below.
+The budgets were set once from flat timing across both levels. ``make site-budgets`` runs
+tests/site_budgets_flat.tcl, which reads the site SDC, times the flat design and reports the flat
+arrival of each group at the four placements against its budget, each group in the mode that
+times it. The table gives the flat figure on the run 16 layouts, from which the budgets were set,
+and on the run 19 layouts, the first built on them (ss, the worst placement).
 
-===============================  ===========  ==============================================
-Group                            Budget (ns)  Flat result at ss, run 16 layouts
-===============================  ===========  ==============================================
-north, cfg, cfg_rdata            6.0, 0.0     within the budgets at all four placements
-results                          6.0, 0.0     -min broken on u_site0 (-0.160 ns)
-edge_code                        5.4, 0.0     within the budgets at all four placements, the
-                                              tightest 4.815 ns on u_site0
-cmp_ret, max                     6.0          broken at all four placements, 7.195 to 7.250 ns
-cmp_ret, min                     0.0          broken at all four placements, down to -0.061 ns
-scan, max (shift mode)           10.0         broken at all four placements, up to 14.14 ns
-===============================  ===========  ==============================================
+=====================  ==========  ==========  ============================  ===========================
+Group                  Old budget  New budget  Run 16 layouts                Run 19 layouts
+=====================  ==========  ==========  ============================  ===========================
+north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets            within; north 5.412 ns
+results, min           0.0         -0.25       -0.160 ns on u_site0          +0.118 ns on u_site1
+edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on u_site0   within, 4.894 ns on u_site1
+cmp_ret, max           6.0         7.5         7.195 to 7.250 ns             5.921 to 6.007 ns
+cmp_ret, min           0.0         -0.15       down to -0.061 ns             down to -0.143 ns (u_site1)
+scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns                up to 14.727 ns (scan_in)
+=====================  ==========  ==========  ============================  ===========================
 
-Every one of these paths meets in the flat view: the comparator returns with 3.15 ns of setup
-slack, the scan ports with at least 23.3 ns in shift, and every boundary hold by at least 0.145 ns
-at ff. The budgets, not the paths, are wrong. The sign-off limits hold the top's scan ports to a
-quarter of the period, as the site's, so the path between them (up to 4.1 ns at ss) has to come
-out of the site's scan budgets. The new budgets are to be written to constraints/mstg_site.sdc
-from these figures and the site timed again against them at its next build.
+On the run 19 layouts every group is within its budget at all four placements, in both modes and
+at ss and ff (``make site-budgets``: 56 checks in func mode and 24 in shift mode at each corner).
+The comparator returns' minimum is the tightest, 7 ps inside its budget on u_site1 at ss.
 
 3.2 The four placements
 -----------------------
 
-The clock arrives at the four site pins within 14 ps at ss and 25 ps at ff, and each site's
-registers sit its own tree's insertion behind its pin, as the table below gives for the run 16
-layouts (``make site-budgets``, times from the clock's source).
+Each site's registers sit its own tree's insertion behind its pin, as the table below gives for
+the run 19 layouts (``make site-budgets``, times from the clock's source, register means).
 
 =========  ============  ==================  ============  ==================
 Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)
 =========  ============  ==================  ============  ==================
-u_site0    3.722         5.694               1.333         2.083
-u_site1    3.717         5.689               1.308         2.059
-u_site2    3.708         5.682               1.313         2.065
-u_site3    3.709         5.683               1.318         2.070
+u_site0    3.870         5.863               1.366         2.124
+u_site1    3.882         5.884               1.356         2.118
+u_site2    3.815         5.811               1.344         2.103
+u_site3    3.799         5.793               1.339         2.098
 =========  ============  ==================  ============  ==================
 
-At ss every group holds or breaks alike at all four placements, except the results' -min, which
-breaks on u_site0 only (-0.160 ns). At ff the comparator returns' -max breaks on u_site1 and
-u_site2 only (6.021 and 6.004 ns).
+The pins arrive within 83 ps at ss and 27 ps at ff; every group holds alike at the four
+placements.
 
 4 Supplies
 ==========
@@ -361,9 +355,9 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 9 Figures at hand-off
 =====================
 
-The figures of the hand-off builds are listed below against their limits: the site of run 11, which
-is signed off, and the top of run 16 on its views, which is not. The previous builds (the site of 639.86 x 696.32 um of
-run 09, and the top of run 12) are given for comparison, with the run that measured each.
+The figures of the hand-off builds are listed below against their limits: the site of run 19,
+which is signed off, and the top of run 19 on its views, which is not. The previous builds (the
+site of run 11 and the top of run 16) are given for comparison, with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -375,72 +369,72 @@ run 09, and the top of run 12) are given for comparison, with the run that measu
      - Measured
    * - Site setup, sign-off (ss, extracted, 5% OCV, 360 ps)
      - 0
-     - -0.148 ns, 4 endpoints (run 09)
      - +0.271 ns (run 11)
+     - +0.159 ns (run 19)
    * - Site hold, sign-off (ff)
      - 0
-     - +0.038 ns (run 09)
      - +0.050 ns (run 11)
+     - +0.051 ns (run 19)
    * - Top setup, sign-off (ss), estimate
      - 0
-     - -1.744 ns, 71 endpoints (run 12)
      - -1.229 ns, 37 endpoints (run 16)
+     - -1.047 ns, 51 endpoints (run 19)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
-     - +0.058 ns (run 12)
      - +0.090 ns (run 16)
+     - +0.024 ns (run 19)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
-     - 0.227 ns at ss, 0.099 ns at ff (run 12)
      - 0.063 ns at ss, 0.042 ns at ff (run 16)
+     - 0.120 ns at ss, 0.043 ns at ff (run 19)
    * - Insertion to any flip-flop
      - 6.0 ns
-     - 6.580 ns at ss, 2.386 ns at ff (run 12)
      - 6.438 ns at ss, 2.336 ns at ff (run 16)
+     - 6.374 ns at ss, 2.265 ns at ff (run 19)
    * - Skew across the core domain
      - 0.6 ns
-     - 0.840 ns at ss, 0.302 ns at ff (run 12)
      - 0.656 ns at ss, 0.240 ns at ff (run 16)
+     - 0.771 ns at ss, 0.260 ns at ff (run 19)
    * - Site port skew
      - 300 ps
-     - 83 ps (run 09)
      - 142 ps (run 11)
+     - 119 ps (run 19)
    * - Top port skew (ss)
      - 500 ps
-     - 435 ps (run 12)
      - 311 ps (run 16)
+     - 134 ps (run 19)
    * - Site clock slew (tt)
      - 150 ps
-     - 149 ps (run 09)
      - 148 ps (run 11)
+     - 146.9 ps (run 19)
    * - Top clock slew (tt)
      - 150 ps
-     - 148 ps (run 12)
      - 139 ps (run 16)
+     - 250.2 ps (run 19), not met
    * - Site IR drop
      - 1.0%
-     - 0.009% (run 09)
      - 0.012% (run 11)
+     - 0.012% (run 19)
    * - Top IR drop
      - 2.0%
-     - 1.20% (run 12)
      - 1.20% (run 16)
+     - 1.20% (run 19)
    * - Site DRC, LVS, antennas
      - clean
-     - 5 router markers, 2 shorts, 10 antenna nets (run 09)
      - clean (run 11)
+     - clean (run 19)
    * - Top DRC, LVS, antennas
      - clean
-     - 1,635 DRC and 389 router markers, 2 shorts, 1,278 antenna nets (run 12)
      - 7 DRC and 94 router markers, 1 short and 4 macro-edge faults, 696 antenna nets (run 16)
+     - 17 DRC and 60 router markers, 1 short and 4 macro-edge faults, 214 antenna nets (run 19)
    * - Site utilization, placed
      - 52%
-     - 64.9% (run 10)
      - 52.7% (run 11)
+     - 52.7% (run 19)
    * - Top utilization, placed with the sites and SRAMs
      - --
-     - 61.9% (run 12)
      - 62.1% (run 16)
+     - 62.6% (run 19)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.
