@@ -214,3 +214,29 @@ The insertion and the skew are set by the timing-set table's gated registers, th
 the tree stage (1.999 ns below their tap against the padding's aim of 1.865 ns), and by
 ``site_reset_n_reg``, the earliest. On the flow's extraction of the detailed route, before the
 ECO rounds, the same registers arrived at up to 6.022 ns.
+
+The checks that the project writes were each seen to fail on their faulty input in the same run:
+``make targets-bad`` rejected the resistive via at u_site2's clock pin (boundary hold, tap spread,
+insertion and skew at both corners) and the site database with a hold buffer beside every flop
+(hold-buffer share and site utilization); ``make site-budgets-bad`` found the slowed ``cfg_we``
+of u_site2 alone broken at ss and ff.
+
+``make site-budgets`` passed at every placement in both modes and at both corners (integration
+notes, section 3.1). ``make check-htree`` held all 8 H-tree nets to met4 and met5 and ``make
+check-htree-bad`` rejected the trunk moved to met3. ``make scan-sim`` flushed all 21 chains of
+the top's final netlist with the sites' netlists (1,590 core_clk and 346 reg_clk cycles), and
+``make scan-sim-bad`` failed on chain 2 alone. ``make xcheck`` and ``make xcheck-bad`` passed and
+rejected the reset-less netlists (site ``cfg_rdata``, top ``pl_ready``) on the run 19 synthesis.
+``make handoff`` collected the views of both run 19 databases; ``make check-handoff`` passed 38
+checks on the 9 views, and ``make check-handoff-bad`` rejected the cut abstract and parasitics.
+
+19.8 Left open
+==============
+
+- The top's clock-tree stage of commit 7e75be8 (gate clones beside their registers) has been run
+  at the tree stage only; the top is to be built again from that stage and signed off.
+- The fail log's read path from ``log_read_reg`` (-1.047 ns) crosses about 2 mm of the core band;
+  its register or the log's pointer logic is to be placed beside the other, or the path cut by a
+  register, which would be an RTL change after freeze with this run as its reason.
+- The router markers, DRC markers and LVS faults at the lower log macro, and 214 antenna nets.
+- The tap spread at ss (0.120 ns) and the timing-set table's gated units, which take no padding.

@@ -56,8 +56,8 @@ repeated by `make ci` on a clean checkout.
 | Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.120 ns at ss, 0.043 ns at ff; not met at ss | 19 |
 | Insertion to any flop | 6.0 ns | 6.374 ns at ss, 2.265 ns at ff; not met at ss | 19 |
 | Skew across the core domain | 0.6 ns | 0.771 ns at ss, 0.260 ns at ff; not met at ss | 19 |
-| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 16 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 16 |
+| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 19 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 19 |
 | Top DRC, LVS, antennas | clean | 17 DRC and 60 router markers, 1 short and 4 macro-edge faults, 214 antenna nets; not met | 19 |
 
 ## Known misses and open items
@@ -143,6 +143,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's run 11 and the top's run 16 databases, and `make
+`make handoff` was run on the site's and the top's run 19 databases, and `make
 check-handoff` passes 38 checks on the 9 views; `make check-handoff-bad` rejects the damaged
 abstract and parasitics. No release is made from them, since the design is not signed off.
