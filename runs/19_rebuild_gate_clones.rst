@@ -230,11 +230,35 @@ rejected the reset-less netlists (site ``cfg_rdata``, top ``pl_ready``) on the r
 ``make handoff`` collected the views of both run 19 databases; ``make check-handoff`` passed 38
 checks on the 9 views, and ``make check-handoff-bad`` rejected the cut abstract and parasitics.
 
+A routed trial of commit 7e75be8 took the run 19 placement through the tree, global route and
+detailed route stages at 10 threads (no ECO round), with the flow's extraction:
+
+===========================================  =====================  =====================
+Figure, detailed route                       Run 19 (clones at      Trial (clones at
+                                             free places)           their registers)
+===========================================  =====================  =====================
+Router markers                               67                     34
+Antenna nets                                 844                    865
+Clock slew at tt, worst register             167 ps, 62 over 150    161 ps, 22 over 150
+Top core registers, ss                       5.541 to 6.022 ns      5.497 to 6.961 ns
+Registers over 6.0 ns                        29                     938
+===========================================  =====================  =====================
+
+The trial's late registers all hang below the ``1_core`` tap, whose tree root (at the same place
+in both) drove 0.534 pF of routed wire to its four branch buffers against 0.225 pF in run 19: the
+route of that net, not the clones, moved. The tree's upper nets are routed like any signal net
+(their non-default rules are taken off before global routing), so a small change of placement can
+detour them. The clock slew of run 19 grew from 167 ps at the detailed route to 250 ps over the
+three whole-route ECO rounds, which reroute the clock nets too.
+
+``make access-bad`` rejected the register file that skips LOOKUP on its access assertion.
+
 19.8 Left open
 ==============
 
 - The top's clock-tree stage of commit 7e75be8 (gate clones beside their registers) has been run
-  at the tree stage only; the top is to be built again from that stage and signed off.
+  to the detailed route only; the top is to be built again from that stage and signed off, with
+  the tree's upper nets kept from detours (a routing rule or drawn wires like the H-tree's).
 - The fail log's read path from ``log_read_reg`` (-1.047 ns) crosses about 2 mm of the core band;
   its register or the log's pointer logic is to be placed beside the other, or the path cut by a
   register, which would be an RTL change after freeze with this run as its reason.

@@ -71,7 +71,8 @@ Every miss stands in signoff/pending with its figure. The main ones:
   access-bad` shows failing.
 - The top's clock slew at tt is 250 ps on 53 pins of the receiver's gate clones, which the tree
   stage placed outside the receiver's fence; commit 7e75be8 places them beside their registers
-  but has not been built.
+  and has been run to the detailed route only, where a detoured tree net of the `1_core` tap
+  made 938 registers late (record of run 19).
 - The insertion (6.374 ns), the core skew (0.771 ns) and the tap spread (0.120 ns) miss at ss:
   the timing-set table's gated registers are the latest, and the tap spread is set at the
   leaves.
