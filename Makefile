@@ -132,7 +132,7 @@ $$($(1))/8_route.odb: $$($(1))/8_route.key
 $$($(1))/8_route_%.spef: $$($(1))/8_route.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_route_extract_$$*.log
 
-$$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco.odb: $$($(1))/8_eco.key
@@ -143,7 +143,7 @@ $$($(1))/8_eco.odb: $$($(1))/8_eco.key
 $$($(1))/8_eco_%.spef: $$($(1))/8_eco.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco_extract_$$*.log
 
-$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
@@ -156,7 +156,7 @@ $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
 $$($(1))/8_eco2_%.spef: $$($(1))/8_eco2.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco2_extract_$$*.log
 
-$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco3.odb: $$($(1))/8_eco3.key

@@ -5,6 +5,7 @@
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
 source flow/incremental.tcl
+source flow/gate_split.tcl
 set out $::env(BUILD_DIR)/$design_name
 set_thread_count $::env(THREADS)
 
@@ -13,6 +14,10 @@ set_thread_count $::env(THREADS)
 set eco_setup_margin 0.05
 # Buffer put at the output of a driver that is still over its limits
 set drive_buffer     sky130_fd_sc_hd__buf_8
+# A top clock gate whose registers read over this clock slew at ss is split
+# (flow/gate_split.tcl): in run 19's trial the registers at 0.150 ns at tt,
+# the sign-off's limit, read about 0.26 ns at ss.
+set eco_gate_slew    0.225
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 
@@ -48,6 +53,9 @@ foreach inst [$block getInsts] {
 }
 set cells [cell_places]
 set nets  [net_pins]
+if {$design_name eq "mstg_top"} {
+  split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
+}
 
 # A level that routes again as a whole does so in every round: on the top,
 # a second round that routed only its changed nets among the old wires

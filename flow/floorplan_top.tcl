@@ -104,10 +104,10 @@ foreach inst $pattern_macros {
 # Upright, port 0 south toward the boundary strip, east of the register-port
 # column at the west end of the core band.
 set log_macros [instances_of $log_master]
+set log_y [expr {$band_y + $macro_halo}]
 set index 0
 foreach inst $log_macros {
-  place_fixed $inst [expr {$core_x0 + $log_west_column + $index * ($log_width + $log_gap)}] \
-    [expr {$band_y + $macro_halo}] R0
+  place_fixed $inst [expr {$core_x0 + $log_west_column + $index * ($log_width + $log_gap)}] $log_y R0
   incr index
 }
 
@@ -158,13 +158,15 @@ block_channels $sites
 block_channels $pattern_macros
 block_channels $log_macros
 
-# The log macros leave only met5 for east-west wires across the west half of
+# The log macros leave only met5 for east-west wires across the west part of
 # the core band, so every unit placed in the boundary strip below them adds to
 # the strip's east-west traffic. Global placement keeps the strip free there,
-# east of the register-port logic, and the centre units settle east of the
-# macros. Repair and clock buffers may still be legalized into it.
+# but for the log's own fence under the macros' port 0 pins, and the centre
+# units settle east of the macros. Repair and clock buffers may still be
+# legalized into it.
+set west_x0 [expr {[microns [[[lindex $log_macros 0] getBBox] xMin]] - $macro_halo}]
 set west_x1 [expr {[microns [[[lindex $log_macros end] getBBox] xMax]] + $macro_halo}]
-block_area [expr {$core_x0 + $west_logic_width}] $boundary_y $west_x1 $band_y 1
+block_area $west_x0 $boundary_y $west_x1 $band_y 1
 
 # ============================================================================
 # Unit regions
@@ -183,6 +185,9 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
 foreach pattern $write_units {
   lappend patterns $pattern write
 }
+foreach pattern $log_units {
+  lappend patterns $pattern log
+}
 
 assign_units $patterns
 
@@ -200,6 +205,13 @@ foreach inst $sites {
     [list [microns [$box xMin]] $y0 [microns [$box xMax]] [expr {$y0 + $site_region_height}]] [members_of site_if$index]]
   incr index
 }
+
+# Fail log's port logic under the log macros' port 0 pins, from the west
+# macro's west edge to the east macro's east edge
+set log_x0 [microns [[[lindex $log_macros 0] getBBox] xMin]]
+set log_x1 [microns [[[lindex $log_macros end] getBBox] xMax]]
+set y1 [expr {$log_y - $macro_halo}]
+lappend region_sizes log [fence log [list $log_x0 [expr {$y1 - $log_region_height}] $log_x1 $y1] [members_of log]]
 
 # Pattern-buffer write pipeline above the row's port 0
 set y0 [expr {$north_y + $macro_halo}]

@@ -40,7 +40,14 @@ set scan_max_length         1400
 # alone. The strip is three times the first height to carry them.
 set io_strip_height         20.0
 set boundary_height         240.0
-set core_band_height        440.0
+# The core band is 60 um taller than the log macros' 417.5 um with halos
+# needed: in run 19 the pattern row's read pins and a clock tree net shared a
+# 32.5 um gap above the macros (54 of 60 router markers and a tree net
+# detoured to 0.53 pF there). A trial that moved the macros 60 um down into
+# the boundary strip instead overflowed 24,874 gcells at global route (455
+# in run 19), since the strip below them then carried the site interfaces
+# and the log's port logic as well as the traffic past the macros.
+set core_band_height        500.0
 set north_strip_height      80.0
 
 # Site row: u_siteK at x = site_x0 + K * site_pitch. Origins on the met4
@@ -57,13 +64,14 @@ set pattern_gap             60.0
 set pattern_west_gap        40.0
 set log_master              sky130_sram_1kbyte_1rw1r_32x256_8
 set log_gap                 60.0
+# The register port and register file take the column west of the log
+# macros and the boundary strip's west end. A trial with the macros 280 um
+# from the edge, giving that column more room, overflowed 1,155 gcells at
+# global route against 264 at 60 um (run 20), at the macros' east corner,
+# where the west end's traffic turns.
 set log_west_column         60.0
 set macro_halo              10.0
 set min_side_channel        20.0
-
-# Width of the boundary strip's west end that global placement may fill, for
-# the register port, the register file and the fail log's port logic
-set west_logic_width        300.0
 
 # Unit regions: registers by name, site k's patterns with K for the index.
 # Synthesis names a register that drives a module's output after the net
@@ -79,9 +87,15 @@ set receiver_units          {{^u_playback\.u_rx\.} {^u_playback\.u_pbuf\.write_}
                              {^pl_ready_reg$} {^st_pattern_error_reg$} {^st_buffer_level\[}}
 set site_units              {{^g_site_if\[K\]\.} {^u_bcast\.g_repeater\[K\]\.}}
 set write_units             {{^u_playback\.u_pbuf\.g_bank\[\d\]\.u_\w+\.p0_}}
+# The fail log's port logic, counters and read reply, with the register
+# file's log read strobe and read data, in a strip under the log macros' port
+# 0 pins
+set log_units               {{^u_fail_merge\.u_log\.} {^u_fail_merge\.log_read_high_reg$}
+                             {^log_(read|read_done|rdata|level|dropped)(_reg$|\[)}}
 set receiver_region_height  460.0
 set site_region_height      80.0
 set write_region_height     40.0
+set log_region_height       50.0
 
 # West edge pins, south and north of the core clock
 set west_pins_south         {scan_en test_mode scan_in* scan_out*}
@@ -233,9 +247,13 @@ set route_adjustment        {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
 set route_allow_congestion  1
 set groute_repair           1
 
-# The router's extra rounds did not lower the overflow, most of which lies
-# beside macro pins, and took 8.5 of the route's 10 minutes (run 09).
-set route_congestion_iterations 15
+# The router's extra rounds did not lower the overflow in run 09, most of
+# which lay beside macro pins. On the floorplan of run 20 fifteen rounds left
+# 264 gcells over and detoured the 1_core_0 tap's tree root to 2,673 um of
+# wire (477 um between its pins, 571 registers over 6.0 ns of insertion);
+# fifty cleared the overflow in a trial on the same tree database, with no
+# such detour.
+set route_congestion_iterations 50
 
 # The routed top gets its diodes in the ECO rounds, where every other cell
 # stays locked and only the changed nets are routed again. Repair on the

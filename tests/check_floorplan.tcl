@@ -447,9 +447,9 @@ if {$design_name eq "mstg_top"} {
   check channels:blockages [expr {![llength $misses]}] "[llength $channels] channels have soft blockages [lrange $misses 0 2]"
   check channels:logic [expr {![llength $intruders]}] "[llength $intruders] logic cells in halos and channels [lrange $intruders 0 4]"
 
-  # Unit fences: receiver, one above each site, write pipeline
+  # Unit fences: receiver, one above each site, write pipeline, fail log
   set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-  set expected [concat receiver [lmap inst $sites {format site_if%d [lsearch $sites $inst]}] write]
+  set expected [concat receiver [lmap inst $sites {format site_if%d [lsearch $sites $inst]}] write log]
   set misses {}
   set strays {}
   foreach name $expected {
