@@ -162,18 +162,6 @@ $$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/
 $$($(1))/8_eco3.odb: $$($(1))/8_eco3.key
 	LEVEL=$(2) ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco3 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco3.log
 
-# A last stage on the third round's routed database buffers the drivers
-# still over their limits on its extraction and routes those nets and the
-# nets of its router markers again, keeping every other wire.
-$$($(1))/8_eco3_%.spef: $$($(1))/8_eco3.odb flow/extract.tcl
-	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco3_extract_$$*.log
-
-$$($(1))/8_fix.key: FORCE $$($(1))/8_eco3.odb $$($(1))/8_eco3_ss.spef $$($(1))/8_eco3_ff.spef flow/fix.tcl flow/incremental.tcl flow/$(2).tcl $$(PLATFORM) $(3)
-	@$$(KEY) $$@ -- $$^
-
-$$($(1))/8_fix.odb: $$($(1))/8_fix.key
-	LEVEL=$(2) FIX_INPUT=8_eco3 FIX_OUTPUT=8_fix $$(OPENROAD) flow/fix.tcl > $$($(1))/8_fix.log
-
 $$($(1))/final.odb: $$($(1))/$(4).odb flow/final.tcl
 	LEVEL=$(2) ROUTED=$(4) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
 
@@ -291,7 +279,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 # The top's final database is written from its detailed route for now: its
 # first ECO round, after repairing 2,758 endpoints and retrying past a pin
 # without an access point, stalled at 5,467 router markers (run 12).
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_fix))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_eco3))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.
