@@ -356,8 +356,8 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 19 on its views, which is not. The previous builds (the
-site of run 11 and the top of run 16) are given for comparison, with the run that measured each.
+which is signed off, and the top of run 20 on its views, which is not. The previous builds (the
+site of run 11 and the top of run 19) are given for comparison, with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -377,64 +377,64 @@ site of run 11 and the top of run 16) are given for comparison, with the run tha
      - +0.051 ns (run 19)
    * - Top setup, sign-off (ss), estimate
      - 0
-     - -1.229 ns, 37 endpoints (run 16)
      - -1.047 ns, 51 endpoints (run 19)
+     - -0.978 ns, 19 endpoints (run 20)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
-     - +0.090 ns (run 16)
      - +0.024 ns (run 19)
+     - +0.080 ns (run 20)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
-     - 0.063 ns at ss, 0.042 ns at ff (run 16)
      - 0.120 ns at ss, 0.043 ns at ff (run 19)
+     - 0.066 ns at ss, 0.039 ns at ff (run 20)
    * - Insertion to any flip-flop
      - 6.0 ns
-     - 6.438 ns at ss, 2.336 ns at ff (run 16)
      - 6.374 ns at ss, 2.265 ns at ff (run 19)
+     - 6.148 ns at ss, 2.243 ns at ff (run 20)
    * - Skew across the core domain
      - 0.6 ns
-     - 0.656 ns at ss, 0.240 ns at ff (run 16)
      - 0.771 ns at ss, 0.260 ns at ff (run 19)
+     - 0.529 ns at ss, 0.240 ns at ff (run 20)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
      - 119 ps (run 19)
    * - Top port skew (ss)
      - 500 ps
-     - 311 ps (run 16)
      - 134 ps (run 19)
+     - 112 ps (run 20)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
      - 146.9 ps (run 19)
    * - Top clock slew (tt)
      - 150 ps
-     - 139 ps (run 16)
      - 250.2 ps (run 19), not met
+     - 131.9 ps (run 20)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
      - 0.012% (run 19)
    * - Top IR drop
      - 2.0%
-     - 1.20% (run 16)
      - 1.20% (run 19)
+     - 1.20% (run 20)
    * - Site DRC, LVS, antennas
      - clean
      - clean (run 11)
      - clean (run 19)
    * - Top DRC, LVS, antennas
      - clean
-     - 7 DRC and 94 router markers, 1 short and 4 macro-edge faults, 696 antenna nets (run 16)
      - 17 DRC and 60 router markers, 1 short and 4 macro-edge faults, 214 antenna nets (run 19)
+     - 7 DRC and 10 router markers, 1 short, 223 antenna nets (run 20)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
      - 52.7% (run 19)
    * - Top utilization, placed with the sites and SRAMs
      - --
-     - 62.1% (run 16)
      - 62.6% (run 19)
+     - 60.8% (run 20)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

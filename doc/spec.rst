@@ -430,7 +430,7 @@ configuration and match logic take the band along the north edge and the strips 
 8.2 Top
 -------
 
-The top is 3,456.76 x 1,950.24 um (6.74 mm2). Its width holds the site row (four 738.76 um sites at
+The top is 3,456.76 x 2,010.08 um (6.95 mm2, against the goal of 7.0 mm2). Its width holds the site row (four 738.76 um sites at
 x = 20.24 + 759.00 k, origins on the met4 pitch) and the receiver column of 380 um east of it, and
 the pattern-buffer row (four 683.1 um macros with 60 um between them) starts 40 um east of the
 core's west edge, so that the west macro's side pins face a channel. The boundary strip is 240 um
@@ -445,22 +445,31 @@ Band                   Height (um)  Content
 South I/O strip        20           port buffers for the vernier and link pins
 Site row               740          ``u_site0`` to ``u_site3`` at x = 20.24 + 759.00 k; receiver column east
 Boundary strip         240          H-tree leaves, per-site interfaces above each site
-Core band              440          fail-log macros at the west end, sequencer, timing sets, merge
+Core band              500          fail-log macros at the west end, sequencer, timing sets, merge
 Pattern-buffer row     417          four 512x32 macros, flipped (FS), 60 um apart
 North strip            80           pattern-buffer write pipeline
 =====================  ===========  =================================================================
 
 Exclusive placement fences hold the pattern receiver in its column east of the site row, each
-site interface and repeater bank in the boundary strip above its site, and the pattern-buffer
-write pipeline in the north strip; the sequencer, timing sets, central broadcast register, fail
-merge and register file are placed freely in the core band. Channels between partitions are at
+site interface and repeater bank in the boundary strip above its site, the fail log's port logic
+(pointers, counts, port registers and read reply, with the register file's log read strobe and
+read data) in a 50 um strip under the log macros' port 0 pins, and the pattern-buffer write
+pipeline in the north strip; the sequencer, timing sets, central broadcast register, fail merge
+and register file are placed freely in the core band. The core band is 500 um high, so that
+92.5 um lie between the log macros and the pattern-buffer row's read pins. In run 19, with a
+440 um band and no log fence, the log's port logic was split west and east of the strip below
+the macros (the worst path, -1.047 ns, ran 2 mm from ``log_read_reg`` to the read pointer), 54 of
+the 60 router markers lay at the east log macro, and a clock tree net detoured through the
+32.5 um gap in a trial. Two other placements of the macros were tried to global route in run 20:
+60 um lower, reaching into the boundary strip (24,874 gcells of overflow), and 280 um from the
+core's west edge instead of 60 (1,155 gcells, against 264 as built; record 'Run 20: the fail
+log's fence and a taller core band'). Channels between partitions are at
 most 25 um. Every macro has a halo, and the channels between macros carry soft placement
 blockages, which hold off global placement only: legalization still puts some of the log's port
 logic between the log macros (26 cells in run 12). Hard blockages there left 1,830 cells out of
-rows at legalization, since the taps are placed in the channels' rows (run 12). A soft blockage also keeps global placement out of the boundary strip from 300 um east
-of the core's west edge to the east halo of the log macros, so that the sequencer, timing sets,
-broadcast and fail merge settle east of the log macros and only the register port, the register
-file and the log's port logic stay at the west end (run 09). Routing uses met1 to met5, with met5
+rows at legalization, since the taps are placed in the channels' rows (run 12). A soft blockage also keeps global placement out of the boundary strip below the log macros
+but for the log's fence, so that the sequencer, timing sets, broadcast and fail merge settle east
+of the log macros and only the register port and the register file stay at the west end (run 09). Routing uses met1 to met5, with met5
 over the sites.
 
 9 Clocking
@@ -495,7 +504,10 @@ builder builds only below the part buffers (``clock_tree_synthesis -clk_nets``),
 buffer then drives its tree's first level directly. A clock gate's registers hang in clusters of
 at most 120 um on part buffers of their own, and each part buffer drives clones of the gate, of
 the strongest ``sdlclkp`` size, each driving up to eight of the gate's registers within 50 um
-without a tree. A gated register is so as deep as a part's register: part buffer, gate clone and
+without a tree; each clone stands at its registers' centroid, in their fence. In each ECO round a
+clone whose registers read over 0.225 ns of clock slew at ss on the extracted layout is split in
+two along its registers' median (``flow/gate_split.tcl``), which kept the clock slew at tt within
+150 ps in run 20. A gated register is so as deep as a part's register: part buffer, gate clone and
 register against part buffer, leaf buffer and register. Each part and SRAM pin is then padded with
 tap buffers in front of its part buffer or pin, the last one of a smaller size, until the middle of
 its registers' insertion meets the middle of the site's, read from the site's timing view, less
@@ -529,14 +541,17 @@ Skew across the core domain, every core flip-flop      0.45 ns     0.6 ns
 =====================================================  ==========  =========
 
 The tree builder's root buffer below each top tap is moved beside the tap, so that a top tap,
-like a site tap, drives one buffer input over a short wire. In the flat view of the run 19
-sign-off extraction the twelve taps spread by 0.120 ns at ss and 0.043 ns at ff, the latest
-flip-flop is clocked at 6.374 ns at ss (2.265 ns at ff), and the core skew is 0.771 ns at ss and
-0.260 ns at ff, so the spread at ss, the port to taps and the insertion exceed the plan. The
-latest registers are the timing-set table's, behind its gates, and the earliest
-``site_reset_n_reg``; the gate clones of the receiver stood up to 147 um from their registers and
-raised the clock slew at tt to 250 ps, which the clones' placement beside their registers is to
-remove.
+like a site tap, drives one buffer input over a short wire. In the flat view of the run 20
+sign-off extraction the fourteen taps spread by 0.066 ns at ss and 0.039 ns at ff, the latest
+flip-flop (a register inside ``u_site3``) is clocked at 6.148 ns at ss (2.243 ns at ff), and the
+core skew is 0.529 ns at ss and 0.240 ns at ff, so the port to taps and the insertion exceed the
+plan. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
+registers were the timing-set table's, behind its gates, and the earliest
+``site_reset_n_reg``. In run 19 the gate clones of the receiver stood up to 147 um from their
+registers and raised the clock slew at tt to 250 ps; in run 20, with the clones beside their
+registers and split in the ECO rounds, the sign-off's clock slew at tt was 131.9 ps. The global
+route takes 50 congestion rounds, since at 15 a tree net below a top tap detoured to 5.6 times its
+pins' half perimeter in run 20 and made 571 registers late.
 
 Boundary paths diverge at a leaf, so OCV acts on the site tree and the top subtree below it,
 about 5% of 4.2 ns (0.21 ns) at ss, which hold buffers on the top side cover. Paths from the central broadcast to the four sites diverge at the root and

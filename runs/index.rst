@@ -36,6 +36,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 18    mstg_top third ECO round   stopped       --          --          --         --           --     --
 19    mstg_site rebuilt          signed off    +0.159      0.000       +0.051     0            0      275,020 placed
 19    mstg_top clones, 3 ECOs    signed off    -1.047      -31.0       +0.024     455          60     395,736 placed
+20    mstg_top log fence, band   signed off    -0.978      -6.3        +0.080     264          10     397,704 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -56,4 +57,7 @@ Run 18 was cut off by the machine's replacement and its database lost
 (record 'Runs 17 and 18: site budgets, the receiver's fence and top clocks'). Run 19's rows are the sign-off
 command's on both levels rebuilt from synthesis (record 'Run 19: both levels rebuilt from
 synthesis, the top's gates cloned'); the site ends SIGNOFF PASS, the top SIGNOFF FAIL (clock
-slew at tt), with the top's global-route overflow and the sign-off's router markers.
+slew at tt), with the top's global-route overflow and the sign-off's router markers. Run 20's row
+is the sign-off command's on the top built again from its floorplan with the fail log fenced and
+a 500 um core band (record 'Run 20: the fail log's fence and a taller core band'), SIGNOFF OPEN,
+with the global route's overflow at 15 congestion rounds.

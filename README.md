@@ -13,17 +13,17 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 19.
+doc/images/mstg_top_final.png shows the routed top of run 20 (record 'Run 20: the fail log's
+fence and a taller core band').
 
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow). The design as a whole is not signed off:
-the top's `signoff run` of run 19, after three ECO rounds, ends SIGNOFF FAIL with 23 checks passed,
-the clocks check failed (clock slew at tt) and the routing, antenna, DRC, LVS, slack and
-electrical checks open in signoff/pending. The top's figures come from commit df9a3d7's flow (its
-stages up to the first ECO round were built at 7a6bba0, whose inputs to them differ only in
-flow/eco.tcl). Commit 7e75be8 changes the top's clock-tree stage after that build (the gate
-clones' placement, signoff/pending); the top has not been built with it.
+the top's `signoff run` of run 20, after three ECO rounds, ends SIGNOFF OPEN with 24 checks
+passed, its clocks check now among them, and the routing, antenna, DRC, LVS, slack and electrical
+checks open in signoff/pending. Run 20 built the top from its floorplan on the run 19 site and
+synthesis; its global route and first ECO round ran with 15 congestion rounds and its second and
+third with 50, the setting now committed, so a clean build will not repeat its figures exactly.
 
 ## Targets and measured results
 
@@ -45,43 +45,40 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.27% of the assembled area | 19 |
-| Top setup, sign-off (ss) | 0 | -1.047 ns, 51 endpoints (fail log read path); not met | 19 |
-| Top hold, sign-off (ff, tt) | 0 | +0.024 ns | 19 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 134 ps, 250.2 ps; clock slew not met | 19 |
-| Top IR drop | 2.0% | 1.20% | 19 |
-| Top outline | at most 7,000,000 um2 | 3,456.76 x 1,950.24 um, 6,741,512 um2 | 12 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.256 ns worst | 19 |
-| Flat timing, whole design | met | setup -1.047 ns at ss, hold +0.024 ns at ff; setup not met | 19 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.120 ns at ss, 0.043 ns at ff; not met at ss | 19 |
-| Insertion to any flop | 6.0 ns | 6.374 ns at ss, 2.265 ns at ff; not met at ss | 19 |
-| Skew across the core domain | 0.6 ns | 0.771 ns at ss, 0.260 ns at ff; not met at ss | 19 |
-| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 19 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 19 |
-| Top DRC, LVS, antennas | clean | 17 DRC and 60 router markers, 1 short and 4 macro-edge faults, 214 antenna nets; not met | 19 |
+| Hold buffers | 8% of cell area (both levels) | 0.33% of the assembled area | 20 |
+| Top setup, sign-off (ss) | 0 | -0.978 ns, 19 endpoints (record to log write data, fail counters); recovery -0.182 ns; not met | 20 |
+| Top hold, sign-off (ff, tt) | 0 | +0.080 ns | 20 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 112 ps, 131.9 ps | 20 |
+| Top IR drop | 2.0% | 1.20% | 20 |
+| Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.215 ns worst | 20 |
+| Flat timing, whole design | met | setup -0.978 ns at ss, hold +0.080 ns at ff; setup not met | 20 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.066 ns at ss, 0.039 ns at ff (14 taps) | 20 |
+| Insertion to any flop | 6.0 ns | 6.148 ns at ss (a register of u_site3), 2.243 ns at ff; not met at ss | 20 |
+| Skew across the core domain | 0.6 ns | 0.529 ns at ss, 0.240 ns at ff | 20 |
+| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 20 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 20 |
+| Top DRC, LVS, antennas | clean | 7 DRC and 10 router markers, 1 short, 223 antenna nets; not met | 20 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top misses setup by 1.047 ns at ss on 51 endpoints, all from `log_read_reg` to the fail
-  log's pointers, the fail merge's record and the log's counters (21 to 22 levels, nine wire and
-  drive buffers over about 2 mm). The register read-back paths, which the access FSM gives two
-  cycles, carry a multicycle of two, held by two assertions in the register file that `make
-  access-bad` shows failing.
-- The top's clock slew at tt is 250 ps on 53 pins of the receiver's gate clones, which the tree
-  stage placed outside the receiver's fence; commit 7e75be8 places them beside their registers
-  and has been run to the detailed route only, where a detoured tree net of the `1_core` tap
-  made 938 registers late (record of run 19).
-- The insertion (6.374 ns), the core skew (0.771 ns) and the tap spread (0.120 ns) miss at ss:
-  the timing-set table's gated registers are the latest, and the tap spread is set at the
-  leaves.
-- 214 antenna nets remain at the top after three ECO rounds, and the router markers, DRC markers
-  and LVS faults lie over the lower log macro (its edges and the met5 straps above it), but for
-  5 met1 spacing markers.
-- 51 slew pins at ss (worst `scan_out[9]`, 5.04 ns); no capacitance pin is over.
-- The top's floorplan check fails `channels:logic` (25 cells of the log's port logic between the
-  log macros).
+- The top misses setup by 0.978 ns at ss on 19 endpoints: the fail merge's record registers,
+  east of the log macros, to the log's write data in its fence (21 levels), and site 0's fail
+  flag to the fail counters (25 levels); recovery misses by 0.182 ns on 5 endpoints of the core
+  reset's tree. The register read-back paths, which the access FSM gives two cycles, carry a
+  multicycle of two, held by two assertions in the register file that `make access-bad` shows
+  failing.
+- The insertion misses at ss by 0.148 ns (6.148 ns, a register inside u_site3); the tap spread
+  (0.066 ns) and the core skew (0.529 ns) now meet at both corners.
+- 223 antenna nets remain at the top after three ECO rounds; the router's 10 markers, the 7 DRC
+  markers and the LVS short stand at one short of two nets in the core band
+  (u_tset_table.g_set[7].contents[39] with net2032), none at the log macros.
+- 28 slew pins at ss (22 diodes of one scan net at 10.5 ns, `scan_out[10]` 3.59 ns) and one
+  capacitance pin (an SRAM output 0.06 fF over).
+- The top's floorplan check fails `channels:logic` (7 tie cells of the macros' unused ports in
+  halos and channels).
 
 ## RTL freeze
 
@@ -97,7 +94,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 168,134 um2 | 395,736 um2, 62.6% of the core with blocks and SRAMs (run 19) | 3,456.76 x 1,950.24 um: bands of 20, 740, 240, 440, 417 and 80 um |
+| `mstg_top` | 168,134 um2 | 397,704 um2, 60.8% of the core with blocks and SRAMs (run 20) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
