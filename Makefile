@@ -266,7 +266,7 @@ $(TOP)/4_global.odb: $(TOP)/4_global.key
 
 $(TOP)/scan_chains.txt: $(TOP)/4_global.odb
 
-$(TOP)/5_placed.key: FORCE $(TOP)/4_global.odb flow/resize.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
+$(TOP)/5_placed.key: FORCE $(TOP)/4_global.odb flow/resize.tcl flow/fanout_tree.tcl flow/gate_split.tcl flow/channels.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
 	@$(KEY) $@ -- $^
 
 $(TOP)/5_placed.odb: $(TOP)/5_placed.key

@@ -181,6 +181,13 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
   foreach pattern $site_units {
     lappend patterns [string map [list K $index] $pattern] site_if$index
   }
+  foreach {name width} $site_bit_units {
+    set bits {}
+    for {set bit [expr {$index * $width}]} {$bit < ($index + 1) * $width} {incr bit} {
+      lappend bits $bit
+    }
+    lappend patterns "^$name\\\[([join $bits |])\\\]_reg\$" site_if$index
+  }
 }
 foreach pattern $write_units {
   lappend patterns $pattern write

@@ -511,7 +511,7 @@ proc place_clear {name master_name x y tracks} {
 # which overflowed in global routing.
 set track_y {}
 set wanted $trunk_y
-foreach level {trunk_0 root level1_0 level1_1 leaf_0 leaf_1 leaf_2 leaf_3} {
+foreach level {trunk_0 root_0 root_1 level1_0_0 level1_0_1 level1_1_0 level1_1_1 leaf_0 leaf_1 leaf_2 leaf_3} {
   set track [free_track $wanted $row_west $row_east]
   add_obstacle met5 $row_west [expr {$track - [to_dbu 0.8]}] $row_east [expr {$track + [to_dbu 0.8]}] clk_htree_${level}_net
   dict set track_y $level $track
@@ -519,38 +519,54 @@ foreach level {trunk_0 root level1_0 level1_1 leaf_0 leaf_1 leaf_2 leaf_3} {
 }
 
 # Trunk east at the port's height to the root, then a balanced tree of the
-# same buffer to the four leaves over the sites
+# same buffer to the four leaves over the sites. Each branch point has one
+# buffer for each branch, side by side on the same input net: with one root
+# and one level-1 buffer driving both branches, the root carried 0.42 pF at
+# 0.64 ns of slew and the tree took 3.72 ns from the port to a tap at ss
+# (run 20), against about 3.0 ns in the budget. Every branch from the port
+# to a tap still passes the same cells in the same order.
 set trunk_x0 [expr {$row_west + [to_dbu $htree_trunk_offset]}]
 set trunk [place_clear clk_htree_trunk_0 $htree_buffer $trunk_x0 $trunk_y [list X [dict get $track_y trunk_0]]]
 [$trunk findITerm A] connect $clock_net
 set trunk_net [output_net $trunk clk_htree_trunk_0]
 
-set root [place_clear clk_htree_root $htree_buffer $root_x $trunk_y \
-  [list A [dict get $track_y trunk_0] X [dict get $track_y root]]]
-[$root findITerm A] connect $trunk_net
-set root_net [output_net $root clk_htree_root]
-
-set htree_buffers [list $trunk $root]
+set htree_buffers [list $trunk]
+set root_buffers {}
+set root_nets {}
 set level1_nets {}
 set level1_buffers {}
 set leaf_buffers {}
 set leaf_nets {}
+# The two buffers of a branch point stand apart, each on the side of its
+# branch, so that their pin stubs keep clear of each other.
+set twin_offset [to_dbu [expr {6 * $htree_column_step}]]
 foreach x $pair_x pair {0 1} {
-  set inst [place_clear clk_htree_level1_$pair $htree_buffer $x $trunk_y \
-    [list A [dict get $track_y root] X [dict get $track_y level1_$pair]]]
-  [$inst findITerm A] connect $root_net
-  set level1_net [output_net $inst clk_htree_level1_$pair]
-  lappend level1_nets $level1_net
-  lappend level1_buffers $inst
-  lappend htree_buffers $inst
-  foreach leaf [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    set inst [place_clear clk_htree_leaf_$leaf $htree_buffer [lindex $leaf_x $leaf] $trunk_y \
-      [list A [dict get $track_y level1_$pair] X [dict get $track_y leaf_$leaf]]]
-    [$inst findITerm A] connect $level1_net
-    lappend leaf_nets [output_net $inst clk_htree_leaf_$leaf]
-    lappend leaf_buffers $inst
+  set side [expr {$pair ? 1 : -1}]
+  set root [place_clear clk_htree_root_$pair $htree_buffer [expr {$root_x + $side * $twin_offset}] $trunk_y \
+    [list A [dict get $track_y trunk_0] X [dict get $track_y root_$pair]]]
+  [$root findITerm A] connect $trunk_net
+  set root_net [output_net $root clk_htree_root_$pair]
+  lappend root_buffers $root
+  lappend root_nets $root_net
+  lappend htree_buffers $root
+  set pair_buffers {}
+  foreach leaf [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] half {0 1} {
+    set inst [place_clear clk_htree_level1_${pair}_$half $htree_buffer [expr {$x + ($half ? 1 : -1) * $twin_offset}] $trunk_y \
+      [list A [dict get $track_y root_$pair] X [dict get $track_y level1_${pair}_$half]]]
+    [$inst findITerm A] connect $root_net
+    set level1_net [output_net $inst clk_htree_level1_${pair}_$half]
+    lappend level1_nets $level1_net
+    lappend level1_buffers $inst
+    lappend pair_buffers $inst
     lappend htree_buffers $inst
+    set leaf_inst [place_clear clk_htree_leaf_$leaf $htree_buffer [lindex $leaf_x $leaf] $trunk_y \
+      [list A [dict get $track_y level1_${pair}_$half] X [dict get $track_y leaf_$leaf]]]
+    [$leaf_inst findITerm A] connect $level1_net
+    lappend leaf_nets [output_net $leaf_inst clk_htree_leaf_$leaf]
+    lappend leaf_buffers $leaf_inst
+    lappend htree_buffers $leaf_inst
   }
+  dict set pair_level1 $pair $pair_buffers
 }
 
 # ============================================================================
@@ -1124,10 +1140,12 @@ proc draw_level {net driver loads track} {
   draw_net $net $track $branches [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
 }
 
-draw_level $trunk_net $trunk [list $root] [dict get $track_y trunk_0]
-draw_level $root_net $root $level1_buffers [dict get $track_y root]
-foreach net $level1_nets driver $level1_buffers pair {0 1} {
-  draw_level $net $driver [lrange $leaf_buffers [expr {2 * $pair}] [expr {2 * $pair + 1}]] [dict get $track_y level1_$pair]
+draw_level $trunk_net $trunk $root_buffers [dict get $track_y trunk_0]
+foreach net $root_nets driver $root_buffers pair {0 1} {
+  draw_level $net $driver [dict get $pair_level1 $pair] [dict get $track_y root_$pair]
+}
+foreach net $level1_nets driver $level1_buffers leaf {0 1 2 3} {
+  draw_level $net $driver [list [lindex $leaf_buffers $leaf]] [dict get $track_y level1_[expr {$leaf / 2}]_[expr {$leaf % 2}]]
 }
 
 # The leaf loads are balanced with met5 stubs on the spines of the lighter

@@ -87,10 +87,18 @@ set receiver_units          {{^u_playback\.u_rx\.} {^u_playback\.u_pbuf\.write_}
                              {^pl_ready_reg$} {^st_pattern_error_reg$} {^st_buffer_level\[}}
 set site_units              {{^g_site_if\[K\]\.} {^u_bcast\.g_repeater\[K\]\.}}
 set write_units             {{^u_playback\.u_pbuf\.g_bank\[\d\]\.u_\w+\.p0_}}
+# Site k's fail counters, whose count enable comes from site k's interface:
+# left free, site 0's count stood 1.9 mm east of its interface, and the wire
+# and the count's carry chain missed setup by 0.718 ns (run 20). Registers by
+# bit of the top's packed ports, one site to each group of the given width.
+set site_bit_units          {fail_count 32 fail_dropped 32 fail_limit_mask 1}
 # The fail log's port logic, counters and read reply, with the register
 # file's log read strobe and read data, in a strip under the log macros' port
-# 0 pins
+# 0 pins. The merge's record registers go with it: east of the macros they
+# sent the record through 3.4 ns of wire to the log's write data, which the
+# issue-count subtract then missed by 0.978 ns (run 20).
 set log_units               {{^u_fail_merge\.u_log\.} {^u_fail_merge\.log_read_high_reg$}
+                             {^u_fail_merge\.record}
                              {^log_(read|read_done|rdata|level|dropped)(_reg$|\[)}}
 set receiver_region_height  460.0
 set site_region_height      80.0
@@ -140,6 +148,17 @@ lappend repair_dont_use sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1
 # Gain-based buffering first builds trees on the high-fanout reset nets,
 # where plain repair strings buffers in a chain across the core.
 set repair_gain_buffering   1
+
+# The core reset and the scan enable (4,281 and 4,680 sinks) are split by
+# place into groups of at most the leaf size under buffers of the given type
+# before gain buffering (flow/fanout_tree.tcl).
+set fanout_tree_min         1000
+set fanout_tree_buffer      sky130_fd_sc_hd__buf_16
+set fanout_tree_leaf        80
+
+# Rows of equal macros whose channels are kept free of cells from the first
+# legalization on (flow/channels.tcl)
+set channel_masters         [list mstg_site $pattern_master $log_master]
 
 # Cells, taps, SRAMs and sites over the core
 set max_placed_utilization  0.75

@@ -18,6 +18,11 @@ set_dont_use $repair_dont_use
 # Slew, capacitance and fanout
 # ============================================================================
 
+# Nets of very high fanout are first split by place (flow/fanout_tree.tcl).
+if {[info exists fanout_tree_min]} {
+  source flow/fanout_tree.tcl
+  build_fanout_trees $fanout_tree_min $fanout_tree_buffer $fanout_tree_leaf
+}
 if {$repair_gain_buffering} {
   repair_design -pre_placement
 }
@@ -34,6 +39,11 @@ repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 # adds or resizes are legalized again, so that legalization does not undo
 # the repair.
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+set channel_blockages {}
+if {[info exists channel_masters]} {
+  source flow/channels.tcl
+  set channel_blockages [clear_channels $channel_masters $macro_halo]
+}
 detailed_placement
 
 if {$repair_setup} {
@@ -42,6 +52,9 @@ if {$repair_setup} {
   detailed_placement
 }
 optimize_mirroring
+if {[llength $channel_blockages]} {
+  lift_channel_blockages $channel_blockages
+}
 check_placement
 global_connect
 
