@@ -132,7 +132,7 @@ $$($(1))/8_route.odb: $$($(1))/8_route.key
 $$($(1))/8_route_%.spef: $$($(1))/8_route.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_route_extract_$$*.log
 
-$$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco.odb: $$($(1))/8_eco.key
@@ -143,7 +143,7 @@ $$($(1))/8_eco.odb: $$($(1))/8_eco.key
 $$($(1))/8_eco_%.spef: $$($(1))/8_eco.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco_extract_$$*.log
 
-$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
@@ -156,7 +156,7 @@ $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
 $$($(1))/8_eco2_%.spef: $$($(1))/8_eco2.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco2_extract_$$*.log
 
-$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
 
 $$($(1))/8_eco3.odb: $$($(1))/8_eco3.key
@@ -266,7 +266,7 @@ $(TOP)/4_global.odb: $(TOP)/4_global.key
 
 $(TOP)/scan_chains.txt: $(TOP)/4_global.odb
 
-$(TOP)/5_placed.key: FORCE $(TOP)/4_global.odb flow/resize.tcl flow/fanout_tree.tcl flow/gate_split.tcl flow/channels.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
+$(TOP)/5_placed.key: FORCE $(TOP)/4_global.odb flow/resize.tcl flow/fanout_tree.tcl flow/gate_split.tcl flow/channels.tcl flow/port_buffers.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_SDC)
 	@$(KEY) $@ -- $^
 
 $(TOP)/5_placed.odb: $(TOP)/5_placed.key

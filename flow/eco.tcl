@@ -56,6 +56,10 @@ set nets  [net_pins]
 if {$design_name eq "mstg_top"} {
   split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
 }
+if {[info exists port_buffer_reach]} {
+  source flow/port_buffers.tcl
+  move_port_buffers $port_buffer_reach
+}
 
 # A level that routes again as a whole does so in every round: on the top,
 # a second round that routed only its changed nets among the old wires
@@ -63,9 +67,34 @@ if {$design_name eq "mstg_top"} {
 # stalled at 12,873 markers (run 17).
 set_level_routing_layers
 set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
-set whole_level $route_all
+set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
+set whole_level [expr {$route_all || $keep_guides}]
+# A level that keeps its guides takes its diodes on the old wires first.
+# Every net changed so far, by the diodes or the clock-gate splits, is joined
+# again inside the incremental global route, so that the router sees it
+# changed and gives it new guides.
+set before_diodes {}
+if {$keep_guides && $antenna_route_rounds > 0 && [check_antennas] > 0} {
+  set before_diodes [locked_diodes $antenna_ratio_margin]
+}
 if {!$route_all} {
   global_route -start_incremental
+}
+if {$keep_guides} {
+  set rejoined 0
+  dict for {name list} [net_pins] {
+    if {[dict exists $nets $name] && [dict get $nets $name] eq $list} continue
+    set net [$block findNet $name]
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $net
+    }
+    incr rejoined
+  }
+  utl::info FLW 156 "$rejoined nets changed before the incremental global route"
+  if {[llength $before_diodes]} {
+    legalize_changed $before_diodes
+  }
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 buffer_overloaded_drivers $drive_buffer $out/${eco_output}_overloaded.rpt
@@ -121,6 +150,22 @@ if {$route_all} {
     legalize_changed $before
     global_route -end_incremental -allow_congestion
     check_antennas
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
+} elseif {$keep_guides} {
+  # Every unchanged net keeps its guides, and the changed ones get new guides
+  # from the incremental global route; the router then routes the whole
+  # level again from those guides, as its first detailed route did. Routing
+  # only the changed nets among the old wires did not converge on the top
+  # (runs 17 and 20), and a whole new global route in every round gave every
+  # net a new path, so that each round's repair, judged on the round before,
+  # missed the new wires (setup -0.819 ns after the second round of run 20,
+  # -1.999 ns on the third round's new route).
+  global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 } else {

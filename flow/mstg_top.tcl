@@ -156,6 +156,10 @@ set fanout_tree_min         1000
 set fanout_tree_buffer      sky130_fd_sc_hd__buf_16
 set fanout_tree_leaf        80
 
+# Port buffers farther than this from their pins (um) are moved to them
+# before repair, at placement and in each ECO round (flow/port_buffers.tcl)
+set port_buffer_reach       500.0
+
 # Rows of equal macros whose channels are kept free of cells from the first
 # legalization on (flow/channels.tcl)
 set channel_masters         [list mstg_site $pattern_master $log_master]
@@ -289,8 +293,11 @@ set antenna_jumper_iterations 1
 set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 1 : 0}]
 
 # Each ECO round routes the whole top again after its repair and diodes, since
-# routing only the changed nets among the old wires did not converge.
-set eco_route_all           1
+# routing only the changed nets among the old wires did not converge, but
+# from the guides of the round before: only the changed nets get new ones
+# (flow/eco.tcl).
+set eco_route_all           0
+set eco_keep_guides         1
 
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12

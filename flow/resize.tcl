@@ -18,6 +18,10 @@ set_dont_use $repair_dont_use
 # Slew, capacitance and fanout
 # ============================================================================
 
+if {[info exists port_buffer_reach]} {
+  source flow/port_buffers.tcl
+  move_port_buffers $port_buffer_reach
+}
 # Nets of very high fanout are first split by place (flow/fanout_tree.tcl).
 if {[info exists fanout_tree_min]} {
   source flow/fanout_tree.tcl
