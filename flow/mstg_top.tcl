@@ -87,18 +87,21 @@ set receiver_units          {{^u_playback\.u_rx\.} {^u_playback\.u_pbuf\.write_}
                              {^pl_ready_reg$} {^st_pattern_error_reg$} {^st_buffer_level\[}}
 set site_units              {{^g_site_if\[K\]\.} {^u_bcast\.g_repeater\[K\]\.}}
 set write_units             {{^u_playback\.u_pbuf\.g_bank\[\d\]\.u_\w+\.p0_}}
-# Site k's fail counters, whose count enable comes from site k's interface:
-# left free, site 0's count stood 1.9 mm east of its interface, and the wire
-# and the count's carry chain missed setup by 0.718 ns (run 20). Registers by
-# bit of the top's packed ports, one site to each group of the given width.
-set site_bit_units          {fail_count 32 fail_dropped 32 fail_limit_mask 1}
+# Registers by bit of the top's packed ports, one site to each group of the
+# given width, join site k's fence: none. Run 21 fenced site k's fail
+# counters (fail_count, fail_dropped 32, fail_limit_mask 1) there and the fail
+# merge's record registers in the log's fence, after the two setup misses of
+# run 20 (record to log write data -0.978 ns, site 0's fail flag to its
+# counter -0.718 ns). The global placer does not see fences, and mapped into
+# them after it, the cells left their neighbours where the placer had put
+# them: 26% more wire at placement (3.86 against 3.07 m) and a global route
+# overflowing 155,283 gcells after 110 minutes. A second placement around
+# the mapped cells diverged (GPL-0305).
+set site_bit_units          {}
 # The fail log's port logic, counters and read reply, with the register
 # file's log read strobe and read data, in a strip under the log macros' port
-# 0 pins. The merge's record registers go with it: east of the macros they
-# sent the record through 3.4 ns of wire to the log's write data, which the
-# issue-count subtract then missed by 0.978 ns (run 20).
+# 0 pins
 set log_units               {{^u_fail_merge\.u_log\.} {^u_fail_merge\.log_read_high_reg$}
-                             {^u_fail_merge\.record}
                              {^log_(read|read_done|rdata|level|dropped)(_reg$|\[)}}
 set receiver_region_height  460.0
 set site_region_height      80.0
