@@ -276,9 +276,9 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-# The top's final database is written from its detailed route for now: its
-# first ECO round, after repairing 2,758 endpoints and retrying past a pin
-# without an access point, stalled at 5,467 router markers (run 12).
+# The top's final database is written from its third ECO round. With the
+# guides kept from round to round (run 21) each round routes the top as its
+# first detailed route did.
 $(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_eco3))
 
 # The top's feed points for sign-off, generated from its power grid and

@@ -53,13 +53,6 @@ foreach inst [$block getInsts] {
 }
 set cells [cell_places]
 set nets  [net_pins]
-if {$design_name eq "mstg_top"} {
-  split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
-}
-if {[info exists port_buffer_reach]} {
-  source flow/port_buffers.tcl
-  move_port_buffers $port_buffer_reach
-}
 
 # A level that routes again as a whole does so in every round: on the top,
 # a second round that routed only its changed nets among the old wires
@@ -80,11 +73,25 @@ if {$keep_guides && $antenna_route_rounds > 0 && [check_antennas] > 0} {
 if {!$route_all} {
   global_route -start_incremental
 }
+# Nets made before the incremental global route starts are unknown to it:
+# in run 21 the clock-gate splits came first, and five of their nets kept no
+# guides and ended open. The splits and port-buffer moves come after it.
+if {$design_name eq "mstg_top"} {
+  split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
+}
+if {[info exists port_buffer_reach]} {
+  source flow/port_buffers.tcl
+  move_port_buffers $port_buffer_reach
+}
 if {$keep_guides} {
   set rejoined 0
   dict for {name list} [net_pins] {
-    if {[dict exists $nets $name] && [dict get $nets $name] eq $list} continue
     set net [$block findNet $name]
+    # A net without guides, as a round before may have left, is rejoined
+    # too, so that it gets them.
+    # The H-tree's drawn nets take no guides and are left alone.
+    set unguided [expr {[llength $list] > 1 && ![llength [$net getGuides]] && ![llength [$net getSWires]]}]
+    if {!$unguided && [dict exists $nets $name] && [dict get $nets $name] eq $list} continue
     foreach term [$net getITerms] {
       $term disconnect
       $term connect $net
