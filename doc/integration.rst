@@ -91,7 +91,8 @@ The four site clock pins are taps of the ``core_clk`` H-tree, which the top buil
 script (flow/htree.tcl and flow/htree_wires.tcl) as the Apapane-MSTG specification, section 9,
 describes. The tree runs from the port on the west edge through one trunk buffer, the root at the
 centre of the site row, two level-1 nodes over the centres of the site pairs and four leaves over
-the site centres, and every buffer from the root to a tap is a ``sky130_fd_sc_hd__clkbuf_16``. Each
+the site centres, and every buffer from the root to a tap is a ``sky130_fd_sc_hd__clkbuf_16``. The
+root and each level-1 node hold one buffer for each of their two branches (run 21). Each
 leaf ends in a buffer of that type about 10 um north of the clock pin of its site, beyond the halo,
 and in one tap buffer for each group of top sinks in its quarter. Every branch from the root to a
 tap therefore carries the same cells in the same order. A tap is a site clock pin or the output of
@@ -356,7 +357,10 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 20 on its views, which is not. The previous builds (the
+which is signed off, and the top of run 20 on its views, which is not. The top of run 21 gives no
+hand-off: five of its clock nets are open, its parasitics view fails the read-back, and the flat
+timing view cannot be built (record 'Run 21: a reset tree by place, twin H-tree buffers, ECO rounds
+on kept guides'). The previous builds (the
 site of run 11 and the top of run 19) are given for comparison, with the run that measured each.
 
 .. list-table::

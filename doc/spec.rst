@@ -478,7 +478,10 @@ over the sites.
 The core clock enters on the west edge at the boundary strip's height and is carried by an H-tree
 of ``clkbuf_16`` cells, built and drawn by script (``flow/htree.tcl``, ``flow/htree_wires.tcl``):
 one trunk buffer beside the port, the root at the centre of the site row, two level-1 nodes over
-the centres of the site pairs and four leaves over the site centres. Every leaf ends in buffers
+the centres of the site pairs and four leaves over the site centres. The root and each level-1
+node hold one buffer for each of their two branches, side by side on the same input net, so that
+no buffer of the tree drives more than one long span (run 21: with one buffer driving both
+branches, the root carried 0.42 pF at 0.64 ns of slew in run 20). Every leaf ends in buffers
 of the same type: one just north of its site's clock pin, and one tap buffer for each sink group
 of its quarter, at the end of a drawn run. Every branch from the root to a tap therefore carries
 the same cells in the same order, and the taps are matched by structure and wire, not by delay
@@ -545,7 +548,10 @@ like a site tap, drives one buffer input over a short wire. In the flat view of 
 sign-off extraction the fourteen taps spread by 0.066 ns at ss and 0.039 ns at ff, the latest
 flip-flop (a register inside ``u_site3``) is clocked at 6.148 ns at ss (2.243 ns at ff), and the
 core skew is 0.529 ns at ss and 0.240 ns at ff, so the port to taps and the insertion exceed the
-plan. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
+plan. With one buffer a branch at the root and level 1 (run 21) the taps arrived at 2.63 to 2.67 ns
+at ss on the flow's extraction, against 3.22 to 3.27 ns in run 20; the project's clock scripts
+could not run on run 21's sign-off extraction (five open clock nets without parasitics), and a
+probe with their stop taken out read 5.566 ns of insertion at ss and 0.717 ns of core skew. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
 registers were the timing-set table's, behind its gates, and the earliest
 ``site_reset_n_reg``. In run 19 the gate clones of the receiver stood up to 147 um from their
 registers and raised the clock slew at tt to 250 ps; in run 20, with the clones beside their

@@ -190,7 +190,8 @@ set wns_goal                -0.6
 
 # H-tree from the core clock port to the leaves above the sites: one trunk
 # stage beside the port, the root, two level-1 nodes and four leaves, all
-# of one buffer. Its nets are drawn on met5 (horizontal) and met4
+# of one buffer, with one buffer for each branch at the root and the level-1
+# nodes. Its nets are drawn on met5 (horizontal) and met4
 # (vertical) at the layers' own widths: met5 at 1.6 um carries the long
 # spans at about 18 ohm/mm, and the met4 runs to the taps (up to about
 # 1,300 um at 0.3 um) add at most about 15 ps of wire delay at ss.

@@ -37,6 +37,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 19    mstg_site rebuilt          signed off    +0.159      0.000       +0.051     0            0      275,020 placed
 19    mstg_top clones, 3 ECOs    signed off    -1.047      -31.0       +0.024     455          60     395,736 placed
 20    mstg_top log fence, band   signed off    -0.978      -6.3        +0.080     264          10     397,704 placed
+21    mstg_top reset tree, ECOs  signed off    -0.245      -0.3        +0.101     0            22     364,714 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -61,3 +62,9 @@ slew at tt), with the top's global-route overflow and the sign-off's router mark
 is the sign-off command's on the top built again from its floorplan with the fail log fenced and
 a 500 um core band (record 'Run 20: the fail log's fence and a taller core band'), SIGNOFF OPEN,
 with the global route's overflow at 15 congestion rounds.
+Run 21's row is the sign-off command's on the top built again from its floorplan with the core
+reset and scan enable buffered by place, one H-tree buffer a branch and three ECO rounds on kept
+guides (record 'Run 21: a reset tree by place, twin H-tree buffers, ECO rounds on kept guides'),
+SIGNOFF FAIL on five open clock nets (no parasitics), with the global route's overflow at 50
+congestion rounds; an earlier build of the run, with two more fences, was stopped at global route
+(155,283 gcells over).

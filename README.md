@@ -13,17 +13,20 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 20 (record 'Run 20: the fail log's
-fence and a taller core band').
+doc/images/mstg_top_final.png shows the routed top of run 21 (record 'Run 21: a reset tree by
+place, twin H-tree buffers, ECO rounds on kept guides').
 
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow). The design as a whole is not signed off:
-the top's `signoff run` of run 20, after three ECO rounds, ends SIGNOFF OPEN with 24 checks
-passed, its clocks check now among them, and the routing, antenna, DRC, LVS, slack and electrical
-checks open in signoff/pending. Run 20 built the top from its floorplan on the run 19 site and
-synthesis; its global route and first ECO round ran with 15 congestion rounds and its second and
-third with 50, the setting now committed, so a clean build will not repeat its figures exactly.
+the top's `signoff run` of run 21 (the top built again from its floorplan on the run 19 site and
+synthesis, commit aaa215c's flow but for its first two ECO rounds, which split clock gates before
+the incremental global route started) ends SIGNOFF FAIL with 23 checks passed: five clock nets of
+gate clones split in the first ECO round are open and have no parasitics (failed), and the
+routing, antenna, DRC, LVS, slack and electrical checks are open in signoff/pending. Setup misses
+by 0.245 ns on 2 endpoints (run 20: 0.978 ns on 19), recovery now meets, and the antenna nets
+fell to 71 (223). The project's flat timing and clock scripts cannot run on this build, for the
+open nets' missing parasitics.
 
 ## Targets and measured results
 
@@ -45,40 +48,41 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.33% of the assembled area | 20 |
-| Top setup, sign-off (ss) | 0 | -0.978 ns, 19 endpoints (record to log write data, fail counters); recovery -0.182 ns; not met | 20 |
-| Top hold, sign-off (ff, tt) | 0 | +0.080 ns | 20 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 112 ps, 131.9 ps | 20 |
-| Top IR drop | 2.0% | 1.20% | 20 |
+| Hold buffers | 8% of cell area (both levels) | 0.32% of the assembled area | 21 |
+| Top setup, sign-off (ss) | 0 | -0.245 ns, 2 endpoints (site 3's fail counter); recovery met; not met | 21 |
+| Top hold, sign-off (ff, tt) | 0 | +0.101 ns, +0.174 ns | 21 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 126 ps, 128.2 ps | 21 |
+| Top IR drop | 2.0% | 1.20% | 21 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.215 ns worst | 20 |
-| Flat timing, whole design | met | setup -0.978 ns at ss, hold +0.080 ns at ff; setup not met | 20 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.066 ns at ss, 0.039 ns at ff (14 taps) | 20 |
-| Insertion to any flop | 6.0 ns | 6.148 ns at ss (a register of u_site3), 2.243 ns at ff; not met at ss | 20 |
-| Skew across the core domain | 0.6 ns | 0.529 ns at ss, 0.240 ns at ff | 20 |
-| H-tree nets on met4 and met5 | every net | 8 of 8 (`make check-htree`) | 20 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 20 |
-| Top DRC, LVS, antennas | clean | 7 DRC and 10 router markers, 1 short, 223 antenna nets; not met | 20 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | not run on run 21 (open nets); +0.215 ns worst in run 20 | 20 |
+| Flat timing, whole design | met | not run on run 21 (open nets); run 20: setup -0.978 ns at ss, hold +0.080 ns at ff | 20 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | not run on run 21 (open nets); run 20: 0.066 ns at ss, 0.039 ns at ff (14 taps) | 20 |
+| Insertion to any flop | 6.0 ns | not run on run 21 (open nets; a probe read 5.566 ns at ss); run 20: 6.148 ns at ss, not met | 20 |
+| Skew across the core domain | 0.6 ns | not run on run 21 (open nets; a probe read 0.717 ns at ss); run 20: 0.529 ns at ss, 0.240 ns at ff | 20 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 21 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 21 |
+| Top DRC, LVS, antennas | clean | 5 open nets, 16 DRC and 22 router markers, 3 shorts, 71 antenna nets; not met | 21 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top misses setup by 0.978 ns at ss on 19 endpoints: the fail merge's record registers,
-  east of the log macros, to the log's write data in its fence (21 levels), and site 0's fail
-  flag to the fail counters (25 levels); recovery misses by 0.182 ns on 5 endpoints of the core
-  reset's tree. The register read-back paths, which the access FSM gives two cycles, carry a
-  multicycle of two, held by two assertions in the register file that `make access-bad` shows
-  failing.
-- The insertion misses at ss by 0.148 ns (6.148 ns, a register inside u_site3); the tap spread
-  (0.066 ns) and the core skew (0.529 ns) now meet at both corners.
-- 223 antenna nets remain at the top after three ECO rounds; the router's 10 markers, the 7 DRC
-  markers and the LVS short stand at one short of two nets in the core band
-  (u_tset_table.g_set[7].contents[39] with net2032), none at the log macros.
-- 28 slew pins at ss (22 diodes of one scan net at 10.5 ns, `scan_out[10]` 3.59 ns) and one
-  capacitance pin (an SRAM output 0.06 fF over).
-- The top's floorplan check fails `channels:logic` (7 tie cells of the macros' unused ports in
-  halos and channels).
+- Five clock nets of the top (gate clones split in run 21's first ECO round, before the
+  incremental global route started) got no guides and are open; sign-off's parasitics check
+  fails on them, and the project's flat timing, clock, site-budget and hand-off checks stop on
+  their missing parasitics. The committed ECO round splits inside the incremental route; a clean
+  build has not been run with it.
+- The top misses setup by 0.245 ns at ss on 2 endpoints: site 3's fail flag to its fail counter
+  (23 levels of carry chain). The register read-back paths, which the access FSM gives two
+  cycles, carry a multicycle of two, held by two assertions in the register file that `make
+  access-bad` shows failing.
+- The timing-set table's read logic near x = 1,210 um, y = 960 um holds 22 router markers, 16
+  DRC markers and 3 LVS shorts.
+- 71 antenna nets, 2 slew pins of a pattern macro's inputs and one log macro output 0.2 fF over
+  its capacitance.
+- Insertion, tap spread and core skew were last measured on run 20 (insertion 6.148 ns at ss, not
+  met); on run 21 a probe read 5.566 ns of insertion and 0.717 ns of core skew at ss, not the
+  project's check.
 
 ## RTL freeze
 
@@ -94,7 +98,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 168,134 um2 | 397,704 um2, 60.8% of the core with blocks and SRAMs (run 20) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 168,134 um2 | 364,714 um2, 60.3% of the core with blocks and SRAMs (run 21) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
