@@ -86,12 +86,8 @@ if {[info exists port_buffer_reach]} {
 if {$keep_guides} {
   set rejoined 0
   dict for {name list} [net_pins] {
+    if {[dict exists $nets $name] && [dict get $nets $name] eq $list} continue
     set net [$block findNet $name]
-    # A net without guides, as a round before may have left, is rejoined
-    # too, so that it gets them.
-    # The H-tree's drawn nets take no guides and are left alone.
-    set unguided [expr {[llength $list] > 1 && ![llength [$net getGuides]] && ![llength [$net getSWires]]}]
-    if {!$unguided && [dict exists $nets $name] && [dict get $nets $name] eq $list} continue
     foreach term [$net getITerms] {
       $term disconnect
       $term connect $net
@@ -169,6 +165,7 @@ if {$route_all} {
   # missed the new wires (setup -0.819 ns after the second round of run 20,
   # -1.999 ns on the third round's new route).
   global_route -end_incremental -allow_congestion
+  require_guides
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -220,3 +220,23 @@ proc buffer_overloaded_drivers {buffer_cell report_file} {
   utl::info FLW 94 "[llength $buffered] of [llength $nets] nets over their limits buffered at their drivers"
   return $buffered
 }
+
+# Every net of two or more pins but the H-tree's drawn ones must have guides
+# before the whole level is routed from them, or the router leaves it open
+# without a marker. A net that the incremental global route did not know
+# when it started gets none, even when joined again inside it; a net made
+# inside it does (trials on run 21's third ECO round, whose five open clock
+# nets had been made before it).
+proc require_guides {} {
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getSWires]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 157 "[llength $unguided] nets without guides before the detailed route: [lrange $unguided 0 9]"
+  }
+  utl::info FLW 158 "every routed net has guides"
+}

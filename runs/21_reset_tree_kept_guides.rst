@@ -100,14 +100,19 @@ nets open, all of them nets of clock-gate clones split in the first round
 (``u_playback.u_seq.g_fifo[1].entry_clk_clone1_split0`` and four more). The split ran before
 the incremental global route started, which then knew nothing of the new nets: they kept no
 guides, and the router left pins of them unconnected without a marker. The split and the
-port-buffer moves now run inside the incremental route, and a round joins again every net of two
-or more pins that has no guides and no drawn wiring, so that it gets them (commit aaa215c). The
-third round was run with that change on the second round's database, at 14 threads, and the final database is
+port-buffer moves now run inside the incremental route (commit aaa215c), and at first a round
+also joined again every net of two or more pins that had no guides and no drawn wiring. The third
+round was run with that change on the second round's database, at 14 threads, and the final database is
 written from it (the Makefile's ``route_stages``). It did not mend the five nets: the
 incremental global route gave them no guides in the third round either, and they are open in the
-final database (section 21.5). Why the router passes over a net that was joined again inside its
-incremental session was not found in this run; the first round of a clean build, with the split
-inside the incremental route, was not run.
+final database (section 21.5). Two trials on the third round's database, global route alone,
+then showed the rule: a net that the incremental route knew when it started but that had no
+guides got none when joined again inside it, while a gate clone and net made inside it got 9
+guides. The rejoining of unguided nets was taken out again, and each round now stops before its
+detailed route when a net of two or more pins, the H-tree's drawn nets aside, has no guides
+(``require_guides`` in ``flow/incremental.tcl``, FLW-0157): on the third round's database it
+named the five nets and stopped, on the first detailed route's database it passed. The first round
+of a clean build, with the split inside the incremental route, was not run.
 
 The flow's final report on the third round: setup -0.245 ns at ss (TNS -0.303 ns, 2 endpoints),
 hold +0.101 ns at ff. The worst path is site 3's fail flag to its fail counter
