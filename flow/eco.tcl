@@ -73,6 +73,9 @@ if {$keep_guides && $antenna_route_rounds > 0 && [check_antennas] > 0} {
 if {!$route_all} {
   global_route -start_incremental
 }
+if {$keep_guides} {
+  utl::info FLW 162 "[remake_unguided] nets without guides made again"
+}
 # Nets made before the incremental global route starts are unknown to it:
 # in run 21 the clock-gate splits came first, and five of their nets kept no
 # guides and ended open. The splits and port-buffer moves come after it.

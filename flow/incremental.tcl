@@ -240,3 +240,28 @@ proc require_guides {} {
   }
   utl::info FLW 158 "every routed net has guides"
 }
+
+# Nets that a round before left without guides are made again, with their
+# pins, inside the incremental global route, which then routes them as new
+# nets. Returns how many.
+proc remake_unguided {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getSWires]]} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] < 2 || [llength [$net getGuides]]} continue
+    lappend nets $net
+  }
+  foreach net $nets {
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block ${name}_remade]
+    $fresh setSigType [$net getSigType]
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $fresh
+    }
+    odb::dbNet_destroy $net
+    utl::info FLW 159 "$name made again as ${name}_remade"
+  }
+  return [llength $nets]
+}
