@@ -111,8 +111,12 @@ guides got none when joined again inside it, while a gate clone and net made ins
 guides. The rejoining of unguided nets was taken out again, and each round now stops before its
 detailed route when a net of two or more pins, the H-tree's drawn nets aside, has no guides
 (``require_guides`` in ``flow/incremental.tcl``, FLW-0157): on the third round's database it
-named the five nets and stopped, on the first detailed route's database it passed. The first round
-of a clean build, with the split inside the incremental route, was not run.
+named the five nets and stopped, on the first detailed route's database it passed. A round now
+also makes each net that has no guides again, with its pins, inside the incremental route
+(``remake_unguided``): on the third round's database the five nets so got guides and
+``require_guides`` passed (global route alone). The third round was started again with it at the
+end of the session; its result is not part of this record. The first round of a clean build, with
+the split inside the incremental route, was not run.
 
 The flow's final report on the third round: setup -0.245 ns at ss (TNS -0.303 ns, 2 endpoints),
 hold +0.101 ns at ff. The worst path is site 3's fail flag to its fail counter
@@ -209,9 +213,8 @@ the RTL and the synthesis did not change.
 ==============
 
 - Five open clock nets of gate clones split in the first ECO round. The committed round splits
-  inside the incremental global route, which a clean build exercises from its first round on;
-  the nets of this build need their guides made by another means, or the gate split made in the
-  clock-tree stage only.
+  inside the incremental global route, makes unguided nets again and stops on any net still
+  without guides; neither a clean build nor a sign-off has been run with it.
 - Setup at ss (-0.245 ns): site 3's fail counter, 23 levels of and4 carry chain. The count needs a
   faster increment (synthesis) or its site's placement; fencing it after global placement does
   not serve (section 21.1).
