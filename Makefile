@@ -178,6 +178,22 @@ $$($(1))/9_timing.rpt: $$($(1))/final.odb $$($(1))/final_ss.spef $$($(1))/final_
 	cat $$($(1))/9_timing_func.summary $$($(1))/9_timing_shift.summary > $$@
 endef
 
+# A closing round on a routed stage (ECO_FINISH, flow/eco.tcl): as the other
+# rounds, with repeaters at macro pins over their slew limit, room at the
+# round before's router markers and a wider setup margin.
+# $(1): level variable, $(2): level name, $(3): further inputs,
+# $(4): the round's input stage, $(5): its output stage
+define finish_round
+$$($(1))/$(4)_%.spef: $$($(1))/$(4).odb flow/extract.tcl
+	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/$(4)_extract_$$*.log
+
+$$($(1))/$(5).key: FORCE $$($(1))/$(4).odb $$($(1))/$(4)_ss.spef $$($(1))/$(4)_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+	@$$(KEY) $$@ -- $$^
+
+$$($(1))/$(5).odb: $$($(1))/$(5).key
+	LEVEL=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_FINISH=1 $$(OPENROAD) flow/eco.tcl > $$($(1))/$(5).log
+endef
+
 # ============================================================================
 # Site partition
 # ============================================================================
@@ -276,10 +292,16 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-# The top's final database is written from its third ECO round. With the
-# guides kept from round to round (run 21) each round routes the top as its
-# first detailed route did.
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl,8_eco3))
+# The top's final database is written from its sixth ECO round, the third
+# of three closing rounds. With the guides kept from round to round (run 21)
+# each round routes the top as its first detailed route did. In run 22 the
+# closing rounds left 0, 0 and 0 router markers, 73, 56 and 49 antenna nets
+# and setup at -0.331, -0.073 and -0.043 ns on the flow's extraction.
+TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco3,8_eco4))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco4,8_eco5))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco5,8_eco6))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

@@ -102,11 +102,30 @@ if {$keep_guides} {
     legalize_changed $before_diodes
   }
 }
+# The top's last round (ECO_FINISH, settings in flow/mstg_top.tcl) also
+# gives repeaters to macro pins over their slew limit, places the cells at
+# the round before's router markers again with room beside them, and
+# repairs setup with a wider margin, for the shift that its own route brings.
+set finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
+set marked {}
+if {$finish} {
+  repeat_slow_macro_pins $drive_buffer $finish_repeater_reach $out/${eco_output}_slow_pins.rpt
+  set marked [cells_at_markers $out/${eco_input}_drc.rpt $finish_marker_reach]
+  if {[llength $marked]} {
+    set_placement_padding -instances [lmap name $marked {sta::find_instance $name}] \
+      -left $finish_marker_padding -right $finish_marker_padding
+    set cells [dict remove $cells {*}$marked]
+  }
+  set eco_setup_margin $finish_setup_margin
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 buffer_overloaded_drivers $drive_buffer $out/${eco_output}_overloaded.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
 legalize_changed $cells
+if {[llength $marked]} {
+  set_placement_padding -instances [lmap name $marked {sta::find_instance $name}] -left 0 -right 0
+}
 clear_changed_wires $nets
 
 # ============================================================================

@@ -221,6 +221,147 @@ proc buffer_overloaded_drivers {buffer_cell report_file} {
   return $buffered
 }
 
+# Cells within the given reach (um) of a marker that the router left in its
+# report. Returns their names.
+proc cells_at_markers {drc_report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set boxes {}
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] \
+      {expr {round($value * $dbu)}}]
+  }
+  set names {}
+  if {![llength $boxes]} {
+    return $names
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend names [$inst getName]
+        break
+      }
+    }
+  }
+  utl::info FLW 169 "[llength $names] cells within $reach um of [llength $boxes] router markers"
+  return $names
+}
+
+# A macro input over its slew limit at the end of a long net gets a repeater
+# on the way from the net's driver: the macro pin, and the diodes within the
+# given reach (um) of it, move to the repeater's output. The repeater stands
+# clear of every macro by the reach. In run 21 two pins of a
+# pattern macro read 1.55 ns against 1.5 ns at the far end of 1,150 and
+# 1,475 um of wire that also served a macro near the driver. Returns the
+# repeaters.
+proc repeat_slow_macro_pins {buffer_cell reach report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  report_check_types -max_slew -violators > $report_file
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set repeaters {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      foreach candidate [$block getInsts] {
+        if {[string map {\\ {}} [$candidate getName]] eq $inst_name} {
+          set inst $candidate
+          break
+        }
+      }
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 165 "violating pin $inst_name/$pin_name not found in the database"
+    }
+    if {![[$inst getMaster] isBlock]} continue
+    set sink [$inst findITerm $pin_name]
+    set net [$sink getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} continue
+    lassign [[lindex $drivers 0] getAvgXY] found dx dy
+    lassign [$sink getAvgXY] found sx sy
+    # The repeater halves the longer of its two wires as far as the macros
+    # allow: the clear point of a 10 um grid around the driver and the pin
+    # whose farther end is nearest, the nearer end breaking ties.
+    set place ""
+    set best ""
+    set step [expr {10 * $dbu}]
+    set x0 [expr {min($dx, $sx) - 10 * $step}]
+    set x1 [expr {max($dx, $sx) + 10 * $step}]
+    set y0 [expr {min($dy, $sy) - 10 * $step}]
+    set y1 [expr {max($dy, $sy) + 10 * $step}]
+    set core [$block getCoreArea]
+    for {set x $x0} {$x <= $x1} {incr x $step} {
+      if {$x < [$core xMin] || $x > [$core xMax]} continue
+      for {set y $y0} {$y <= $y1} {incr y $step} {
+        if {$y < [$core yMin] || $y > [$core yMax]} continue
+        set clear 1
+        foreach box $macros {
+          if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && \
+              $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set near [expr {abs($x - $dx) + abs($y - $dy)}]
+        set far  [expr {abs($x - $sx) + abs($y - $sy)}]
+        set cost [list [expr {max($near, $far)}] [expr {min($near, $far)}]]
+        if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || \
+            ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+          set best $cost
+          set place [list $x $y]
+        }
+      }
+    }
+    if {$place eq ""} {
+      utl::warn FLW 166 "$inst_name/$pin_name: no place clear of the macros for a repeater"
+      continue
+    }
+    set name repeat_[$net getId]
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $sink && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$iterm ne $sink && abs($x - $sx) + abs($y - $sy) > $margin} continue
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend repeaters $buffer
+    utl::info FLW 167 [format "%s/%s: repeater %s at %.0f, %.0f um, %d pins moved to it" $inst_name $pin_name \
+      $name [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] $moved]
+  }
+  utl::info FLW 168 "[llength $repeaters] repeaters for macro pins over their slew limit"
+  return $repeaters
+}
+
 # Every net of two or more pins but the H-tree's drawn ones must have guides
 # before the whole level is routed from them, or the router leaves it open
 # without a marker. A net that the incremental global route did not know

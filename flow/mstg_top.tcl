@@ -303,6 +303,24 @@ set antenna_route_rounds    [expr {[info exists ::env(ECO_INPUT)] ? 1 : 0}]
 set eco_route_all           0
 set eco_keep_guides         1
 
+# The fourth and last round (8_eco4, ECO_FINISH in flow/eco.tcl) routes the
+# top as the others do, with three more repairs. Run 21's third round
+# repaired setup from -0.188 to +0.049 ns on the second round's wires, and its
+# own route left -0.180 ns on the same endpoint; the rounds' routes moved the
+# worst slack by 0.23 to 0.35 ns (+0.05 to -0.259, -0.287 and -0.180 ns), so
+# the last repairs setup with this margin (ns).
+set finish_setup_margin     0.35
+# Repeaters for macro pins over their slew limit stand this far (um) from
+# every macro, and take the diodes within it of the pin (flow/incremental.tcl):
+# two pins of a pattern macro read 1.55 ns against 1.5 ns in run 21.
+set finish_repeater_reach   20
+# Cells within this reach (um) of the round before's router markers are
+# legalized again with this padding (sites) on each side: all 24 markers of
+# run 21 lay on the pins of two a222oi cells of the timing-set table's read
+# logic, on rows next to each other.
+set finish_marker_reach     1.0
+set finish_marker_padding   2
+
 # Detailed routing rounds (the site's router needed 12)
 set route_rounds            12
 
