@@ -152,40 +152,49 @@ The budgets were set once from flat timing across both levels. ``make site-budge
 tests/site_budgets_flat.tcl, which reads the site SDC, times the flat design and reports the flat
 arrival of each group at the four placements against its budget, each group in the mode that
 times it. The table gives the flat figure on the run 16 layouts, from which the budgets were set,
-and on the run 19 layouts, the first built on them (ss, the worst placement).
+on the run 19 layouts, the first built on them, and on the run 22 top (ss, the worst placement).
 
-=====================  ==========  ==========  ============================  ===========================
-Group                  Old budget  New budget  Run 16 layouts                Run 19 layouts
-=====================  ==========  ==========  ============================  ===========================
-north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets            within; north 5.412 ns
-results, min           0.0         -0.25       -0.160 ns on u_site0          +0.118 ns on u_site1
-edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on u_site0   within, 4.894 ns on u_site1
-cmp_ret, max           6.0         7.5         7.195 to 7.250 ns             5.921 to 6.007 ns
-cmp_ret, min           0.0         -0.15       down to -0.061 ns             down to -0.143 ns (u_site1)
-scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns                up to 14.727 ns (scan_in)
-=====================  ==========  ==========  ============================  ===========================
+=====================  ==========  ==========  ======================  ========================  ========================
+Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 22 top
+=====================  ==========  ==========  ======================  ========================  ========================
+north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 3.785 ns
+results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.423 ns on u_site3
+edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.913 ns on
+                                               u_site0                 u_site1                   u_site3
+cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.897 to 5.948 ns
+cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.102 ns
+                                                                       (u_site1)                 (u_site3)
+scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 15.032 ns
+                                                                       (scan_in)                 (u_site2 scan_in[3])
+=====================  ==========  ==========  ======================  ========================  ========================
 
 On the run 19 layouts every group is within its budget at all four placements, in both modes and
 at ss and ff (``make site-budgets``: 56 checks in func mode and 24 in shift mode at each corner).
-The comparator returns' minimum is the tightest, 7 ps inside its budget on u_site1 at ss.
+The comparator returns' minimum is the tightest, 7 ps inside its budget on u_site1 at ss. On the
+run 22 top every group is within its budget at all four placements as well, with the same 160
+checks; the slowest scan input, ``u_site2/scan_in[3]``, is the path whose slew the top's
+electrical check finds over its limit (section 9).
 
 3.2 The four placements
 -----------------------
 
 Each site's registers sit its own tree's insertion behind its pin, as the table below gives for
-the run 19 layouts (``make site-budgets``, times from the clock's source, register means).
+the run 19 layouts and the run 22 top (``make site-budgets``, times from the clock's source,
+register means).
 
-=========  ============  ==================  ============  ==================
-Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)
-=========  ============  ==================  ============  ==================
-u_site0    3.870         5.863               1.366         2.124
-u_site1    3.882         5.884               1.356         2.118
-u_site2    3.815         5.811               1.344         2.103
-u_site3    3.799         5.793               1.339         2.098
-=========  ============  ==================  ============  ==================
+=========  ============  ==================  ============  ==================  ============  ==================
+Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)  Pin, ss (ns)  Registers, ss (ns)
+           run 19        run 19              run 19        run 19              run 22        run 22
+=========  ============  ==================  ============  ==================  ============  ==================
+u_site0    3.870         5.863               1.366         2.124               3.164         5.190
+u_site1    3.882         5.884               1.356         2.118               3.161         5.187
+u_site2    3.815         5.811               1.344         2.103               3.125         5.154
+u_site3    3.799         5.793               1.339         2.098               3.174         5.201
+=========  ============  ==================  ============  ==================  ============  ==================
 
-The pins arrive within 83 ps at ss and 27 ps at ff; every group holds alike at the four
-placements.
+In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 22 top, with one H-tree
+buffer a branch, they arrive 0.7 ns earlier at ss and within 49 ps (at ff 1.135 to 1.153 ns,
+within 18 ps; registers 1.905 to 1.922 ns); every group holds alike at the four placements.
 
 4 Supplies
 ==========
@@ -357,11 +366,9 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 20 on its views, which is not. The top of run 21 gives no
-hand-off: five of its clock nets are open, its parasitics view fails the read-back, and the flat
-timing view cannot be built (record 'Run 21: a reset tree by place, twin H-tree buffers, ECO rounds
-on kept guides'). The previous builds (the
-site of run 11 and the top of run 19) are given for comparison, with the run that measured each.
+which is signed off, and the top of run 22 on its views, which is not (record 'Run 22: the third
+round again, and three closing rounds'). The previous builds (the site of run 11 and the top of
+run 20) are given for comparison, with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -381,64 +388,64 @@ site of run 11 and the top of run 19) are given for comparison, with the run tha
      - +0.051 ns (run 19)
    * - Top setup, sign-off (ss), estimate
      - 0
-     - -1.047 ns, 51 endpoints (run 19)
      - -0.978 ns, 19 endpoints (run 20)
+     - -0.043 ns, 1 endpoint (run 22)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
-     - +0.024 ns (run 19)
      - +0.080 ns (run 20)
+     - +0.101 ns, +0.209 ns (run 22)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
-     - 0.120 ns at ss, 0.043 ns at ff (run 19)
      - 0.066 ns at ss, 0.039 ns at ff (run 20)
+     - 0.095 ns at ss, 0.037 ns at ff (run 22)
    * - Insertion to any flip-flop
      - 6.0 ns
-     - 6.374 ns at ss, 2.265 ns at ff (run 19)
-     - 6.148 ns at ss, 2.243 ns at ff (run 20)
+     - 6.148 ns at ss, 2.243 ns at ff (run 20), not met
+     - 5.622 ns at ss, 2.061 ns at ff (run 22)
    * - Skew across the core domain
      - 0.6 ns
-     - 0.771 ns at ss, 0.260 ns at ff (run 19)
      - 0.529 ns at ss, 0.240 ns at ff (run 20)
+     - 0.743 ns at ss, not met; 0.298 ns at ff (run 22)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
      - 119 ps (run 19)
    * - Top port skew (ss)
      - 500 ps
-     - 134 ps (run 19)
      - 112 ps (run 20)
+     - 134 ps (run 22)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
      - 146.9 ps (run 19)
    * - Top clock slew (tt)
      - 150 ps
-     - 250.2 ps (run 19), not met
      - 131.9 ps (run 20)
+     - 128.3 ps (run 22)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
      - 0.012% (run 19)
    * - Top IR drop
      - 2.0%
-     - 1.20% (run 19)
      - 1.20% (run 20)
+     - 1.20% (run 22)
    * - Site DRC, LVS, antennas
      - clean
      - clean (run 11)
      - clean (run 19)
    * - Top DRC, LVS, antennas
      - clean
-     - 17 DRC and 60 router markers, 1 short and 4 macro-edge faults, 214 antenna nets (run 19)
      - 7 DRC and 10 router markers, 1 short, 223 antenna nets (run 20)
+     - DRC, LVS and router clean; 49 antenna nets, not met (run 22)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
      - 52.7% (run 19)
    * - Top utilization, placed with the sites and SRAMs
      - --
-     - 62.6% (run 19)
      - 60.8% (run 20)
+     - 60.4% (run 22)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

@@ -549,9 +549,10 @@ sign-off extraction the fourteen taps spread by 0.066 ns at ss and 0.039 ns at f
 flip-flop (a register inside ``u_site3``) is clocked at 6.148 ns at ss (2.243 ns at ff), and the
 core skew is 0.529 ns at ss and 0.240 ns at ff, so the port to taps and the insertion exceed the
 plan. With one buffer a branch at the root and level 1 (run 21) the taps arrived at 2.63 to 2.67 ns
-at ss on the flow's extraction, against 3.22 to 3.27 ns in run 20; the project's clock scripts
-could not run on run 21's sign-off extraction (five open clock nets without parasitics), and a
-probe with their stop taken out read 5.566 ns of insertion at ss and 0.717 ns of core skew. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
+at ss on the flow's extraction, against 3.22 to 3.27 ns in run 20. On run 22's sign-off
+extraction the taps spread by 0.095 ns at ss and 0.037 ns at ff, the latest flip-flop (the
+pattern buffer's bank 0 write pipeline) is clocked at 5.622 ns at ss (2.061 ns at ff), and the
+core skew is 0.743 ns at ss, over the plan's 0.6 ns, and 0.298 ns at ff. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
 registers were the timing-set table's, behind its gates, and the earliest
 ``site_reset_n_reg``. In run 19 the gate clones of the receiver stood up to 147 um from their
 registers and raised the clock slew at tt to 250 ps; in run 20, with the clones beside their

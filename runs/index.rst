@@ -38,6 +38,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 19    mstg_top clones, 3 ECOs    signed off    -1.047      -31.0       +0.024     455          60     395,736 placed
 20    mstg_top log fence, band   signed off    -0.978      -6.3        +0.080     264          10     397,704 placed
 21    mstg_top reset tree, ECOs  signed off    -0.245      -0.3        +0.101     0            22     364,714 placed
+22    mstg_top closing rounds    signed off    -0.043      -0.04       +0.101     0            0      369,667 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -68,3 +69,8 @@ guides (record 'Run 21: a reset tree by place, twin H-tree buffers, ECO rounds o
 SIGNOFF FAIL on five open clock nets (no parasitics), with the global route's overflow at 50
 congestion rounds; an earlier build of the run, with two more fences, was stopped at global route
 (155,283 gcells over).
+Run 22's row is the sign-off command's on run 21's top continued from its second ECO round: the
+third round run again with its unguided nets made anew, and three closing rounds with repeaters
+at slow macro pins, room at router markers and a wider setup margin (record 'Run 22: the third
+round again, and three closing rounds'), SIGNOFF OPEN with 27 checks passed (routing, DRC, LVS
+and parasitics clean), with run 21's global-route overflow.

@@ -13,20 +13,19 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 21 (record 'Run 21: a reset tree by
-place, twin H-tree buffers, ECO rounds on kept guides').
+doc/images/mstg_top_final.png shows the routed top of run 22 (record 'Run 22: the third round
+again, and three closing rounds').
 
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow). The design as a whole is not signed off:
-the top's `signoff run` of run 21 (the top built again from its floorplan on the run 19 site and
-synthesis, commit aaa215c's flow but for its first two ECO rounds, which split clock gates before
-the incremental global route started) ends SIGNOFF FAIL with 23 checks passed: five clock nets of
-gate clones split in the first ECO round are open and have no parasitics (failed), and the
-routing, antenna, DRC, LVS, slack and electrical checks are open in signoff/pending. Setup misses
-by 0.245 ns on 2 endpoints (run 20: 0.978 ns on 19), recovery now meets, and the antenna nets
-fell to 71 (223). The project's flat timing and clock scripts cannot run on this build, for the
-open nets' missing parasitics.
+the top's `signoff run` of run 22 (run 21's top continued from its second ECO round, with its
+third round run again and three closing rounds after it, commit 2e91545's flow) ends SIGNOFF OPEN
+with 27 checks passed. Routing, DRC, LVS and parasitics now pass; antenna (49 nets), slack (setup
+-0.043 ns on 1 endpoint) and electrical (one scan path into `u_site2`, 2 slew pins and 1
+capacitance pin) are open in signoff/pending. The project's own checks miss flat setup (the same
+endpoint) and core skew (0.743 ns at ss against 0.6 ns); insertion, tap spread, site budgets,
+H-tree layers, scan shift and the hand-off read-back pass.
 
 ## Targets and measured results
 
@@ -48,41 +47,36 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.32% of the assembled area | 21 |
-| Top setup, sign-off (ss) | 0 | -0.245 ns, 2 endpoints (site 3's fail counter); recovery met; not met | 21 |
-| Top hold, sign-off (ff, tt) | 0 | +0.101 ns, +0.174 ns | 21 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 126 ps, 128.2 ps | 21 |
-| Top IR drop | 2.0% | 1.20% | 21 |
+| Hold buffers | 8% of cell area (both levels) | 0.33% of the assembled area | 22 |
+| Top setup, sign-off (ss) | 0 | -0.043 ns, 1 endpoint (the issued record to the log's write data); recovery met; not met | 22 |
+| Top hold, sign-off (ff, tt) | 0 | +0.101 ns, +0.209 ns | 22 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 134 ps, 128.3 ps | 22 |
+| Top IR drop | 2.0% | 1.20% | 22 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | not run on run 21 (open nets); +0.215 ns worst in run 20 | 20 |
-| Flat timing, whole design | met | not run on run 21 (open nets); run 20: setup -0.978 ns at ss, hold +0.080 ns at ff | 20 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | not run on run 21 (open nets); run 20: 0.066 ns at ss, 0.039 ns at ff (14 taps) | 20 |
-| Insertion to any flop | 6.0 ns | not run on run 21 (open nets; a probe read 5.566 ns at ss); run 20: 6.148 ns at ss, not met | 20 |
-| Skew across the core domain | 0.6 ns | not run on run 21 (open nets; a probe read 0.717 ns at ss); run 20: 0.529 ns at ss, 0.240 ns at ff | 20 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 21 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 21 |
-| Top DRC, LVS, antennas | clean | 5 open nets, 16 DRC and 22 router markers, 3 shorts, 71 antenna nets; not met | 21 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.205 ns worst boundary group (u_site2, top to site) | 22 |
+| Flat timing, whole design | met | setup -0.043 ns at ss (not met), hold +0.101 ns at ff | 22 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.095 ns at ss, 0.037 ns at ff (14 taps) | 22 |
+| Insertion to any flop | 6.0 ns | 5.622 ns at ss, 2.061 ns at ff | 22 |
+| Skew across the core domain | 0.6 ns | 0.743 ns at ss (not met), 0.298 ns at ff | 22 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 22 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 22 |
+| Top DRC, LVS, antennas | clean | DRC, LVS and router clean; 49 antenna nets, not met | 22 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- Five clock nets of the top (gate clones split in run 21's first ECO round, before the
-  incremental global route started) got no guides and are open; sign-off's parasitics check
-  fails on them, and the project's flat timing, clock, site-budget and hand-off checks stop on
-  their missing parasitics. The committed ECO round splits inside the incremental route; a clean
-  build has not been run with it.
-- The top misses setup by 0.245 ns at ss on 2 endpoints: site 3's fail flag to its fail counter
-  (23 levels of carry chain). The register read-back paths, which the access FSM gives two
-  cycles, carry a multicycle of two, held by two assertions in the register file that `make
-  access-bad` shows failing.
-- The timing-set table's read logic near x = 1,210 um, y = 960 um holds 22 router markers, 16
-  DRC markers and 3 LVS shorts.
-- 71 antenna nets, 2 slew pins of a pattern macro's inputs and one log macro output 0.2 fF over
-  its capacitance.
-- Insertion, tap spread and core skew were last measured on run 20 (insertion 6.148 ns at ss, not
-  met); on run 21 a probe read 5.566 ns of insertion and 0.717 ns of core skew at ss, not the
-  project's check.
+- The top misses setup by 0.043 ns at ss on 1 endpoint: the fail merge's issued record to the
+  log's write data (17 levels). Each ECO round's whole route moves some paths by more than its
+  repair's margin; the path needs a shorter logic or placement. The register read-back paths,
+  which the access FSM gives two cycles, carry a multicycle of two, held by two assertions in the
+  register file that `make access-bad` shows failing.
+- One scan path into `u_site2` from buffers along the die's south edge misses slew (2.146 and
+  2.248 ns against 1.5 ns) and capacitance (258.4 fF against 181.3 fF): each round's repair
+  buffers it on an estimate that crosses the site.
+- 49 antenna nets: the diodes go in before each whole route, which makes new violators.
+- Core skew is 0.743 ns at ss against 0.6 ns, from the timing-set registers to the pattern
+  buffer's bank 0 write pipeline.
 
 ## RTL freeze
 
@@ -98,7 +92,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 168,134 um2 | 364,714 um2, 60.3% of the core with blocks and SRAMs (run 21) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 168,134 um2 | 369,667 um2, 60.4% of the core with blocks and SRAMs (run 22) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -145,6 +139,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's and the top's run 19 databases, and `make
+`make handoff` was run on the site's run 19 and the top's run 22 databases, and `make
 check-handoff` passes 38 checks on the 9 views; `make check-handoff-bad` rejects the damaged
 abstract and parasitics. No release is made from them, since the design is not signed off.
