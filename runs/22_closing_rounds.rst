@@ -226,5 +226,10 @@ parasitics folder), at 4 threads.
   the new route makes; diodes after the last route, with only their nets routed again, did not
   converge (section 22.2).
 - Core skew 0.743 ns at ss against 0.6 ns: the pattern buffer's bank 0 write pipeline is clocked
-  about 0.74 ns after the earliest timing-set registers.
+  about 0.74 ns after the earliest timing-set registers. On the sign-off's extraction (read with
+  OpenSTA on the final database after the checks), the tree below tap ``clk_tap_2_core_1``
+  spends 0.94 ns from its root buffer through the wire to its level-1 buffer
+  (``clkbuf_1_1__f_clk_tap_2_core_1_net``), and the partition below still carries the four delay
+  pads that the tree stage set on placement parasitics; the pads want setting again on the routed
+  tree.
 - Release 1.0 waits for SIGNOFF PASS at the top.
