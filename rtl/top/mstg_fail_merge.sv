@@ -60,6 +60,8 @@ module mstg_fail_merge (
   logic             record_valid;
   logic [31:0]      record_high;
   logic [31:0]      record_issued;
+  logic [11:0]      record_issued_less_one;
+  logic [31:0]      issued_next;
   logic [19:0]      record_tag;
   logic             record_wrapped;
   logic [63:0]      record;
@@ -177,29 +179,42 @@ module mstg_fail_merge (
 
   // issued - ((issued[19:0] - tag) mod 2^20) keeps the tag as its low 20 bits, and takes one
   // from the upper 12 bits of the issued count when the tag is above its low bits. Loop records
-  // pass with their count as both fields.
+  // pass with their count as both fields. The upper bits less one are registered beside the
+  // issued count, so that the tag compare selects between two registers and no decrement
+  // follows it into the log's write data.
+  assign issued_next = loop_grant ? loop_record[31:0] : issued_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_valid  <= 1'b0;
-      record_high   <= 32'd0;
-      record_issued <= 32'd0;
-      record_tag    <= 20'd0;
+      record_valid           <= 1'b0;
+      record_high            <= 32'd0;
+      record_issued          <= 32'd0;
+      record_issued_less_one <= 12'hFFF;
+      record_tag             <= 20'd0;
     end else begin
       record_valid <= loop_grant || fail_grant || (record_valid && !record_accept);
+      if (loop_grant || fail_grant) begin
+        record_issued          <= issued_next;
+        record_issued_less_one <= issued_next[31:20] - 12'd1;
+      end
       if (loop_grant) begin
         record_high   <= loop_record[63:32];
-        record_issued <= loop_record[31:0];
         record_tag    <= loop_record[19:0];
       end else if (fail_grant) begin
         record_high   <= {2'b01, grant_site, 12'd0, grant_mask};
-        record_issued <= issued_count;
         record_tag    <= grant_tag;
       end
     end
   end
 
+  // The registered upper bits less one always follow the issued count's.
+  a_issued_less_one: assert property (@(posedge clk) disable iff (!rst_n)
+    record_issued_less_one == record_issued[31:20] - 12'd1);
+
   assign record_wrapped = record_tag > record_issued[19:0];
-  assign record         = {record_high, record_issued[31:20] - 12'(record_wrapped), record_tag};
+  assign record         = {record_high,
+                           record_wrapped ? record_issued_less_one : record_issued[31:20],
+                           record_tag};
 
   // --------------------------------------------------------------------------
   // Log
