@@ -297,7 +297,8 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 # each round routes the top as its first detailed route did. In run 22 the
 # closing rounds left 0, 0 and 0 router markers, 73, 56 and 49 antenna nets
 # and setup at -0.331, -0.073 and -0.043 ns on the flow's extraction.
-TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl
+TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl \
+                    flow/site_insertion.tcl flow/pad_trim.tcl
 $(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco3,8_eco4))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco4,8_eco5))

@@ -18,6 +18,17 @@ set drive_buffer     sky130_fd_sc_hd__buf_8
 # (flow/gate_split.tcl): in run 19's trial the registers at 0.150 ns at tt,
 # the sign-off's limit, read about 0.26 ns at ss.
 set eco_gate_slew    0.225
+# The top's units below its taps are padded again on the extraction at ss
+# (flow/pad_trim.tcl) into a window of register insertion this wide (ns),
+# the core skew limit of 0.6 ns less room for the round's own route. A unit
+# that ends within the tolerance after the sites' latest register keeps its
+# padding. The sites' registers are taken at their timing view's insertion
+# plus the lateness that the top's slower clock pin slew gives them: in run
+# 22 the view read 2.018 to 2.212 ns at ss behind the pins, and the flat
+# layout's registers 0.13 ns more (make targets).
+set pad_window         0.50
+set pad_tolerance      0.03
+set pad_site_lateness  0.13
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 
@@ -80,6 +91,9 @@ if {$keep_guides} {
 # in run 21 the clock-gate splits came first, and five of their nets kept no
 # guides and ended open. The splits and port-buffer moves come after it.
 if {$design_name eq "mstg_top"} {
+  source flow/pad_trim.tcl
+  pad_trim $pad_window $pad_tolerance $pad_site_lateness $htree_tap_buffer $htree_trim_cells \
+    $out/${eco_output}_pads.rpt
   split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
 }
 if {[info exists port_buffer_reach]} {
@@ -187,6 +201,20 @@ if {$route_all} {
   # missed the new wires (setup -0.819 ns after the second round of run 20,
   # -1.999 ns on the third round's new route).
   global_route -end_incremental -allow_congestion
+  # Slew and capacitance are repaired again on the new guides, which go
+  # round the sites and macros where the estimate above crossed them: in
+  # run 22 each round's repair buffered a scan path into u_site2 on a
+  # straight line over the site, legalization put its buffer at the die's
+  # south edge, and the route gave a clkbuf_2 there 258 fF (2.25 ns of slew
+  # at the site's pin).
+  estimate_parasitics -global_routing
+  set before [cell_places]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  if {[cell_places] ne $before} {
+    global_route -start_incremental
+    legalize_changed $before
+    global_route -end_incremental -allow_congestion
+  }
   require_guides
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -880,45 +880,10 @@ detailed_placement
 # Site insertion from its timing view
 # ============================================================================
 
-# The view's clock pin carries the clock tree path from the pin to the
-# site's registers (min_clock_tree_path and max_clock_tree_path).
-proc site_insertion {file pin} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
-    utl::error FLW 46 "$file is not in ns"
-  }
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set pattern {timing_type\s*:\s*BOUND_clock_tree_path\s*;\s*cell_rise\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}
-  set insertion {}
-  foreach bound {min max} {
-    if {$start < 0 || ![regexp [string map [list BOUND $bound] $pattern] $body -> value]} {
-      utl::error FLW 47 "$file has no ${bound}_clock_tree_path on $pin"
-    }
-    lappend insertion $value
-  }
-  return $insertion
-}
-
+source flow/site_insertion.tcl
 set site_pin_name [[[lindex $site_pins 0] getMTerm] getName]
-set site_views {}
-foreach library [get_libs *] {
-  set file [get_property $library filename]
-  foreach block_name $hardened_blocks {
-    if {[string match */${block_name}_*.lib $file]} {
-      dict set site_views $file [site_insertion $file $site_pin_name]
-    }
-  }
-}
-set balance_view [lindex [dict keys $site_views] 0]
-foreach file [dict keys $site_views] {
-  if {[string match *_$slow_view.lib $file]} {
-    set balance_view $file
-  }
-}
+set site_views [site_views $site_pin_name]
+set balance_view [balance_view $site_views]
 lassign [dict get $site_views $balance_view] site_insertion_min site_insertion_max
 
 # ============================================================================
