@@ -73,13 +73,14 @@ set_level_routing_layers
 set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
 set keep_guides [expr {[info exists eco_keep_guides] && $eco_keep_guides}]
 set whole_level [expr {$route_all || $keep_guides}]
-# A level that keeps its guides takes its diodes on the old wires first.
-# Every net changed so far, by the diodes or the clock-gate splits, is joined
-# again inside the incremental global route, so that the router sees it
-# changed and gives it new guides.
+# A level that keeps its guides takes its diodes on the old wires first,
+# beside the pins that they protect, since its route is made again as a
+# whole. Every net changed so far, by the diodes, the cells that made room
+# for them or the clock-gate splits, is joined again inside the incremental
+# global route, so that the router sees it changed and gives it new guides.
 set before_diodes {}
 if {$keep_guides && $antenna_route_rounds > 0 && [check_antennas] > 0} {
-  set before_diodes [locked_diodes $antenna_ratio_margin]
+  set before_diodes [placed_diodes $antenna_ratio_margin]
 }
 if {!$route_all} {
   global_route -start_incremental

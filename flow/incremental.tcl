@@ -101,6 +101,18 @@ proc locked_diodes {ratio_margin} {
 
 # Only the changed cells move; if they find no room, their neighbours may
 # move too.
+# Diodes by antenna repair with the other cells free to make room beside the
+# pins that they protect, for a level that routes again as a whole after
+# them. With every other cell locked, the diodes of a flop's data pin at the
+# sites' north edge went 55 to 65 um from it, and the new route left the
+# pin's met3 side area 27 times over the rule with 34 diodes on its net (run
+# 22, round 6). Returns the places from before.
+proc placed_diodes {ratio_margin} {
+  set before [cell_places]
+  repair_antennas -ratio_margin $ratio_margin -allow_congestion
+  free_new $before
+  return $before
+}
 proc legalize_changed {before} {
   set locked [lock_unchanged $before]
   set failed [catch {detailed_placement} message]
