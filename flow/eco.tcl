@@ -78,6 +78,10 @@ set whole_level [expr {$route_all || $keep_guides}]
 # whole. Every net changed so far, by the diodes, the cells that made room
 # for them or the clock-gate splits, is joined again inside the incremental
 # global route, so that the router sees it changed and gives it new guides.
+set finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
+if {$finish} {
+  set antenna_ratio_margin $finish_antenna_margin
+}
 set before_diodes {}
 if {$keep_guides && $antenna_route_rounds > 0 && [check_antennas] > 0} {
   set before_diodes [placed_diodes $antenna_ratio_margin]
@@ -92,9 +96,15 @@ if {$keep_guides} {
 # in run 21 the clock-gate splits came first, and five of their nets kept no
 # guides and ended open. The splits and port-buffer moves come after it.
 if {$design_name eq "mstg_top"} {
-  source flow/pad_trim.tcl
-  pad_trim $pad_window $pad_tolerance $pad_site_lateness $htree_tap_buffer $htree_trim_cells \
-    $out/${eco_output}_pads.rpt
+  # The first route is timed before any repair: on it, slow clock gates of
+  # the rebuild of run 23 put units of tap 1_core_0 1 to 2 ns late, and the
+  # window that the latest of them set took 450 padding cells in front of
+  # the others. The padding is set again from the second round on.
+  if {[string match 8_eco* $eco_input]} {
+    source flow/pad_trim.tcl
+    pad_trim $pad_window $pad_tolerance $pad_site_lateness $eco_gate_slew $htree_tap_buffer \
+      $htree_trim_cells $out/${eco_output}_pads.rpt
+  }
   split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
 }
 if {[info exists port_buffer_reach]} {
@@ -121,7 +131,6 @@ if {$keep_guides} {
 # gives repeaters to macro pins over their slew limit, places the cells at
 # the round before's router markers again with room beside them, and
 # repairs setup with a wider margin, for the shift that its own route brings.
-set finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
 set marked {}
 if {$finish} {
   repeat_slow_macro_pins $drive_buffer $finish_repeater_reach $out/${eco_output}_slow_pins.rpt

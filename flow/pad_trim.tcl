@@ -190,10 +190,12 @@ proc remove_pad {pad} {
   odb::dbNet_destroy $out_net
 }
 
-# window: width of the window of register insertion at ss (ns); the window
-# ends at the sites' latest register, or at the latest unit that ends within
-# the tolerance after it or keeps no padding to remove
-proc pad_trim {window tolerance site_lateness tap_cell trim_cells report_file} {
+# window: width of the window of register insertion at ss (ns), which ends
+# at the sites' latest register. A unit that ends more than the tolerance
+# after it gives up padding cells, at most two in a round; a unit whose
+# registers see a clock slew over max_slew is left to the clock-gate split
+# that follows (flow/gate_split.tcl).
+proc pad_trim {window tolerance site_lateness max_slew tap_cell trim_cells report_file} {
   set block [ord::get_db_block]
   set report [open $report_file w]
   set units [pad_units]
@@ -219,22 +221,32 @@ proc pad_trim {window tolerance site_lateness tap_cell trim_cells report_file} {
   set end [tcl::mathfunc::max {*}$site_high]
   puts $report [format "sites' registers %.3f to %.3f ns" [tcl::mathfunc::min {*}$site_low] $end]
 
-  # Ranges of the units' registers
+  # Ranges of the units' registers; units with a slow clock are left out
   set ranges [dict create]
+  set slow 0
   dict for {name unit} $units {
-    set times [lmap pin [lindex $unit 2] {get_property $pin arrival_max_rise}]
-    dict set ranges $name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    set pins [lindex $unit 2]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set range [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    if {$slew > $max_slew} {
+      puts $report [format "%-50s %4d registers  %.3f %.3f ns  clock slew %.3f ns, left to the gate split" \
+        [string map {\\ {}} $name] [llength $pins] {*}$range $slew]
+      incr slow
+      continue
+    }
+    dict set ranges $name $range
   }
   set before $ranges
 
   # Late units first: padding cells out, the nearest the anchor first, while
   # the unit still ends after the window's end
   set plans [dict create]
-  dict for {name unit} $units {
-    lassign [dict get $ranges $name] low high
-    set pads [lindex $unit 1]
+  dict for {name range} $ranges {
+    lassign $range low high
+    set pads [lindex [dict get $units $name] 1]
     set removed {}
-    while {$high > $end + $tolerance && [llength $pads]} {
+    while {$high > $end + $tolerance && [llength $pads] && [llength $removed] < 2} {
       set pad [lindex $pads end]
       set step [dict get $steps [[$pad getMaster] getName]]
       set low  [expr {$low - $step}]
@@ -247,7 +259,6 @@ proc pad_trim {window tolerance site_lateness tap_cell trim_cells report_file} {
     }
     dict set ranges $name [list $low $high]
   }
-  set end [tcl::mathfunc::max $end {*}[lmap range [dict values $ranges] {lindex $range 1}]]
   set start [expr {$end - $window}]
   puts $report [format "window %.3f to %.3f ns" $start $end]
 
@@ -287,6 +298,6 @@ proc pad_trim {window tolerance site_lateness tap_cell trim_cells report_file} {
       [llength [lindex [dict get $units $name] 2]] $was_low $was_high $low $high $what]
   }
   close $report
-  utl::info FLW 174 [format "padding below the taps: %d units, window %.3f to %.3f ns, %d cells added, %d removed" \
-    [dict size $units] $start $end $added $removed]
+  utl::info FLW 174 [format "padding below the taps: %d units, %d with a slow clock left, window %.3f to %.3f ns, %d cells added, %d removed" \
+    [dict size $units] $slow $start $end $added $removed]
 }
