@@ -217,9 +217,16 @@ if {$route_all} {
   # straight line over the site, legalization put its buffer at the die's
   # south edge, and the route gave a clkbuf_2 there 258 fF (2.25 ns of slew
   # at the site's pin).
-  estimate_parasitics -global_routing
+  # Where the router's tree of a net does not reach every pin (RSZ-0074 on
+  # a kept guide in the trial round on run 22's last round), the repair
+  # runs on the placement estimate after the legalization instead.
   set before [cell_places]
-  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  estimate_parasitics -global_routing
+  if {[catch {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin} message]} {
+    utl::warn FLW 175 "repair on the new guides failed ($message); repaired on the placement estimate"
+    estimate_parasitics -placement
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  }
   if {[cell_places] ne $before} {
     global_route -start_incremental
     legalize_changed $before
