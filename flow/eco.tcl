@@ -220,18 +220,19 @@ if {$route_all} {
   # Where the router's tree of a net does not reach every pin (RSZ-0074 on
   # a kept guide in the trial round on run 22's last round), the repair
   # runs on the placement estimate after the legalization instead.
+  # The incremental route starts before the repair, so that it knows every
+  # net that the repair makes, a failed attempt's included (one net without
+  # guides after the fallback in that trial).
   set before [cell_places]
   estimate_parasitics -global_routing
+  global_route -start_incremental
   if {[catch {repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin} message]} {
     utl::warn FLW 175 "repair on the new guides failed ($message); repaired on the placement estimate"
     estimate_parasitics -placement
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   }
-  if {[cell_places] ne $before} {
-    global_route -start_incremental
-    legalize_changed $before
-    global_route -end_incremental -allow_congestion
-  }
+  legalize_changed $before
+  global_route -end_incremental -allow_congestion
   require_guides
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
