@@ -28,6 +28,7 @@ set eco_gate_slew    0.225
 # layout's registers 0.13 ns more (make targets).
 set pad_window         0.50
 set pad_tolerance      0.03
+set pad_late_limit     0.20
 set pad_site_lateness  0.13
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
@@ -102,7 +103,7 @@ if {$design_name eq "mstg_top"} {
   # the others. The padding is set again from the second round on.
   if {[string match 8_eco* $eco_input]} {
     source flow/pad_trim.tcl
-    pad_trim $pad_window $pad_tolerance $pad_site_lateness $eco_gate_slew $htree_tap_buffer \
+    pad_trim $pad_window $pad_tolerance $pad_late_limit $pad_site_lateness $eco_gate_slew $htree_tap_buffer \
       $htree_trim_cells $out/${eco_output}_pads.rpt
   }
   split_slow_gates $clock_gate_cells GCLK $eco_gate_slew

@@ -192,10 +192,13 @@ proc remove_pad {pad} {
 
 # window: width of the window of register insertion at ss (ns), which ends
 # at the sites' latest register. A unit that ends more than the tolerance
-# after it gives up padding cells, at most two in a round; a unit whose
-# registers see a clock slew over max_slew is left to the clock-gate split
-# that follows (flow/gate_split.tcl).
-proc pad_trim {window tolerance site_lateness max_slew tap_cell trim_cells report_file} {
+# after it gives up padding cells, at most two in a round; where units stay
+# later than that, the window ends at the latest of them, by at most
+# late_limit after the sites (in the rebuild of run 23, tap 1_core_0's
+# units ended up to 0.16 ns after the sites with no padding left). A unit
+# whose registers see a clock slew over max_slew is left to the clock-gate
+# split that follows (flow/gate_split.tcl).
+proc pad_trim {window tolerance late_limit site_lateness max_slew tap_cell trim_cells report_file} {
   set block [ord::get_db_block]
   set report [open $report_file w]
   set units [pad_units]
@@ -259,6 +262,8 @@ proc pad_trim {window tolerance site_lateness max_slew tap_cell trim_cells repor
     }
     dict set ranges $name [list $low $high]
   }
+  set late [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
+  set end [expr {min(max($end, $late), $end + $late_limit)}]
   set start [expr {$end - $window}]
   puts $report [format "window %.3f to %.3f ns" $start $end]
 
