@@ -80,9 +80,6 @@ set whole_level [expr {$route_all || $keep_guides}]
 # for them or the clock-gate splits, is joined again inside the incremental
 # global route, so that the router sees it changed and gives it new guides.
 set finish [expr {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)}]
-if {$finish} {
-  set antenna_ratio_margin $finish_antenna_margin
-}
 set before_diodes {}
 if {$keep_guides && $antenna_route_rounds > 0 && [check_antennas] > 0} {
   set before_diodes [placed_diodes $antenna_ratio_margin]

@@ -290,13 +290,6 @@ set route_congestion_iterations 50
 # (7,325 diodes on 1,396 nets, run 10).
 set antenna_iterations      0
 set antenna_ratio_margin    30
-# The closing rounds give diodes to nets at half their limit on the old
-# wires: of the 49 nets over the rule after run 22's last round, 8 had read
-# 0.5 to 0.7 of their limit on the round before's wires, and 17 more over
-# 0.7, which the repair had taken, one of them with 34 diodes 55 to 65 um
-# from its pin (flow/incremental.tcl). At 50 % on the first route of the
-# rebuild of run 23, the first round put in 6,518 diodes.
-set finish_antenna_margin   50
 # Jumpers to a higher layer on the guides cost no cells and no incremental
 # route: one round of them took 1,410 antenna nets at global route to 744
 # in 30 s on the run 13 route.
