@@ -26,6 +26,9 @@ set eco_gate_slew    0.225
 # plus the lateness that the top's slower clock pin slew gives them: in run
 # 22 the view read 2.018 to 2.212 ns at ss behind the pins, and the flat
 # layout's registers 0.13 ns more (make targets).
+# The closing rounds split a buffer of a top tap's own tree whose loads read
+# over this clock slew at ss (flow/gate_split.tcl).
+set eco_tap_buffer_slew 0.40
 set pad_window         0.50
 set pad_tolerance      0.03
 set pad_late_limit     0.20
@@ -104,6 +107,9 @@ if {$design_name eq "mstg_top"} {
       $htree_trim_cells $out/${eco_output}_pads.rpt
   }
   split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
+  if {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)} {
+    split_slow_tap_buffers $eco_tap_buffer_slew
+  }
 }
 if {[info exists port_buffer_reach]} {
   source flow/port_buffers.tcl

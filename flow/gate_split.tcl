@@ -50,15 +50,40 @@ proc gate_stand {inst sinks} {
 # Splits every gate of the given cells whose worst register clock pin reads
 # over limit (ns) at the loaded corners, and returns the number split.
 proc split_slow_gates {gate_cells output_pin limit} {
-  set block [ord::get_db_block]
-  set split 0
-  set count 0
   set cells {}
   foreach pattern $gate_cells {
     lappend cells {*}[get_cells * -filter "ref_name=~$pattern"]
   }
+  set split [split_slow_cells $cells $output_pin $limit]
+  utl::info FLW 131 "$split of [llength $cells] clock gates split, over $limit ns of register clock slew"
+  return $split
+}
+
+# The buffers of the tree that the tree stage built on each top tap's net,
+# split in the same way where their loads read over limit (ns): in the
+# rebuild of run 23, after its second round, the root buffer below tap
+# 1_core_0 drove its four level-one buffers at up to 0.998 ns of slew, one
+# of its level-two buffers ten parts at 0.438 ns in 0.87 ns, and the units
+# below that buffer read 5.77 to 5.89 ns, 0.2 to 0.3 ns after the sites'
+# latest register, with no padding left to take out. The root buffer of
+# each tree stays whole: a clone of it would hang a second long wire on the
+# tap's own output, whose arrival the tap spread is measured at.
+proc split_slow_tap_buffers {limit} {
+  set cells {}
+  foreach cell [get_cells -quiet clkbuf_*_clk_tap_*] {
+    if {![string match clkbuf_0_* [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  set split [split_slow_cells $cells X $limit]
+  utl::info FLW 176 "$split of [llength $cells] tap tree buffers split, over $limit ns of slew at their loads"
+  return $split
+}
+
+proc split_slow_cells {cells output_pin limit} {
+  set block [ord::get_db_block]
+  set split 0
   foreach cell $cells {
-    incr count
     set gclk [get_pins -of_objects $cell -filter "direction==output"]
     set net [get_nets -of_objects $gclk]
     set loads [get_pins -of_objects $net -filter "direction==input"]
@@ -108,9 +133,8 @@ proc split_slow_gates {gate_cells output_pin limit} {
     $clone setOrient [$inst getOrient]
     gate_stand $inst $kept
     gate_stand $clone $moved
-    utl::info FLW 130 "[$inst getName]: worst register clock slew [format %.3f $worst] ns, [llength $kept] registers kept, [llength $moved] moved to [$clone getName]"
+    utl::info FLW 130 "[$inst getName]: worst load clock slew [format %.3f $worst] ns, [llength $kept] loads kept, [llength $moved] moved to [$clone getName]"
     incr split
   }
-  utl::info FLW 131 "$split of $count clock gates split, over $limit ns of register clock slew"
   return $split
 }

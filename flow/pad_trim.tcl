@@ -77,7 +77,7 @@ proc unit_of_net {net} {
     return ""
   }
   set index 0
-  while {$index < [llength $path] && [string match clkbuf_*clk_tap_*_net [[lindex $path $index] getName]]} {
+  while {$index < [llength $path] && [string match clkbuf_*_clk_tap_* [[lindex $path $index] getName]]} {
     incr index
   }
   set pads {}
