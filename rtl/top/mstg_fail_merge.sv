@@ -207,9 +207,10 @@ module mstg_fail_merge (
     end
   end
 
-  // The registered upper bits less one always follow the issued count's.
+  // The registered upper bits less one follow the issued count's from each load on. It is
+  // checked after loads, since before the first reset the two registers hold any values.
   a_issued_less_one: assert property (@(posedge clk) disable iff (!rst_n)
-    record_issued_less_one == record_issued[31:20] - 12'd1);
+    (loop_grant || fail_grant) |=> record_issued_less_one == record_issued[31:20] - 12'd1);
 
   assign record_wrapped = record_tag > record_issued[19:0];
   assign record         = {record_high,
