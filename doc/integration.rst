@@ -152,49 +152,51 @@ The budgets were set once from flat timing across both levels. ``make site-budge
 tests/site_budgets_flat.tcl, which reads the site SDC, times the flat design and reports the flat
 arrival of each group at the four placements against its budget, each group in the mode that
 times it. The table gives the flat figure on the run 16 layouts, from which the budgets were set,
-on the run 19 layouts, the first built on them, and on the run 22 top (ss, the worst placement).
+on the run 19 layouts, the first built on them, and on the run 23 top (ss, the worst placement).
 
 =====================  ==========  ==========  ======================  ========================  ========================
-Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 22 top
+Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 23 top
 =====================  ==========  ==========  ======================  ========================  ========================
-north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 3.785 ns
-results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.423 ns on u_site3
-edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.913 ns on
-                                               u_site0                 u_site1                   u_site3
-cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.897 to 5.948 ns
-cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.102 ns
-                                                                       (u_site1)                 (u_site3)
-scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 15.032 ns
-                                                                       (scan_in)                 (u_site2 scan_in[3])
+north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 4.386 ns
+results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.201 ns on u_site2
+edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.878 ns on
+                                               u_site0                 u_site1                   u_site1
+cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.929 to 5.997 ns
+cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.082 ns
+                                                                       (u_site1)                 (u_site0)
+scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 14.078 ns
+                                                                       (scan_in)                 (u_site3 scan_in[1])
 =====================  ==========  ==========  ======================  ========================  ========================
 
 On the run 19 layouts every group is within its budget at all four placements, in both modes and
 at ss and ff (``make site-budgets``: 56 checks in func mode and 24 in shift mode at each corner).
 The comparator returns' minimum is the tightest, 7 ps inside its budget on u_site1 at ss. On the
-run 22 top every group is within its budget at all four placements as well, with the same 160
-checks; the slowest scan input, ``u_site2/scan_in[3]``, is the path whose slew the top's
-electrical check finds over its limit (section 9).
+run 23 top every group is within its budget at all four placements as well, with the same 160
+checks. The slowest scan input of run 22's top, ``u_site2/scan_in[3]`` (15.032 ns), was the path
+whose slew its electrical check found over the limit; in run 23 the top's electrical check
+passes.
 
 3.2 The four placements
 -----------------------
 
 Each site's registers sit its own tree's insertion behind its pin, as the table below gives for
-the run 19 layouts and the run 22 top (``make site-budgets``, times from the clock's source,
+the run 19 layouts and the run 23 top (``make site-budgets``, times from the clock's source,
 register means).
 
 =========  ============  ==================  ============  ==================  ============  ==================
 Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)  Pin, ss (ns)  Registers, ss (ns)
-           run 19        run 19              run 19        run 19              run 22        run 22
+           run 19        run 19              run 19        run 19              run 23        run 23
 =========  ============  ==================  ============  ==================  ============  ==================
-u_site0    3.870         5.863               1.366         2.124               3.164         5.190
-u_site1    3.882         5.884               1.356         2.118               3.161         5.187
-u_site2    3.815         5.811               1.344         2.103               3.125         5.154
-u_site3    3.799         5.793               1.339         2.098               3.174         5.201
+u_site0    3.870         5.863               1.366         2.124               3.286         5.305
+u_site1    3.882         5.884               1.356         2.118               3.284         5.305
+u_site2    3.815         5.811               1.344         2.103               3.254         5.277
+u_site3    3.799         5.793               1.339         2.098               3.219         5.243
 =========  ============  ==================  ============  ==================  ============  ==================
 
-In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 22 top, with one H-tree
-buffer a branch, they arrive 0.7 ns earlier at ss and within 49 ps (at ff 1.135 to 1.153 ns,
-within 18 ps; registers 1.905 to 1.922 ns); every group holds alike at the four placements.
+In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 23 top, with one H-tree
+buffer a branch, they arrive 0.56 to 0.60 ns earlier at ss and within 67 ps (at ff 1.171 to 1.186
+ns, within 15 ps; registers 1.939 to 1.953 ns); every group holds alike at the four placements.
+On run 22's top the pins arrived within 49 ps at ss.
 
 4 Supplies
 ==========
@@ -366,9 +368,9 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 22 on its views, which is not (record 'Run 22: the third
-round again, and three closing rounds'). The previous builds (the site of run 11 and the top of
-run 20) are given for comparison, with the run that measured each.
+which is signed off, and the top of run 23 on its views, which is not (record 'Run 23: the top
+rebuilt on the registered decrement, padding set each round'). The previous builds (the site of
+run 11 and the top of run 22) are given for comparison, with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -388,64 +390,64 @@ run 20) are given for comparison, with the run that measured each.
      - +0.051 ns (run 19)
    * - Top setup, sign-off (ss), estimate
      - 0
-     - -0.978 ns, 19 endpoints (run 20)
      - -0.043 ns, 1 endpoint (run 22)
+     - -0.344 ns, 6 endpoints (run 23)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
-     - +0.080 ns (run 20)
      - +0.101 ns, +0.209 ns (run 22)
+     - +0.076 ns, +0.153 ns (run 23)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
-     - 0.066 ns at ss, 0.039 ns at ff (run 20)
      - 0.095 ns at ss, 0.037 ns at ff (run 22)
+     - 0.109 ns at ss, not met; 0.031 ns at ff (run 23)
    * - Insertion to any flip-flop
      - 6.0 ns
-     - 6.148 ns at ss, 2.243 ns at ff (run 20), not met
      - 5.622 ns at ss, 2.061 ns at ff (run 22)
+     - 5.686 ns at ss, 2.085 ns at ff (run 23)
    * - Skew across the core domain
      - 0.6 ns
-     - 0.529 ns at ss, 0.240 ns at ff (run 20)
      - 0.743 ns at ss, not met; 0.298 ns at ff (run 22)
+     - 0.530 ns at ss, 0.214 ns at ff (run 23)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
      - 119 ps (run 19)
-   * - Top port skew (ss)
+   * - Top port skew
      - 500 ps
-     - 112 ps (run 20)
-     - 134 ps (run 22)
+     - 134 ps at tt (run 22)
+     - 167 ps at tt, 277 ps at ss (run 23)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
      - 146.9 ps (run 19)
    * - Top clock slew (tt)
      - 150 ps
-     - 131.9 ps (run 20)
      - 128.3 ps (run 22)
+     - 131.2 ps (run 23)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
      - 0.012% (run 19)
    * - Top IR drop
      - 2.0%
-     - 1.20% (run 20)
      - 1.20% (run 22)
+     - 1.20% (run 23)
    * - Site DRC, LVS, antennas
      - clean
      - clean (run 11)
      - clean (run 19)
    * - Top DRC, LVS, antennas
      - clean
-     - 7 DRC and 10 router markers, 1 short, 223 antenna nets (run 20)
      - DRC, LVS and router clean; 49 antenna nets, not met (run 22)
+     - DRC, LVS and router clean; 56 antenna nets, not met (run 23)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
      - 52.7% (run 19)
    * - Top utilization, placed with the sites and SRAMs
      - --
-     - 60.8% (run 20)
      - 60.4% (run 22)
+     - 60.4% (run 23)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

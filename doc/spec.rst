@@ -516,7 +516,13 @@ tap buffers in front of its part buffer or pin, the last one of a smaller size, 
 its registers' insertion meets the middle of the site's, read from the site's timing view, less
 0.25 ns for the lateness that routing adds to the top's subtrees over their placement estimate.
 Every top core register, the pattern link's port registers included, is so clocked at the depth of
-the site's registers.
+the site's registers. From the second ECO round on, the padding is set again on the round before's
+extraction at ss (``flow/pad_trim.tcl``): a unit that ends more than 0.03 ns after the sites'
+latest register gives up padding cells, at most two a round, and a unit that starts before a
+0.50 ns window ending at that register (or at a later unit with no padding left, by at most 0.20
+ns) gets tap buffers and a trim buffer in front. The closing rounds also split a buffer of a top
+tap's own tree, its root aside, whose loads read over 0.40 ns of clock slew at ss
+(``flow/gate_split.tcl``).
 
 The leaf loads differ with the runs of each quarter. They are balanced with met5 stubs on the
 leaf spines at placement, and the stubs are lengthened on the extracted layout in each ECO round,
@@ -552,7 +558,10 @@ plan. With one buffer a branch at the root and level 1 (run 21) the taps arrived
 at ss on the flow's extraction, against 3.22 to 3.27 ns in run 20. On run 22's sign-off
 extraction the taps spread by 0.095 ns at ss and 0.037 ns at ff, the latest flip-flop (the
 pattern buffer's bank 0 write pipeline) is clocked at 5.622 ns at ss (2.061 ns at ff), and the
-core skew is 0.743 ns at ss, over the plan's 0.6 ns, and 0.298 ns at ff. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
+core skew is 0.743 ns at ss, over the plan's 0.6 ns, and 0.298 ns at ff. On run 23's, with the
+padding set again in each round and slow tap tree buffers split, the core skew is 0.530 ns at ss
+and 0.214 ns at ff and the latest flip-flop is clocked at 5.686 ns at ss, but the thirteen taps
+spread by 0.109 ns at ss, over the 0.100 ns limit (0.031 ns at ff). In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
 registers were the timing-set table's, behind its gates, and the earliest
 ``site_reset_n_reg``. In run 19 the gate clones of the receiver stood up to 147 um from their
 registers and raised the clock slew at tt to 250 ps; in run 20, with the clones beside their

@@ -13,19 +13,19 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 22 (record 'Run 22: the third round
-again, and three closing rounds').
+doc/images/mstg_top_final.png shows the routed top of run 23 (record 'Run 23: the top rebuilt on
+the registered decrement, padding set each round').
 
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
-placement utilization (run 19, commit defec95's flow). The design as a whole is not signed off:
-the top's `signoff run` of run 22 (run 21's top continued from its second ECO round, with its
-third round run again and three closing rounds after it, commit 2e91545's flow) ends SIGNOFF OPEN
-with 27 checks passed. Routing, DRC, LVS and parasitics now pass; antenna (49 nets), slack (setup
--0.043 ns on 1 endpoint) and electrical (one scan path into `u_site2`, 2 slew pins and 1
-capacitance pin) are open in signoff/pending. The project's own checks miss flat setup (the same
-endpoint) and core skew (0.743 ns at ss against 0.6 ns); insertion, tap spread, site budgets,
-H-tree layers, scan shift and the hand-off read-back pass.
+placement utilization (run 19, commit defec95's flow; run again on the same layout in run 23 after
+the top's RTL change, SIGNOFF PASS with 28 checks). The design as a whole is not signed off: the
+top's `signoff run` of run 23 (the top rebuilt from synthesis on the fail merge's registered
+decrement, commit 36cd35f's flow) ends SIGNOFF OPEN with 28 checks passed. Routing, DRC, LVS, parasitics and electrical
+pass; antenna (56 nets) and slack (setup -0.344 ns on 6 endpoints, the fail log's drop counter)
+are open in signoff/pending. The project's own checks miss flat setup (the same endpoints) and tap
+spread (0.109 ns at ss against 0.100 ns); core skew (0.530 ns at ss, against run 22's 0.743 ns),
+insertion, site budgets, H-tree layers, scan shift and the hand-off read-back pass.
 
 ## Targets and measured results
 
@@ -47,36 +47,35 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.33% of the assembled area | 22 |
-| Top setup, sign-off (ss) | 0 | -0.043 ns, 1 endpoint (the issued record to the log's write data); recovery met; not met | 22 |
-| Top hold, sign-off (ff, tt) | 0 | +0.101 ns, +0.209 ns | 22 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 134 ps, 128.3 ps | 22 |
-| Top IR drop | 2.0% | 1.20% | 22 |
+| Hold buffers | 8% of cell area (both levels) | 0.43% of the assembled area | 23 |
+| Top setup, sign-off (ss) | 0 | -0.344 ns, 6 endpoints (the fail log's drop counter); recovery met; not met | 23 |
+| Top hold, sign-off (ff, tt) | 0 | +0.076 ns, +0.153 ns | 23 |
+| Top port skew, clock slew (sign-off, tt) | 500 ps, 150 ps | 167 ps, 131.2 ps | 23 |
+| Top IR drop | 2.0% | 1.20% | 23 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.205 ns worst boundary group (u_site2, top to site) | 22 |
-| Flat timing, whole design | met | setup -0.043 ns at ss (not met), hold +0.101 ns at ff | 22 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.095 ns at ss, 0.037 ns at ff (14 taps) | 22 |
-| Insertion to any flop | 6.0 ns | 5.622 ns at ss, 2.061 ns at ff | 22 |
-| Skew across the core domain | 0.6 ns | 0.743 ns at ss (not met), 0.298 ns at ff | 22 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 22 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 22 |
-| Top DRC, LVS, antennas | clean | DRC, LVS and router clean; 49 antenna nets, not met | 22 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.297 ns worst boundary group (u_site2, site to top) | 23 |
+| Flat timing, whole design | met | setup -0.344 ns at ss (not met), hold +0.076 ns at ff | 23 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.109 ns at ss (not met), 0.031 ns at ff (13 taps) | 23 |
+| Insertion to any flop | 6.0 ns | 5.686 ns at ss, 2.085 ns at ff | 23 |
+| Skew across the core domain | 0.6 ns | 0.530 ns at ss, 0.214 ns at ff | 23 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 23 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 23 |
+| Top DRC, LVS, antennas | clean | DRC, LVS and router clean; 56 antenna nets, not met | 23 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top misses setup by 0.043 ns at ss on 1 endpoint: the fail merge's issued record to the
-  log's write data (17 levels). Each ECO round's whole route moves some paths by more than its
-  repair's margin; the path needs a shorter logic or placement. The register read-back paths,
-  which the access FSM gives two cycles, carry a multicycle of two, held by two assertions in the
-  register file that `make access-bad` shows failing.
-- One scan path into `u_site2` from buffers along the die's south edge misses slew (2.146 and
-  2.248 ns against 1.5 ns) and capacitance (258.4 fF against 181.3 fF): each round's repair
-  buffers it on an estimate that crosses the site.
-- 49 antenna nets: the diodes go in before each whole route, which makes new violators.
-- Core skew is 0.743 ns at ss against 0.6 ns, from the timing-set registers to the pattern
-  buffer's bank 0 write pipeline.
+- The top misses setup by 0.344 ns at ss on 6 endpoints: the fail log's drop counter, whose carry
+  chain follows the log's full compare (20 levels). The ECO rounds' setup repair read it met before
+  each route only through pin swaps, which it judged on the old route's parasitics; the counter
+  needs its increment registered apart from the compare. The register read-back paths, which the
+  access FSM gives two cycles, carry a multicycle of two, held by two assertions in the register
+  file that `make access-bad` shows failing.
+- 56 antenna nets: the diodes go in before each whole route, which makes new violators; diodes
+  after the last route with only their nets routed again left the router over 1,000 markers.
+- Tap spread is 0.109 ns at ss against 0.100 ns: the ECO rounds balance the leaves at their tap
+  buffers' inputs, not at the taps' outputs.
 
 ## RTL freeze
 
@@ -86,13 +85,17 @@ registered timing-set read-back (run 05 path), the site's per-column copies of i
 compare latency, and the site's registered reset (run 07). After freeze, the fail log's read data
 is selected and registered beside the log macros (one cycle more per log read), from the run 10
 read-back report, and the register file carries two assertions that hold its access registers
-stable for the read-back multicycle (run 14); bench, mutants and coverage passed again on both. The measured areas and the
+stable for the read-back multicycle (run 14); bench, mutants and coverage passed again on both. The
+fail merge registers its issued count's upper bits less one beside the count, so that no decrement
+follows the tag compare into the log's write data (run 22's one setup miss, -0.043 ns), with an
+assertion that holds the register to the count (run 23); bench, mutants and coverage passed on the
+top and the site's sign-off on its unchanged layout. The measured areas and the
 outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 168,134 um2 | 369,667 um2, 60.4% of the core with blocks and SRAMs (run 22) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 169,636 um2 (run 23) | 374,834 um2, 60.4% of the core with blocks and SRAMs (run 23) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -139,6 +142,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's run 19 and the top's run 22 databases, and `make
+`make handoff` was run on the site's run 19 and the top's run 23 databases, and `make
 check-handoff` passes 38 checks on the 9 views; `make check-handoff-bad` rejects the damaged
 abstract and parasitics. No release is made from them, since the design is not signed off.
