@@ -182,16 +182,16 @@ endef
 # rounds, with repeaters at macro pins over their slew limit, room at the
 # round before's router markers and a wider setup margin.
 # $(1): level variable, $(2): level name, $(3): further inputs,
-# $(4): the round's input stage, $(5): its output stage
+# $(4): the round's input stage, $(5): its output stage, $(6): further settings
 define finish_round
 $$($(1))/$(4)_%.spef: $$($(1))/$(4).odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/$(4)_extract_$$*.log
 
 $$($(1))/$(5).key: FORCE $$($(1))/$(4).odb $$($(1))/$(4)_ss.spef $$($(1))/$(4)_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
-	@$$(KEY) $$@ -- $$^
+	@$$(KEY) $$@ $(6) -- $$^
 
 $$($(1))/$(5).odb: $$($(1))/$(5).key
-	LEVEL=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_FINISH=1 $$(OPENROAD) flow/eco.tcl > $$($(1))/$(5).log
+	LEVEL=$(2) ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_FINISH=1 $(6) $$(OPENROAD) flow/eco.tcl > $$($(1))/$(5).log
 endef
 
 # ============================================================================
@@ -292,17 +292,21 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-# The top's final database is written from its sixth ECO round, the third
-# of three closing rounds. With the guides kept from round to round (run 21)
-# each round routes the top as its first detailed route did. In run 22 the
-# closing rounds left 0, 0 and 0 router markers, 73, 56 and 49 antenna nets
-# and setup at -0.331, -0.073 and -0.043 ns on the flow's extraction.
+# The top's final database is written from its seventh ECO round, the last
+# of four closing rounds. With the guides kept from round to round (run 21)
+# each round routes the top as its first detailed route did. In run 23 the
+# six rounds left 0, 2, 0, 13, 0 and 0 router markers and 253, 109, 98, 67,
+# 58 and 58 antenna nets, and setup at -0.344 ns on the flow's extraction.
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl \
                     flow/site_insertion.tcl flow/pad_trim.tcl
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco3,8_eco4))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco4,8_eco5))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco5,8_eco6))
+# A fourth closing round balances the leaves at the taps' outputs and repairs
+# setup without pin swaps (ECO_TRIM_OUTPUTS, ECO_SKIP_PIN_SWAP), which the
+# earlier rounds, as run 23 built them, do not.
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6,8_eco7,ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

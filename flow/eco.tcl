@@ -148,7 +148,15 @@ if {$finish} {
 }
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 buffer_overloaded_drivers $drive_buffer $out/${eco_output}_overloaded.rpt
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+# A round with ECO_SKIP_PIN_SWAP repairs setup without pin swaps: a swapped pin
+# keeps the old route's parasitics, and on run 23's sixth round the repair read
+# its worst path from -0.344 to +0.060 ns through 8 swaps and 4 resized cells,
+# and from -0.344 to -0.344 ns without them; each route had given such gains back.
+set setup_options {}
+if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP)} {
+  lappend setup_options -skip_pin_swap
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$setup_options
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
 legalize_changed $cells
 if {[llength $marked]} {
@@ -186,7 +194,7 @@ if {$route_all} {
   estimate_parasitics -global_routing
   set before [cell_places]
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$setup_options
   global_route -start_incremental
   legalize_changed $before
   global_route -end_incremental -allow_congestion

@@ -29,13 +29,18 @@ proc set_net_property {net name value} {
 # Leaf arrivals
 # ============================================================================
 
+# The leaves are read at the taps' inputs, or, in a round with ECO_TRIM_OUTPUTS
+# (flow/eco.tcl), at their outputs, where the tap spread is measured: run 23's
+# sixth round balanced the inputs within 0.014 ns, and the taps' outputs then
+# read 3.177 to 3.253 ns, since the longer stubs slow the slew at the inputs.
+set trim_pin [expr {[info exists ::env(ECO_TRIM_OUTPUTS)] && $::env(ECO_TRIM_OUTPUTS) ? "X" : "A"}]
 set leaves [dict create]
 foreach net [$block getNets] {
   if {[odb::dbIntProperty_find $net htree_side] eq "NULL"} continue
   set times {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] ne "A"} continue
-    set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/A]
+    set pin [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/$trim_pin]
     lappend times [get_property $pin arrival_max_rise]
   }
   dict set leaves $net [expr {[tcl::mathfunc::max {*}$times] / 2 + [tcl::mathfunc::min {*}$times] / 2}]
