@@ -296,7 +296,8 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 # of four closing rounds. With the guides kept from round to round (run 21)
 # each round routes the top as its first detailed route did. In run 23 the
 # six rounds left 0, 2, 0, 13, 0 and 0 router markers and 253, 109, 98, 67,
-# 58 and 58 antenna nets, and setup at -0.344 ns on the flow's extraction.
+# 58 and 58 antenna nets, and setup at -0.344 ns on the flow's extraction;
+# the seventh 0 markers, 43 antenna nets and setup at -0.372 ns.
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl \
                     flow/site_insertion.tcl flow/pad_trim.tcl
 $(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7))

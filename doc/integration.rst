@@ -157,14 +157,14 @@ on the run 19 layouts, the first built on them, and on the run 23 top (ss, the w
 =====================  ==========  ==========  ======================  ========================  ========================
 Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 23 top
 =====================  ==========  ==========  ======================  ========================  ========================
-north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 4.386 ns
-results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.201 ns on u_site2
-edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.878 ns on
+north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 4.409 ns
+results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.196 ns on u_site2
+edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.864 ns on
                                                u_site0                 u_site1                   u_site1
-cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.929 to 5.997 ns
-cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.082 ns
+cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.946 to 5.969 ns
+cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.066 ns
                                                                        (u_site1)                 (u_site0)
-scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 14.078 ns
+scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 14.068 ns
                                                                        (scan_in)                 (u_site3 scan_in[1])
 =====================  ==========  ==========  ======================  ========================  ========================
 
@@ -180,22 +180,22 @@ passes.
 -----------------------
 
 Each site's registers sit its own tree's insertion behind its pin, as the table below gives for
-the run 19 layouts and the run 23 top (``make site-budgets``, times from the clock's source,
+the run 19 layouts and the run 23 top after its fourth closing round (``make site-budgets``, times from the clock's source,
 register means).
 
 =========  ============  ==================  ============  ==================  ============  ==================
 Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)  Pin, ss (ns)  Registers, ss (ns)
            run 19        run 19              run 19        run 19              run 23        run 23
 =========  ============  ==================  ============  ==================  ============  ==================
-u_site0    3.870         5.863               1.366         2.124               3.286         5.305
+u_site0    3.870         5.863               1.366         2.124               3.281         5.302
 u_site1    3.882         5.884               1.356         2.118               3.284         5.305
-u_site2    3.815         5.811               1.344         2.103               3.254         5.277
-u_site3    3.799         5.793               1.339         2.098               3.219         5.243
+u_site2    3.815         5.811               1.344         2.103               3.262         5.285
+u_site3    3.799         5.793               1.339         2.098               3.272         5.294
 =========  ============  ==================  ============  ==================  ============  ==================
 
 In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 23 top, with one H-tree
-buffer a branch, they arrive 0.56 to 0.60 ns earlier at ss and within 67 ps (at ff 1.171 to 1.186
-ns, within 15 ps; registers 1.939 to 1.953 ns); every group holds alike at the four placements.
+buffer a branch, they arrive 0.53 to 0.60 ns earlier at ss and within 22 ps (at ff 1.172 to 1.190
+ns, within 18 ps; registers 1.940 to 1.957 ns); every group holds alike at the four placements.
 On run 22's top the pins arrived within 49 ps at ss.
 
 4 Supplies
@@ -391,23 +391,23 @@ run 11 and the top of run 22) are given for comparison, with the run that measur
    * - Top setup, sign-off (ss), estimate
      - 0
      - -0.043 ns, 1 endpoint (run 22)
-     - -0.344 ns, 6 endpoints (run 23)
+     - -0.372 ns, 8 endpoints (run 23)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
      - +0.101 ns, +0.209 ns (run 22)
-     - +0.076 ns, +0.153 ns (run 23)
+     - +0.091 ns, +0.168 ns (run 23)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
      - 0.095 ns at ss, 0.037 ns at ff (run 22)
-     - 0.109 ns at ss, not met; 0.031 ns at ff (run 23)
+     - 0.067 ns at ss, 0.038 ns at ff (run 23)
    * - Insertion to any flip-flop
      - 6.0 ns
      - 5.622 ns at ss, 2.061 ns at ff (run 22)
-     - 5.686 ns at ss, 2.085 ns at ff (run 23)
+     - 5.679 ns at ss, 2.089 ns at ff (run 23)
    * - Skew across the core domain
      - 0.6 ns
      - 0.743 ns at ss, not met; 0.298 ns at ff (run 22)
-     - 0.530 ns at ss, 0.214 ns at ff (run 23)
+     - 0.494 ns at ss, 0.221 ns at ff (run 23)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
@@ -415,7 +415,7 @@ run 11 and the top of run 22) are given for comparison, with the run that measur
    * - Top port skew
      - 500 ps
      - 134 ps at tt (run 22)
-     - 167 ps at tt, 277 ps at ss (run 23)
+     - 103 ps at tt, 207 ps at ss (run 23)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
@@ -423,7 +423,7 @@ run 11 and the top of run 22) are given for comparison, with the run that measur
    * - Top clock slew (tt)
      - 150 ps
      - 128.3 ps (run 22)
-     - 131.2 ps (run 23)
+     - 130.2 ps (run 23)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
@@ -439,7 +439,7 @@ run 11 and the top of run 22) are given for comparison, with the run that measur
    * - Top DRC, LVS, antennas
      - clean
      - DRC, LVS and router clean; 49 antenna nets, not met (run 22)
-     - DRC, LVS and router clean; 56 antenna nets, not met (run 23)
+     - DRC, LVS and router clean; 43 antenna nets, not met (run 23)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
@@ -447,7 +447,7 @@ run 11 and the top of run 22) are given for comparison, with the run that measur
    * - Top utilization, placed with the sites and SRAMs
      - --
      - 60.4% (run 22)
-     - 60.4% (run 23)
+     - 60.5% (run 23)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

@@ -527,7 +527,8 @@ tap's own tree, its root aside, whose loads read over 0.40 ns of clock slew at s
 The leaf loads differ with the runs of each quarter. They are balanced with met5 stubs on the
 leaf spines at placement, and the stubs are lengthened on the extracted layout in each ECO round,
 into a lane of the leaf's track kept free of routing, until the four leaves' taps arrive together
-at ss.
+at ss: at the taps' inputs in the first six rounds, and at their outputs, where the tap spread is
+measured, in the last.
 
 The site's own tree is built by the tree builder from the clock pin at the middle of its north
 edge. Its first two buffers stand beside the pin, its leaves drive up to 40 sinks, and the 16
@@ -559,9 +560,10 @@ at ss on the flow's extraction, against 3.22 to 3.27 ns in run 20. On run 22's s
 extraction the taps spread by 0.095 ns at ss and 0.037 ns at ff, the latest flip-flop (the
 pattern buffer's bank 0 write pipeline) is clocked at 5.622 ns at ss (2.061 ns at ff), and the
 core skew is 0.743 ns at ss, over the plan's 0.6 ns, and 0.298 ns at ff. On run 23's, with the
-padding set again in each round and slow tap tree buffers split, the core skew is 0.530 ns at ss
-and 0.214 ns at ff and the latest flip-flop is clocked at 5.686 ns at ss, but the thirteen taps
-spread by 0.109 ns at ss, over the 0.100 ns limit (0.031 ns at ff). In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
+padding set again in each round, slow tap tree buffers split and the leaves trimmed at the taps'
+outputs in the last round, the thirteen taps spread by 0.067 ns at ss and 0.038 ns at ff, the
+latest flip-flop is clocked at 5.679 ns at ss (2.089 ns at ff), and the core skew is 0.494 ns at
+ss and 0.221 ns at ff. In run 19 (0.120 ns of spread, 6.374 ns of insertion, 0.771 ns of skew at ss) the latest
 registers were the timing-set table's, behind its gates, and the earliest
 ``site_reset_n_reg``. In run 19 the gate clones of the receiver stood up to 147 um from their
 registers and raised the clock slew at tt to 250 ps; in run 20, with the clones beside their

@@ -7,16 +7,16 @@ Run 23: the top rebuilt on the registered decrement, padding set each round
 ===========================================================================
 
 Run 23 rebuilds the top from synthesis on the run 19 site after one RTL change (section 23.1),
-with four changes to its ECO rounds (section 23.2), and takes it through the Makefile's six
-rounds to sign-off (sections 23.3 and 23.4). The build ran at 8 threads in a build folder and
+with four changes to its ECO rounds (section 23.2), and takes it through six ECO rounds and, after
+their sign-off, a fourth closing round (sections 23.3 to 23.5). The build ran at 8 threads in a build folder and
 a checkout of its own, with every site file kept by ``make -o``; the tree, global route and
 detailed route were kept by ``make -o`` across the round changes below, since none of those
 changes is read before the first round (the tree stage's database was written again from the
 refactored site-insertion reader and compared equal byte for byte). Its outputs were copied into
 the project's build folder for the sign-off runs and the project's own checks.
 
-Round 1 ran on commit 829a229's flow, round 2 on f1b436e's, round 3 on a411e87's and rounds 4 to
-6 on 36cd35f's. The later commits change only what the earlier rounds do not run (the padding
+Round 1 ran on commit 829a229's flow, round 2 on f1b436e's, round 3 on a411e87's, rounds 4 to
+6 on 36cd35f's and round 7 on 7310cc6's. The later commits change only what the earlier rounds do not run (the padding
 trim from the second round on, the closing rounds' diode margin and buffer split), so that the
 flow of commit 36cd35f gives the same rounds.
 
@@ -78,8 +78,8 @@ flow of commit 829a229) are not part of the build:
   from 85 to 18, but the router stopped at 1,188 markers (1,066 shorts) after 20 rounds and 378
   s without falling below them. Not kept.
 
-A seventh round on run 23's sixth (repair sequence with buffer removal first) left 6 router
-markers, setup -0.365 ns and 43 antenna nets on the flow's extraction, and was not kept.
+A seventh round on run 23's sixth with buffer removal first in its repair sequence left 6
+router markers, setup -0.365 ns and 43 antenna nets on the flow's extraction, and was not kept.
 
 23.3 The rounds
 ===============
@@ -102,7 +102,7 @@ Router markers at the end                      0         2         0         13 
 Antenna nets after the detailed route          253       109       98        67        58        58
 =============================================  ========  ========  ========  ========  ========  ========
 
-The final database, written from round 6 with fillers, read setup -0.344 ns and hold +0.076 ns
+The database written from round 6 with fillers, read setup -0.344 ns and hold +0.076 ns
 on the flow's extraction and 56 antenna nets. In each round the setup repair read the worst
 path met or nearly so on its input (round 5: -0.367 to -0.017 ns with 6 cells resized and 12
 pin swaps), and the route gave it back. On round 6's final database the same repair, run alone,
@@ -111,7 +111,28 @@ skipped it resized 2 cells and left the path at -0.344 ns. A swapped pin keeps t
 parasitics, on which the swaps' gain was read; the repair's figures on the input are so not what
 the route gives.
 
-23.4 Sign-off
+23.4 A fourth closing round
+===========================
+
+After the first sign-off runs (section 23.5), a fourth closing round was added (``8_eco7``,
+commit 7310cc6) with two settings of its own, so that rounds 1 to 6 run as before:
+``ECO_TRIM_OUTPUTS`` balances the leaves at the taps' outputs, where the tap spread is measured,
+and ``ECO_SKIP_PIN_SWAP`` repairs setup without pin swaps. A trial of it (10 threads, on the
+final database's extraction) read on its own flat extraction tap spread 0.067 ns at ss, core
+skew 0.494 ns, 43 antenna nets, 0 router markers and setup -0.372 ns. The round was then run by
+``make top`` in the run's build folder at 14 threads on round 6's database and extraction, with
+rounds 1 to 6 kept by ``make -o``:
+
+- The leaves read 3.202 to 3.272 ns at the taps' outputs; three stubs grew by 13, 90 and 177 um.
+- Padding: 1 cell added, 2 removed (window 5.164 to 5.664 ns); no gate or tap buffer was split.
+- Setup repair without pin swaps: 3 cells resized, the worst path left at -0.344 ns.
+- 230 diodes on the old wires, 104 nets changed, 10 hold buffers; the route ended with 0 router
+  markers and 43 antenna nets.
+- The final database read setup -0.372 ns and hold +0.091 ns on the flow's extraction.
+
+The sign-off and the project's own checks of section 23.6 read this database.
+
+23.5 Sign-off
 =============
 
 ``signoff run signoff/mstg_top.toml -j 14 --record`` on the sixth round's final GDS ended::
@@ -127,81 +148,82 @@ signoff/mstg_site.toml --record``): its gate-level bench, which keeps the top in
 initial values, stopped in every test with seed 3 on ``a_issued_less_one``, since before the
 first reset the two registers held any values. The assertion is now checked in the cycle after
 each load (commit 1d19e0e; the top's synthesized netlist is the same byte for byte), and the
-site's sign-off then ended SIGNOFF PASS with 28 checks passed. The recorded top run followed.
+site's sign-off then ended SIGNOFF PASS with 28 checks passed. The recorded top run followed, and
+after the fourth closing round (section 23.4) the top was signed off again with ``--record`` on
+its final GDS (14 cores)::
 
-=================================  ======================================  ======================
-Check                              Run 23                                  Run 22
-=================================  ======================================  ======================
-slack: setup at ss (func)          -0.344 ns, 6 endpoints, -0.939 ns in    -0.043 ns, 1 endpoint
-                                   all (the fail log's drop counter)       (issued record to the
-                                                                           log's write data)
-slack: hold at ff, tt              +0.076 ns, +0.153 ns                    +0.101 ns, +0.209 ns
-electrical                         passed                                  2 slew pins, 1
-                                                                           capacitance pin (a
-                                                                           scan path into
-                                                                           u_site2)
-antenna nets                       56                                      49
-routing, drc, lvs, parasitics      passed                                  passed
-clocks: port skew, clock slew      167 ps, 131.2 ps at tt (passed)         134 ps, 128.3 ps
-ir drop                            1.20% (limit 2.0%)                      1.20%
-power at tt (workload)             194.6 mW                                193.7 mW
-cell area, utilization             374,834 um2, 60.4%                      369,667 um2, 60.4%
-wire                               3.62 m                                  3.52 m
-=================================  ======================================  ======================
+    SIGNOFF OPEN mstg_top (not signed off): 28 passed; open: antenna, slack;
+    not applicable: frozen, rebuilt, faults, record
 
-The worst path launches at ``log_level[2]`` (5.535 ns of clock, late) and is captured at
-``log_dropped[28]`` (4.903 ns, early), on clock paths that part at the H-tree's root. It runs
-through the log's full compare and the drop counter's carry chain, and-4 cells with five gain
-buffers between them, 20 levels. The next paths are the rest of that counter and the fail
-counters (``fail_count[29]``, -0.001 ns on the flow's extraction).
+=================================  ====================  ====================  ======================
+Check                              Round 7 (recorded)    Round 6               Run 22
+=================================  ====================  ====================  ======================
+slack: setup at ss (func)          -0.372 ns, 8          -0.344 ns, 6          -0.043 ns, 1 endpoint
+                                   endpoints, -1.352 ns  endpoints, -0.939 ns  (issued record to the
+                                   in all                in all                log's write data)
+slack: hold at ff, tt              +0.091, +0.168 ns     +0.076, +0.153 ns     +0.101, +0.209 ns
+electrical                         passed                passed                2 slew pins, 1
+                                                                               capacitance pin
+antenna nets                       43                    56                    49
+routing, drc, lvs, parasitics      passed                passed                passed
+clocks: port skew, clock slew      103 ps, 130.2 ps      167 ps, 131.2 ps      134 ps, 128.3 ps
+ir drop                            1.20%                 1.20%                 1.20%
+power at tt (workload)             194.6 mW              194.6 mW              193.7 mW
+cell area, utilization             375,595 um2, 60.5%    374,834 um2, 60.4%    369,667 um2, 60.4%
+wire                               3.62 m                3.62 m                3.52 m
+=================================  ====================  ====================  ======================
 
-23.5 The project's own checks
+Port skew and clock slew are at tt. The worst path launches at ``log_level[2]`` (5.535 ns of
+clock on round 6, late) and is captured at ``log_dropped[28]`` (4.903 ns, early), on clock paths
+that part at the H-tree's root. It runs through the log's full compare and the drop counter's
+carry chain, and-4 cells with five gain buffers between them, 20 levels. The next paths are the
+rest of that counter and the fail counters.
+
+23.6 The project's own checks
 =============================
 
 The checks ran with ``make -o`` on every database and view of both levels but the top's final
 files, on the recorded sign-off's extraction (``make targets`` reads its parasitics folder), in
-two groups at 3 threads each.
+two groups at 2 to 3 threads each: first on round 6's final, then on round 7's.
 
-- ``make targets`` failed on two items. Flat setup at ss: -0.344 ns, the endpoints of
-  ``mstg_top:slack``; flat hold +0.076 ns at ff and every boundary group met (worst +0.297 ns,
-  u_site2 site to top, at ff). Tap spread at ss: 0.109 ns over 13 taps against 0.100 ns, from
-  ``clk_tap_3_south`` (3.177 ns) to ``u_site0``'s first cell behind its pin (3.286 ns); the four
-  leaves' taps read 3.177 to 3.253 ns and the sites' 3.219 to 3.286 ns, while the last round had
-  balanced the leaves at their tap buffers' inputs within 0.014 ns on the flow's extraction. It
-  passed core skew (0.530 ns at ss over 25,910 flops, from ``access_offset[2]`` to the pattern
-  buffer's bank 0 write pipeline; 0.214 ns at ff; run 22: 0.743 and 0.298 ns), insertion (5.686
-  ns at ss, 2.085 ns at ff), tap spread at ff (0.031 ns), hold buffers (0.43% of the assembled
-  cell area) and both utilizations (site 52.7%, top 60.4%).
-- ``make targets-bad`` rejected the late site clock and the extra hold buffers.
+- ``make targets`` on round 7's final failed on one item, flat setup at ss: -0.372 ns, the
+  endpoints of ``mstg_top:slack``. Flat hold +0.091 ns at ff and every boundary group met (worst
+  +0.298 ns, u_site2 site to top, at ff). It passed tap spread (0.067 ns at ss, 0.038 ns at ff,
+  13 taps), core skew (0.494 ns at ss over 25,910 flops; 0.221 ns at ff), insertion (5.679 ns at
+  ss, 2.089 ns at ff), hold buffers (0.44% of the assembled cell area) and both utilizations
+  (site 52.7%, top 60.5%). On round 6's final it had also failed tap spread at ss (0.109 ns, from
+  ``clk_tap_3_south`` at 3.177 ns to ``u_site0``'s first cell behind its pin at 3.286 ns, the
+  leaves having been balanced at the taps' inputs within 0.014 ns), with core skew 0.530 ns
+  (run 22: 0.743 ns) and insertion 5.686 ns.
+- ``make targets-bad`` (round 6) rejected the late site clock and the extra hold buffers.
 - ``make site-budgets`` passed every port group at the four placements in both modes at ss and ff
-  (160 checks), and ``make site-budgets-bad`` caught the slowed pin of ``u_site2``.
-- ``make check-htree`` held all 11 H-tree nets to met4 and met5 (the trunk 1,513 um on met5), and
-  ``make check-htree-bad`` rejected the trunk on met3.
-- ``make scan-sim`` flushed all 21 chains (1,590 core_clk and 346 reg_clk cycles), and ``make
-  scan-sim-bad`` failed on chain 2 alone.
+  (160 checks) on both finals, and ``make site-budgets-bad`` (round 6) caught the slowed pin of
+  ``u_site2``.
+- ``make check-htree`` held all 11 H-tree nets to met4 and met5 on both finals, and ``make
+  check-htree-bad`` (round 6) rejected the trunk on met3.
+- ``make scan-sim`` flushed all 21 chains (1,590 core_clk and 346 reg_clk cycles) on both finals,
+  and ``make scan-sim-bad`` (round 6) failed on chain 2 alone.
 - ``make xcheck`` passed the four-state reset check at both levels, and ``make access-bad``
-  stopped on ``a_access_stable_at_execute``.
-- ``make handoff`` built the views from the site's run 19 and the top's run 23 databases, ``make
-  check-handoff`` passed 38 checks on the 9 views, and ``make check-handoff-bad`` rejected the
-  damaged abstract and parasitics.
+  stopped on ``a_access_stable_at_execute`` (synthesized netlists, run once).
+- ``make handoff`` built the views from the site's run 19 and the top's round 7 databases, and
+  ``make check-handoff`` passed 38 checks on the 9 views; ``make check-handoff-bad`` (round 6)
+  rejected the damaged abstract and parasitics.
 
-23.6 Left open
+23.7 Left open
 ==============
 
-- Setup at ss: -0.344 ns on 6 endpoints, the fail log's drop counter (20 levels: the full compare
+- Setup at ss: -0.372 ns on 8 endpoints, the fail log's drop counter (20 levels: the full compare
   of the log's level, then a 32-bit carry chain of and-4 cells with five gain buffers). The ECO
   repair cannot move it without pin swaps, and its swaps were judged on the old route's
   parasitics. The counter wants its increment apart from the compare (the drop registered, so
   that the carry chain starts at a register), an RTL change and a new build; the fail counters
   (``fail_count``) have the same shape one level shorter.
-- The setup repair of the ECO rounds should skip pin swaps, or have the swapped nets estimated
-  again: in this version, estimating on placement and reading the extraction back stopped the
-  repair on an inconsistent parasitics state (EST-0104).
-- 56 antenna nets. Diodes beside their pins took the first rounds' counts far below run 21's (253
-  and 109 after rounds 1 and 2, against 778 and 261) but the closing rounds still left 58; diodes
-  after the last route do not converge in the router (section 23.2).
-- Tap spread 0.109 ns at ss: the leaf stubs are trimmed on the tap buffers' inputs; the trim wants
-  the taps' outputs and the sites' first cells behind their pins.
+- Only the fourth closing round repairs setup without pin swaps and trims the leaves at the taps'
+  outputs; a rebuild should run every round so (estimating the swapped nets again instead stopped
+  the repair on an inconsistent parasitics state, EST-0104, in this version).
+- 43 antenna nets. Diodes beside their pins took the first rounds' counts far below run 21's (253
+  and 109 after rounds 1 and 2, against 778 and 261) but the closing rounds still left 58 and 43;
+  diodes after the last route do not converge in the router (section 23.2).
 - A log macro output read 1 fF over its capacitance limit after round 3 and in the trial round;
   the final is clean, but nothing holds such a pin below its limit before the route.
 - Release 1.0 waits for SIGNOFF PASS at the top.

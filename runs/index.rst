@@ -39,7 +39,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 20    mstg_top log fence, band   signed off    -0.978      -6.3        +0.080     264          10     397,704 placed
 21    mstg_top reset tree, ECOs  signed off    -0.245      -0.3        +0.101     0            22     364,714 placed
 22    mstg_top closing rounds    signed off    -0.043      -0.04       +0.101     0            0      369,667 placed
-23    mstg_top rebuilt, padding  signed off    -0.344      -0.94       +0.076     0            0      374,834 placed
+23    mstg_top rebuilt, padding  signed off    -0.372      -1.35       +0.091     0            0      375,595 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -77,6 +77,6 @@ round again, and three closing rounds'), SIGNOFF OPEN with 27 checks passed (rou
 and parasitics clean), with run 21's global-route overflow.
 Run 23's row is the sign-off command's on the top rebuilt from synthesis on the registered
 decrement of the fail merge, with the padding below the taps set again in each ECO round, slew
-repaired on the new guides, diodes placed beside their pins and the closing rounds splitting slow
-tap tree buffers (record 'Run 23: the top rebuilt on the registered decrement, padding set each
+repaired on the new guides, diodes placed beside their pins, the closing rounds splitting slow
+tap tree buffers and a fourth closing round trimming the leaves at the taps' outputs (record 'Run 23: the top rebuilt on the registered decrement, padding set each
 round'), SIGNOFF OPEN with 28 checks passed (electrical clean since this run), with no overflow after the global route's 50 congestion rounds.

@@ -21,11 +21,12 @@ The site is signed off: rebuilt from synthesis on the port budgets set from flat
 placement utilization (run 19, commit defec95's flow; run again on the same layout in run 23 after
 the top's RTL change, SIGNOFF PASS with 28 checks). The design as a whole is not signed off: the
 top's `signoff run` of run 23 (the top rebuilt from synthesis on the fail merge's registered
-decrement, commit 36cd35f's flow) ends SIGNOFF OPEN with 28 checks passed. Routing, DRC, LVS, parasitics and electrical
-pass; antenna (56 nets) and slack (setup -0.344 ns on 6 endpoints, the fail log's drop counter)
-are open in signoff/pending. The project's own checks miss flat setup (the same endpoints) and tap
-spread (0.109 ns at ss against 0.100 ns); core skew (0.530 ns at ss, against run 22's 0.743 ns),
-insertion, site budgets, H-tree layers, scan shift and the hand-off read-back pass.
+decrement, with a fourth closing round; commit 7310cc6's flow) ends SIGNOFF OPEN with 28 checks
+passed. Routing, DRC, LVS, parasitics and electrical pass; antenna (43 nets) and slack (setup
+-0.372 ns on 8 endpoints, the fail log's drop counter) are open in signoff/pending. The project's
+own checks miss flat setup (the same endpoints); tap spread (0.067 ns at ss), core skew (0.494 ns
+at ss, against run 22's 0.743 ns), insertion, site budgets, H-tree layers, scan shift and the
+hand-off read-back pass.
 
 ## Targets and measured results
 
@@ -47,35 +48,33 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.43% of the assembled area | 23 |
-| Top setup, sign-off (ss) | 0 | -0.344 ns, 6 endpoints (the fail log's drop counter); recovery met; not met | 23 |
-| Top hold, sign-off (ff, tt) | 0 | +0.076 ns, +0.153 ns | 23 |
-| Top port skew, clock slew (sign-off, tt) | 500 ps, 150 ps | 167 ps, 131.2 ps | 23 |
+| Hold buffers | 8% of cell area (both levels) | 0.44% of the assembled area | 23 |
+| Top setup, sign-off (ss) | 0 | -0.372 ns, 8 endpoints (the fail log's drop counter); recovery met; not met | 23 |
+| Top hold, sign-off (ff, tt) | 0 | +0.091 ns, +0.168 ns | 23 |
+| Top port skew, clock slew (sign-off, tt) | 500 ps, 150 ps | 103 ps, 130.2 ps | 23 |
 | Top IR drop | 2.0% | 1.20% | 23 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.297 ns worst boundary group (u_site2, site to top) | 23 |
-| Flat timing, whole design | met | setup -0.344 ns at ss (not met), hold +0.076 ns at ff | 23 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.109 ns at ss (not met), 0.031 ns at ff (13 taps) | 23 |
-| Insertion to any flop | 6.0 ns | 5.686 ns at ss, 2.085 ns at ff | 23 |
-| Skew across the core domain | 0.6 ns | 0.530 ns at ss, 0.214 ns at ff | 23 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.298 ns worst boundary group (u_site2, site to top) | 23 |
+| Flat timing, whole design | met | setup -0.372 ns at ss (not met), hold +0.091 ns at ff | 23 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.067 ns at ss, 0.038 ns at ff (13 taps) | 23 |
+| Insertion to any flop | 6.0 ns | 5.679 ns at ss, 2.089 ns at ff | 23 |
+| Skew across the core domain | 0.6 ns | 0.494 ns at ss, 0.221 ns at ff | 23 |
 | H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 23 |
 | Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 23 |
-| Top DRC, LVS, antennas | clean | DRC, LVS and router clean; 56 antenna nets, not met | 23 |
+| Top DRC, LVS, antennas | clean | DRC, LVS and router clean; 43 antenna nets, not met | 23 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top misses setup by 0.344 ns at ss on 6 endpoints: the fail log's drop counter, whose carry
+- The top misses setup by 0.372 ns at ss on 8 endpoints: the fail log's drop counter, whose carry
   chain follows the log's full compare (20 levels). The ECO rounds' setup repair read it met before
   each route only through pin swaps, which it judged on the old route's parasitics; the counter
-  needs its increment registered apart from the compare. The register read-back paths, which the
-  access FSM gives two cycles, carry a multicycle of two, held by two assertions in the register
-  file that `make access-bad` shows failing.
-- 56 antenna nets: the diodes go in before each whole route, which makes new violators; diodes
+  needs its increment apart from the compare. The register read-back paths, which the access FSM
+  gives two cycles, carry a multicycle of two, held by two assertions in the register file that
+  `make access-bad` shows failing.
+- 43 antenna nets: the diodes go in before each whole route, which makes new violators; diodes
   after the last route with only their nets routed again left the router over 1,000 markers.
-- Tap spread is 0.109 ns at ss against 0.100 ns: the ECO rounds balance the leaves at their tap
-  buffers' inputs, not at the taps' outputs.
 
 ## RTL freeze
 
@@ -95,7 +94,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 169,636 um2 (run 23) | 374,834 um2, 60.4% of the core with blocks and SRAMs (run 23) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 169,636 um2 (run 23) | 375,595 um2, 60.5% of the core with blocks and SRAMs (run 23) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
