@@ -86,12 +86,10 @@ module mstg_fail_log (
       write_pointer <= 8'd0;
       read_pointer  <= 8'd0;
       level         <= 9'd0;
-      dropped       <= 32'd0;
     end else if (clear) begin
       write_pointer <= 8'd0;
       read_pointer  <= 8'd0;
       level         <= 9'd0;
-      dropped       <= 32'd0;
     end else begin
       if (write_now) begin
         write_pointer <= write_pointer + 8'd1;
@@ -101,11 +99,16 @@ module mstg_fail_log (
         read_pointer <= read_pointer + 8'd1;
         level        <= level - 9'd1;
       end
-      if (drop_now) begin
-        dropped <= dropped + 32'd1;
-      end
     end
   end
+
+  mstg_counter u_dropped (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .clear  (clear),
+    .enable (drop_now),
+    .count  (dropped)
+  );
 
   // --------------------------------------------------------------------------
   // Read reply

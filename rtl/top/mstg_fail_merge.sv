@@ -89,24 +89,26 @@ module mstg_fail_merge (
   for (genvar site = 0; site < 4; site++) begin : g_count
     assign limit_reached[site] = limit_active && fail_count[site] >= {16'd0, limit_threshold};
 
+    mstg_counter u_count (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (clear_counts),
+      .enable (counted[site]),
+      .count  (fail_count[site])
+    );
+
+    mstg_counter u_dropped (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .clear  (clear_counts),
+      .enable (counted[site] && fifo_full[site]),
+      .count  (fail_dropped[site])
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fail_count[site]      <= 32'd0;
-        fail_dropped[site]    <= 32'd0;
         fail_limit_mask[site] <= 1'b0;
       end else begin
-        if (clear_counts) begin
-          fail_count[site] <= 32'd0;
-        end else if (counted[site]) begin
-          fail_count[site] <= fail_count[site] + 32'd1;
-        end
-
-        if (clear_counts) begin
-          fail_dropped[site] <= 32'd0;
-        end else if (counted[site] && fifo_full[site]) begin
-          fail_dropped[site] <= fail_dropped[site] + 32'd1;
-        end
-
         if (ctl_start) begin
           fail_limit_mask[site] <= 1'b0;
         end else if (counted[site] && limit_reached[site]) begin
