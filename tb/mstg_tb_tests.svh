@@ -577,7 +577,49 @@
     end
   endfunction
 
+  // One site fails on each vector, in turn, so that the merge takes every record
+  function void add_rotating_fails(int per_site);
+    add_plain(2);
+    for (int n = 0; n < SITES * per_site; n++)
+      plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0), 4'b0001 << (n % SITES), random_channels());
+    add_plain(2);
+    void'(add_halt());
+  endfunction
+
+  // A lone fail at site 3 leaves the round robin at site 3 before every site fails at once
+  function void add_fail_burst(int vectors, int repeat_count = 0);
+    add_plain(2);
+    plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0), 4'b1000, 16'h0001);
+    add_plain(12);
+    for (int n = 0; n < vectors; n++)
+      plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0, OP_NOP, repeat_count), 4'hF, random_channels());
+    add_plain(4);
+    void'(add_halt());
+  endfunction
+
+  // The log is left unread, so the merge model gives the site drops and log losses exactly.
+  task play_counted(string name, output int unsigned dropped [SITES], input int limit = 60_000);
+    logic [63:0] taken [$];
+    int          logged;
+    step(name);
+    link_wait_idle(8, 20_000, 1);
+    clear_statistics();
+    control(CONTROL_START);
+    wait_playback(limit);
+    merge_fail_records(stream.fail_events, 3, taken, dropped);
+    logged = taken.size() > LOG_RECORDS ? LOG_RECORDS : taken.size();
+    reg_expect(REG_ISSUED, stream.issued, "ISSUED", "specification 5.2");
+    reg_expect(REG_LOG_LEVEL, logged, "LOG_LEVEL", "specification 5.6");
+    reg_expect(REG_LOG_DROPPED, taken.size() - logged, "LOG_DROPPED", "specification 5.6");
+    for (int s = 0; s < SITES; s++) begin
+      reg_expect(REG_FAIL_COUNT + 16'(s), stream.fail_count[s], $sformatf("FAIL_COUNT site %0d", s), "specification 5.6");
+      reg_expect(REG_DROPPED + 16'(s), dropped[s], $sformatf("DROPPED site %0d", s), "specification 5.6");
+    end
+    control(CONTROL_CLEAR_LOG);
+  endtask
+
   task test_compare();
+    int unsigned dropped [SITES];
     int first;
     step("setup");
     program_default_sets();
@@ -660,6 +702,36 @@
     end
     control(CONTROL_CLEAR_LOG);
     reg_expect(REG_LOG_LEVEL, 0, "LOG_LEVEL after CLEAR_LOG", "interface specification 5.2");
+
+    step("fail counts past 512");
+    add_rotating_fails(256);
+    play_counted("256 fails at each site", dropped);
+    add_rotating_fails(384);
+    play_counted("640 fails at each site", dropped);
+    for (int s = 0; s < SITES; s++)
+      if (stream.fail_count[s] != 640)
+        fail($sformatf("bench: site %0d counted %0d fails, 640 planned", s, stream.fail_count[s]));
+
+    // Both counters hold values when CLEAR_COUNTS is written, so that state the clear
+    // leaves behind shows in the counts after it.
+    step("drops after clear counts");
+    add_fail_burst(40);
+    play_counted("drops before CLEAR_COUNTS", dropped);
+    control(CONTROL_CLEAR_COUNTS);
+    for (int s = 0; s < SITES; s++) begin
+      reg_expect(REG_FAIL_COUNT + 16'(s), 0, $sformatf("FAIL_COUNT site %0d after CLEAR_COUNTS", s), "interface specification 5.2");
+      reg_expect(REG_DROPPED + 16'(s), 0, $sformatf("DROPPED site %0d after CLEAR_COUNTS", s), "interface specification 5.2");
+    end
+
+    // Each burst vector is issued 256 times, so that every site drops more than 65,536
+    // records after the clear and DROPPED carries into its third byte.
+    add_fail_burst(352, 255);
+    play_counted("drops after CLEAR_COUNTS", dropped, 120_000);
+    for (int s = 0; s < SITES; s++)
+      if (dropped[s] <= 65_536)
+        fail($sformatf("bench: only %0d records dropped at site %0d", dropped[s], s));
+    note($sformatf("%0d fails at each site, %0d %0d %0d %0d dropped at the FIFOs", stream.fail_count[0], dropped[0],
+                   dropped[1], dropped[2], dropped[3]));
   endtask
 
   // ==========================================================================
