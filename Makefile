@@ -107,7 +107,8 @@ TECH_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_
 # ============================================================================
 
 # $(1): level variable (SITE or TOP), $(2): level name, $(3): further inputs,
-# $(4): the routed stage that the final database is written from
+# $(4): the routed stage that the final database is written from, $(5): further
+# settings of the ECO rounds
 define route_stages
 $$($(1))/6_cts.key: FORCE $$($(1))/5_placed.odb flow/cts.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
@@ -133,10 +134,10 @@ $$($(1))/8_route_%.spef: $$($(1))/8_route.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_route_extract_$$*.log
 
 $$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
-	@$$(KEY) $$@ -- $$^
+	@$$(KEY) $$@ $(5) -- $$^
 
 $$($(1))/8_eco.odb: $$($(1))/8_eco.key
-	LEVEL=$(2) ECO_INPUT=8_route ECO_OUTPUT=8_eco $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco.log
+	LEVEL=$(2) ECO_INPUT=8_route ECO_OUTPUT=8_eco $(5) $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco.log
 
 # A second round on the first round's routed database, for the paths that
 # its reroute and antenna repair moved.
@@ -144,10 +145,10 @@ $$($(1))/8_eco_%.spef: $$($(1))/8_eco.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco_extract_$$*.log
 
 $$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
-	@$$(KEY) $$@ -- $$^
+	@$$(KEY) $$@ $(5) -- $$^
 
 $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
-	LEVEL=$(2) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco2.log
+	LEVEL=$(2) ECO_INPUT=8_eco ECO_OUTPUT=8_eco2 $(5) $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco2.log
 
 # A third round where a level's second one leaves repairs undone: the site's
 # second left 13 slew and 4 capacitance pins over, and the top's second,
@@ -157,10 +158,10 @@ $$($(1))/8_eco2_%.spef: $$($(1))/8_eco2.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco2_extract_$$*.log
 
 $$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
-	@$$(KEY) $$@ -- $$^
+	@$$(KEY) $$@ $(5) -- $$^
 
 $$($(1))/8_eco3.odb: $$($(1))/8_eco3.key
-	LEVEL=$(2) ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco3 $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco3.log
+	LEVEL=$(2) ECO_INPUT=8_eco2 ECO_OUTPUT=8_eco3 $(5) $$(OPENROAD) flow/eco.tcl > $$($(1))/8_eco3.log
 
 $$($(1))/final.odb: $$($(1))/$(4).odb flow/final.tcl
 	LEVEL=$(2) ROUTED=$(4) $$(OPENROAD) flow/final.tcl > $$($(1))/final.log
@@ -300,14 +301,19 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 # the seventh 0 markers, 43 antenna nets and setup at -0.372 ns.
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl \
                     flow/site_insertion.tcl flow/pad_trim.tcl
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7))
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco3,8_eco4))
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco4,8_eco5))
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco5,8_eco6))
-# A fourth closing round balances the leaves at the taps' outputs and repairs
-# setup without pin swaps (ECO_TRIM_OUTPUTS, ECO_SKIP_PIN_SWAP), which the
-# earlier rounds, as run 23 built them, do not.
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6,8_eco7,ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1))
+# Every round balances the leaves at the taps' outputs and repairs setup
+# without pin swaps (ECO_TRIM_OUTPUTS, ECO_SKIP_PIN_SWAP), as run 23's fourth
+# closing round did first: there tap spread at ss fell from 0.109 to 0.067 ns,
+# and a swapped pin is judged on the old route's parasitics, so that the
+# swaps' gains were given back by each route.
+TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7,$(TOP_ECO_SETTINGS)))
+# The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
+# the delay cells that an earlier round's hold repair put there (run 24).
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco4,8_eco5,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco5,8_eco6,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6,8_eco7,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

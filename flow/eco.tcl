@@ -156,7 +156,15 @@ set setup_options {}
 if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP)} {
   lappend setup_options -skip_pin_swap
 }
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$setup_options
+# A round with ECO_UNBUFFER may also remove buffers from failing paths: in run
+# 24 the second round's hold repair, run after the clock edits on estimated
+# clock wires, left two delay cells (2.4 ns at ss) on a timing-set read path
+# whose hold then read +0.66 ns at ff, and sizing alone left it at -0.26 ns.
+set setup_sequence "sizeup,swap,buffer"
+if {[info exists ::env(ECO_UNBUFFER)] && $::env(ECO_UNBUFFER)} {
+  set setup_sequence "unbuffer,$setup_sequence"
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_sequence {*}$setup_options
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
 legalize_changed $cells
 if {[llength $marked]} {
@@ -246,6 +254,14 @@ if {$route_all} {
   legalize_changed $before
   global_route -end_incremental -allow_congestion
   require_guides
+  # A round with ECO_JUMPER_MARGIN also takes jumpers to a higher layer on the
+  # guides of nets over the antenna ratio with that margin (%), since each
+  # whole route leaves new nets over it: of run 23's 43 after its last round,
+  # 9 had been over after the round before.
+  if {[info exists ::env(ECO_JUMPER_MARGIN)]} {
+    repair_antennas -jumper_only -iterations 1 -ratio_margin $::env(ECO_JUMPER_MARGIN) -allow_congestion
+    require_guides
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
