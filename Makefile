@@ -613,12 +613,14 @@ check-htree-bad:
 
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks on the layouts that it extracted. Every step runs, and the target
-# fails at the end if any of them failed.
+# fails at the end if any of them failed. SIGNOFF_ARGS goes to both sign-off
+# runs (--record for a recorded run).
 signoff: site top
 	@status=0; \
-	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site || status=1; \
-	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top || status=1; \
-	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad targets targets-bad check-htree check-htree-bad; do \
+	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top $(SIGNOFF_ARGS) || status=1; \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad targets targets-bad site-budgets site-budgets-bad \
+	              check-htree check-htree-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
