@@ -303,7 +303,11 @@ proc repeat_slow_macro_pins {buffer_cell reach report_file} {
       utl::error FLW 165 "violating pin $inst_name/$pin_name not found in the database"
     }
     if {![[$inst getMaster] isBlock]} continue
+    # A block's output pin over the limit is left to the slew repair: taken
+    # as a sink, the site's cfg_rdata[2] output of run 24 got a repeater
+    # driving its own net, and the net that it had driven none.
     set sink [$inst findITerm $pin_name]
+    if {![$sink isInputSignal]} continue
     set net [$sink getNet]
     set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
     if {[llength $drivers] != 1} continue
