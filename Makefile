@@ -295,10 +295,10 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 
 # The top's final database is written from its seventh ECO round, the last
 # of four closing rounds. With the guides kept from round to round (run 21)
-# each round routes the top as its first detailed route did. In run 23 the
-# six rounds left 0, 2, 0, 13, 0 and 0 router markers and 253, 109, 98, 67,
-# 58 and 58 antenna nets, and setup at -0.344 ns on the flow's extraction;
-# the seventh 0 markers, 43 antenna nets and setup at -0.372 ns.
+# each round routes the top as its first detailed route did. In run 24 the
+# seven rounds left 1, 0, 0, 0, 1, 0 and 0 router markers and 261, 125, 101,
+# 68, 51, 46 and 30 antenna nets, and setup at +0.046 ns and hold at +0.011
+# ns on the flow's extraction of the final.
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl \
                     flow/site_insertion.tcl flow/pad_trim.tcl
 # Every round balances the leaves at the taps' outputs and repairs setup

@@ -244,13 +244,13 @@ Chain  Flip-flops   Input           Output
 The chains hold all 5,334 flip-flops of the site, and its 16 clock gates take their test enable
 from ``scan_en``. The top wires the site chains to its own scan ports and adds four ``core_clk``
 chains and one ``reg_clk`` chain, 21 in all. Its scan ports stand on the west edge south of the
-core clock pin. The top chains are listed below (run 10).
+core clock pin. The top chains are listed below (run 24).
 
 ========  ==========  =============  ==================================================
 Chains    Clock       Flip-flops     Content
 ========  ==========  =============  ==================================================
 0 to 15   core_clk    1,333, 1,334   site k's chain j as chain 4k + j
-16 to 19  core_clk    1,132, 1,133   top core registers
+16 to 19  core_clk    1,150, 1,151   top core registers
 20        reg_clk     90             register port
 ========  ==========  =============  ==================================================
 
@@ -258,7 +258,7 @@ The chains shift at 25 MHz, with ``core_clk`` and ``reg_clk`` at 40.0 ns. The fu
 ``scan_en`` and ``test_mode`` at 0 by case analysis, and the shift mode holds both at 1. With
 ``test_mode`` high the reset synchronizers pass the reset pins straight through and the site
 ignores ``rst_n``. The scan shift simulation (``make scan-sim``) flushed the four site chains in
-run 09 and the 21 top chains in run 10.
+run 09 and the 21 top chains in run 10, and again on run 24's final netlists.
 
 6 Resets
 ========
@@ -368,9 +368,9 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 23 on its views, which is not (record 'Run 23: the top
-rebuilt on the registered decrement, padding set each round'). The previous builds (the site of
-run 11 and the top of run 22) are given for comparison, with the run that measured each.
+which is signed off, and the top of run 24 on its views, which is not (record 'Run 24: the top
+rebuilt on counters with registered group carries'). The previous builds (the site of run 11 and
+the top of run 23) are given for comparison, with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -390,64 +390,64 @@ run 11 and the top of run 22) are given for comparison, with the run that measur
      - +0.051 ns (run 19)
    * - Top setup, sign-off (ss), estimate
      - 0
-     - -0.043 ns, 1 endpoint (run 22)
      - -0.372 ns, 8 endpoints (run 23)
+     - +0.046 ns (run 24)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
-     - +0.101 ns, +0.209 ns (run 22)
      - +0.091 ns, +0.168 ns (run 23)
+     - +0.011 ns, +0.032 ns (run 24)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
-     - 0.095 ns at ss, 0.037 ns at ff (run 22)
      - 0.067 ns at ss, 0.038 ns at ff (run 23)
+     - 0.074 ns at ss, 0.041 ns at ff (run 24)
    * - Insertion to any flip-flop
      - 6.0 ns
-     - 5.622 ns at ss, 2.061 ns at ff (run 22)
      - 5.679 ns at ss, 2.089 ns at ff (run 23)
+     - 6.381 ns at ss, not met; 2.298 ns at ff (run 24)
    * - Skew across the core domain
      - 0.6 ns
-     - 0.743 ns at ss, not met; 0.298 ns at ff (run 22)
      - 0.494 ns at ss, 0.221 ns at ff (run 23)
+     - 1.073 ns at ss, not met; 0.400 ns at ff (run 24)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
      - 119 ps (run 19)
    * - Top port skew
      - 500 ps
-     - 134 ps at tt (run 22)
-     - 103 ps at tt, 207 ps at ss (run 23)
+     - 103 ps at tt (run 23)
+     - 83 ps at tt (run 24)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
      - 146.9 ps (run 19)
    * - Top clock slew (tt)
      - 150 ps
-     - 128.3 ps (run 22)
      - 130.2 ps (run 23)
+     - 131.5 ps (run 24)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
      - 0.012% (run 19)
    * - Top IR drop
      - 2.0%
-     - 1.20% (run 22)
      - 1.20% (run 23)
+     - 1.20% (run 24)
    * - Site DRC, LVS, antennas
      - clean
      - clean (run 11)
      - clean (run 19)
    * - Top DRC, LVS, antennas
      - clean
-     - DRC, LVS and router clean; 49 antenna nets, not met (run 22)
      - DRC, LVS and router clean; 43 antenna nets, not met (run 23)
+     - LVS clean; 1 met4 spacing marker on an H-tree leaf, 31 antenna nets; not met (run 24)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
      - 52.7% (run 19)
    * - Top utilization, placed with the sites and SRAMs
      - --
-     - 60.4% (run 22)
      - 60.5% (run 23)
+     - 60.6% (run 24)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

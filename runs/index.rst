@@ -40,6 +40,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 21    mstg_top reset tree, ECOs  signed off    -0.245      -0.3        +0.101     0            22     364,714 placed
 22    mstg_top closing rounds    signed off    -0.043      -0.04       +0.101     0            0      369,667 placed
 23    mstg_top rebuilt, padding  signed off    -0.372      -1.35       +0.091     0            0      375,595 placed
+24    mstg_top group counters    signed off    +0.046      0.000       +0.011     10           1      382,374 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -80,3 +81,9 @@ decrement of the fail merge, with the padding below the taps set again in each E
 repaired on the new guides, diodes placed beside their pins, the closing rounds splitting slow
 tap tree buffers and a fourth closing round trimming the leaves at the taps' outputs (record 'Run 23: the top rebuilt on the registered decrement, padding set each
 round'), SIGNOFF OPEN with 28 checks passed (electrical clean since this run), with no overflow after the global route's 50 congestion rounds.
+Run 24's row is the sign-off command's in the release's ``make signoff`` on the top rebuilt from
+synthesis on counters with registered group carries, with every ECO round trimming the leaves at
+the taps' outputs and repairing setup without pin swaps, its closing rounds run a second time after
+the repeater fix (record 'Run 24: the top rebuilt on counters with registered group carries'),
+SIGNOFF FAIL with 26 checks passed (electrical 1 pin, routing and DRC 1 marker on an H-tree leaf,
+31 antenna nets open), with 10 gcells over after the global route.

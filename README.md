@@ -13,20 +13,23 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 23 (record 'Run 23: the top rebuilt on
-the registered decrement, padding set each round').
+doc/images/mstg_top_final.png shows the routed top of run 24 (record 'Run 24: the top rebuilt on
+counters with registered group carries').
 
+Release 1.0 is made from this README's commit (doc/release.rst). **The design is not signed off.**
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
-placement utilization (run 19, commit defec95's flow; run again on the same layout in run 23 after
-the top's RTL change, SIGNOFF PASS with 28 checks). The design as a whole is not signed off: the
-top's `signoff run` of run 23 (the top rebuilt from synthesis on the fail merge's registered
-decrement, with a fourth closing round; commit 7310cc6's flow) ends SIGNOFF OPEN with 28 checks
-passed. Routing, DRC, LVS, parasitics and electrical pass; antenna (43 nets) and slack (setup
--0.372 ns on 8 endpoints, the fail log's drop counter) are open in signoff/pending. The project's
-own checks miss flat setup (the same endpoints); tap spread (0.067 ns at ss), core skew (0.494 ns
-at ss, against run 22's 0.743 ns), insertion, site budgets, H-tree layers, scan shift and the
-hand-off read-back pass.
+placement utilization (run 19, commit defec95's flow; run again on the same layout in run 24 after
+the top's RTL and bench changes, SIGNOFF PASS with 28 checks). The top was rebuilt from synthesis
+in run 24 on counters with registered group carries (commit 56fcfed's flow), and its `signoff
+run` in the release's `make signoff` ends SIGNOFF FAIL with 26 checks passed. Setup and hold
+now meet at every corner (+0.046 ns at ss, +0.011 ns at ff), and the structure, equivalence, LVS,
+parasitics, clocks and IR checks pass. It fails on one log macro output 0.07 fF over its
+capacitance limit (electrical) and one met4 spacing marker on a drawn H-tree leaf (routing and
+DRC), and 31 antenna nets are open; each stands in signoff/pending. The project's own checks miss
+insertion (6.381 ns at ss) and core skew (1.073 ns at ss) on one late unit below a tap; flat setup
+and hold, tap spread (0.074 ns at ss), the boundary groups, hold buffers, utilization, scan shift,
+the four-state reset check and the hand-off read-back pass.
 
 ## Targets and measured results
 
@@ -40,7 +43,7 @@ repeated by `make ci` on a clean checkout.
 | Match to post-loop vector | at most 8 cycles | 8 cycles | 03, bench `loops` |
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | CI |
 | Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 19 |
 | Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 19 |
 | Site DRC, LVS, antennas, router markers | clean | clean | 19 |
@@ -48,33 +51,37 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.44% of the assembled area | 23 |
-| Top setup, sign-off (ss) | 0 | -0.372 ns, 8 endpoints (the fail log's drop counter); recovery met; not met | 23 |
-| Top hold, sign-off (ff, tt) | 0 | +0.091 ns, +0.168 ns | 23 |
-| Top port skew, clock slew (sign-off, tt) | 500 ps, 150 ps | 103 ps, 130.2 ps | 23 |
-| Top IR drop | 2.0% | 1.20% | 23 |
+| Hold buffers | 8% of cell area (both levels) | 0.63% of the assembled area | 24 |
+| Top setup, sign-off (ss) | 0 | +0.046 ns (ctl_abort to fill_read_addr[3]); recovery met | 24 |
+| Top hold, sign-off (ff, tt) | 0 | +0.011 ns, +0.032 ns | 24 |
+| Top port skew, clock slew (sign-off, tt) | 500 ps, 150 ps | 83 ps, 131.5 ps | 24 |
+| Top IR drop | 2.0% | 1.20% | 24 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.298 ns worst boundary group (u_site2, site to top) | 23 |
-| Flat timing, whole design | met | setup -0.372 ns at ss (not met), hold +0.091 ns at ff | 23 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.067 ns at ss, 0.038 ns at ff (13 taps) | 23 |
-| Insertion to any flop | 6.0 ns | 5.679 ns at ss, 2.089 ns at ff | 23 |
-| Skew across the core domain | 0.6 ns | 0.494 ns at ss, 0.221 ns at ff | 23 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 23 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 23 |
-| Top DRC, LVS, antennas | clean | DRC, LVS and router clean; 43 antenna nets, not met | 23 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.304 ns worst boundary group (u_site2, top to site) | 24 |
+| Flat timing, whole design | met | setup +0.046 ns at ss, hold +0.011 ns at ff | 24 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.074 ns at ss, 0.041 ns at ff (13 taps) | 24 |
+| Insertion to any flop | 6.0 ns | 6.381 ns at ss (not met, one late unit), 2.298 ns at ff | 24 |
+| Skew across the core domain | 0.6 ns | 1.073 ns at ss (not met, the same unit), 0.400 ns at ff | 24 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 24 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 24 |
+| Top DRC, LVS, antennas | clean | LVS clean; 1 met4 spacing marker on an H-tree leaf (DRC and router), 31 antenna nets; not met | 24 |
+| Top electrical | no pin over its limits | one log macro output 27.63 fF against 27.56 fF at ss; not met | 24 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top misses setup by 0.372 ns at ss on 8 endpoints: the fail log's drop counter, whose carry
-  chain follows the log's full compare (20 levels). The ECO rounds' setup repair read it met before
-  each route only through pin swaps, which it judged on the old route's parasitics; the counter
-  needs its increment apart from the compare. The register read-back paths, which the access FSM
-  gives two cycles, carry a multicycle of two, held by two assertions in the register file that
-  `make access-bad` shows failing.
-- 43 antenna nets: the diodes go in before each whole route, which makes new violators; diodes
-  after the last route with only their nets routed again left the router over 1,000 markers.
+- 31 antenna nets: the diodes go in before each whole route, which makes new violators (of run
+  23's 43, 9 had been over after the round before); diodes after the last route with only their
+  nets routed again left the router over 600 markers, and jumpers on the kept guides changed
+  nothing.
+- One met4 spacing marker on the drawn H-tree leaf `clk_htree_leaf_1_net`, which the detailed
+  router does not report since the tree is drawn before it; the sign-off's routing and DRC checks
+  both fail on it.
+- One log macro output drives 0.07 fF over its capacitance limit at ss; the closing rounds repeat
+  slow macro inputs, and nothing holds a macro output below its limit before the route.
+- The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
+  held by two assertions in the register file that `make access-bad` shows failing.
 
 ## RTL freeze
 
@@ -88,13 +95,17 @@ stable for the read-back multicycle (run 14); bench, mutants and coverage passed
 fail merge registers its issued count's upper bits less one beside the count, so that no decrement
 follows the tag compare into the log's write data (run 22's one setup miss, -0.043 ns), with an
 assertion that holds the register to the count (run 23); bench, mutants and coverage passed on the
-top and the site's sign-off on its unchanged layout. The measured areas and the
+top and the site's sign-off on its unchanged layout. The fail counts, the fail FIFOs' drop counts
+and the log's drop count are kept in bytes with registered carries between them (`mstg_counter`),
+so that a count's enable passes through one byte's carry chain (run 23's setup misses, the log's
+drop count behind its full compare, 20 levels), with an assertion on each carry flag; the bench
+counts past 512 fails and 65,536 drops at each site for it (run 24). The measured areas and the
 outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 169,636 um2 (run 23) | 375,595 um2, 60.5% of the core with blocks and SRAMs (run 23) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 170,690 um2 (12,136 cells, run 24) | 382,374 um2, 60.6% of the core with blocks and SRAMs (run 24) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -111,7 +122,7 @@ with its SRAM macros in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the site through placement with its placed views, early sign-off of both levels, pin-order and floorplan checks |
 | `make site`, `make top` | each level to GDS with its final timing; the site also writes its LEF and per-corner Liberty views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the scan shift simulation, the four-state reset check and the target scripts, each with its faulty-input check |
+| `make signoff` | both levels to GDS, `signoff run` on each (`SIGNOFF_ARGS=--record` records them), then the scan shift simulation, the four-state reset check, the target scripts and the site budgets at the four placements, each with its faulty-input check |
 | `make scan-sim`, `make xcheck`, `make targets` | the project's own checks alone, and `*-bad` the same on faulty inputs |
 | `make power-sources`, `make check-power-sources` | the top's supply feed points for sign-off, written or compared |
 | `make bench-long` | the bench run past 2^20 vectors, outside CI |
@@ -141,6 +152,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's run 19 and the top's run 23 databases, and `make
-check-handoff` passes 38 checks on the 9 views; `make check-handoff-bad` rejects the damaged
-abstract and parasitics. No release is made from them, since the design is not signed off.
+`make handoff` was run on the site's run 19 and the top's run 24 databases, and `make check-handoff` passes 38
+checks on the 9 views; `make check-handoff-bad` rejects the damaged abstract and parasitics.
+Release 1.0 is made from them with the design not signed off (doc/release.rst).
