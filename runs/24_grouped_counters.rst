@@ -9,8 +9,9 @@ Run 24: the top rebuilt on counters with registered group carries
 Run 24 rebuilds the top from synthesis on the run 19 site after one RTL change (section 24.1),
 with every ECO round trimming the leaves at the taps' outputs and repairing setup without pin
 swaps, and the closing rounds also removing buffers from failing paths (section 24.2). It takes
-the top through eight ECO rounds (section 24.3) to sign-off (section 24.4). The build ran in the
-project's build folder at 8 threads, with every site file kept by ``make -o``.
+the top through seven ECO rounds, the four closing ones twice (section 24.3), to the release's
+sign-off (section 24.4). The build ran in the project's build folder, with every site file kept by
+``make -o``.
 
 Rounds 1 to 3 ran at 8 threads on the flow of commit 1f3449b less its ``ECO_UNBUFFER`` option,
 which they do not use. A first pass of the closing rounds 4 to 7 (8 threads, commit 1f3449b)
@@ -18,6 +19,10 @@ gave a final whose sign-off found its netlist broken (section 24.3); with the re
 commit 56fcfed the closing rounds were run again at 14 threads from round 3's database, and the
 final comes from that second pass. A first attempt at round 4 of the first pass stopped at its
 end, because ``flow/eco.tcl`` was edited while it ran (OpenROAD reads a script as it goes).
+After the build, the stages whose inputs had changed only by options that they do not use (the
+site's ECO rounds and the top's rounds 1 to 3, for ``flow/eco.tcl`` and ``flow/incremental.tcl``)
+had their keys written again and their outputs touched (``make -t``), so that ``make signoff``
+found every stage up to date.
 
 24.1 Counters with registered group carries
 ===========================================
