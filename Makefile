@@ -108,7 +108,7 @@ TECH_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_
 
 # $(1): level variable (SITE or TOP), $(2): level name, $(3): further inputs,
 # $(4): the routed stage that the final database is written from, $(5): further
-# settings of the ECO rounds
+# settings of the ECO rounds, $(6): further inputs of the ECO rounds alone
 define route_stages
 $$($(1))/6_cts.key: FORCE $$($(1))/5_placed.odb flow/cts.tcl flow/$(2).tcl $$(PLATFORM) $(3)
 	@$$(KEY) $$@ -- $$^
@@ -133,7 +133,7 @@ $$($(1))/8_route.odb: $$($(1))/8_route.key
 $$($(1))/8_route_%.spef: $$($(1))/8_route.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_route_extract_$$*.log
 
-$$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco.key: FORCE $$($(1))/8_route.odb $$($(1))/8_route_ss.spef $$($(1))/8_route_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3) $(6)
 	@$$(KEY) $$@ $(5) -- $$^
 
 $$($(1))/8_eco.odb: $$($(1))/8_eco.key
@@ -144,7 +144,7 @@ $$($(1))/8_eco.odb: $$($(1))/8_eco.key
 $$($(1))/8_eco_%.spef: $$($(1))/8_eco.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco_extract_$$*.log
 
-$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco2.key: FORCE $$($(1))/8_eco.odb $$($(1))/8_eco_ss.spef $$($(1))/8_eco_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3) $(6)
 	@$$(KEY) $$@ $(5) -- $$^
 
 $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
@@ -157,7 +157,7 @@ $$($(1))/8_eco2.odb: $$($(1))/8_eco2.key
 $$($(1))/8_eco2_%.spef: $$($(1))/8_eco2.odb flow/extract.tcl
 	LEVEL=$(2) DB=$$< CORNER=$$* SPEF=$$@ $$(OPENROAD) flow/extract.tcl > $$($(1))/8_eco2_extract_$$*.log
 
-$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3)
+$$($(1))/8_eco3.key: FORCE $$($(1))/8_eco2.odb $$($(1))/8_eco2_ss.spef $$($(1))/8_eco2_ff.spef flow/eco.tcl flow/incremental.tcl flow/gate_split.tcl flow/port_buffers.tcl flow/$(2).tcl $$(PLATFORM) $(3) $(6)
 	@$$(KEY) $$@ $(5) -- $$^
 
 $$($(1))/8_eco3.odb: $$($(1))/8_eco3.key
@@ -299,21 +299,26 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 # seven rounds left 1, 0, 0, 0, 1, 0 and 0 router markers and 261, 125, 101,
 # 68, 51, 46 and 30 antenna nets, and setup at +0.046 ns and hold at +0.011
 # ns on the flow's extraction of the final.
-TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl flow/htree_trim.tcl \
-                    flow/site_insertion.tcl flow/pad_trim.tcl
+TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl \
+                    flow/site_insertion.tcl
+# The stub and padding trims run in the ECO rounds alone.
+TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # Every round balances the leaves at the taps' outputs and repairs setup
 # without pin swaps (ECO_TRIM_OUTPUTS, ECO_SKIP_PIN_SWAP), as run 23's fourth
 # closing round did first: there tap spread at ss fell from 0.109 to 0.067 ns,
 # and a swapped pin is judged on the old route's parasitics, so that the
 # swaps' gains were given back by each route.
-TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7,$(TOP_ECO_SETTINGS)))
+# Every round also buffers the macro outputs over the repair's share of their
+# capacitance limit next to the pin (ECO_MACRO_OUTPUTS), since the route
+# lengthened such nets past it (run 24: one log macro output 0.07 fF over).
+TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco4,8_eco5,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco5,8_eco6,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
-$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco6,8_eco7,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco4,8_eco5,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco5,8_eco6,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco6,8_eco7,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

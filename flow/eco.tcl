@@ -33,8 +33,21 @@ set pad_window         0.50
 set pad_tolerance      0.03
 set pad_late_limit     0.20
 set pad_site_lateness  0.13
+# The padding set again in the rounds takes no trim cell weaker than a
+# clkbuf_8: a new padding cell's net is routed among the old wires, and in
+# run 24's last round the net from a clkbuf_2 to the unit's first buffer 27
+# um away was routed over 350 um (70 fF), so that the unit ended 0.86 ns
+# later than the trim had planned (insertion 6.381 ns, core skew 1.073 ns).
+# The steps that the cells gave on that layout differed little (0.224 ns for
+# a clkbuf_2, 0.228 for a clkbuf_8, 0.264 for a clkbuf_16).
+set pad_trim_cells     {sky130_fd_sc_hd__clkbuf_8}
 set eco_input  $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
+# A round with ECO_ANTENNA_MARGIN gives its diodes to the nets over the
+# antenna ratio less that margin (%) in place of the level's own margin.
+if {[info exists ::env(ECO_ANTENNA_MARGIN)]} {
+  set antenna_ratio_margin $::env(ECO_ANTENNA_MARGIN)
+}
 
 read_physical $hardened_blocks
 read_corners $hardened_blocks
@@ -104,7 +117,7 @@ if {$design_name eq "mstg_top"} {
   if {[string match 8_eco* $eco_input]} {
     source flow/pad_trim.tcl
     pad_trim $pad_window $pad_tolerance $pad_late_limit $pad_site_lateness $eco_gate_slew $htree_tap_buffer \
-      $htree_trim_cells $out/${eco_output}_pads.rpt
+      $pad_trim_cells $out/${eco_output}_pads.rpt
   }
   split_slow_gates $clock_gate_cells GCLK $eco_gate_slew
   if {[info exists ::env(ECO_FINISH)] && $::env(ECO_FINISH)} {
@@ -166,6 +179,13 @@ if {[info exists ::env(ECO_UNBUFFER)] && $::env(ECO_UNBUFFER)} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_sequence {*}$setup_options
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
+# A round with ECO_MACRO_OUTPUTS buffers the macro outputs that read over the
+# share of their capacitance limit that the repair keeps, next to the pin
+# (flow/incremental.tcl), after the setup repair, which may remove buffers.
+if {[info exists ::env(ECO_MACRO_OUTPUTS)] && $::env(ECO_MACRO_OUTPUTS)} {
+  buffer_macro_outputs $drive_buffer [expr {1 - $repair_cap_margin / 100.0}] [expr {$macro_halo + 1.0}] \
+    $out/${eco_output}_macro_outputs.rpt
+}
 legalize_changed $cells
 if {[llength $marked]} {
   set_placement_padding -instances [lmap name $marked {sta::find_instance $name}] -left 0 -right 0

@@ -1076,20 +1076,52 @@ close $report
 # ============================================================================
 
 # A pin near its net's track takes a direct stub, a pin farther off a run.
-proc branch_to {inst pin track} {
-  set iterm [$inst findITerm $pin]
-  set points [pin_stack_points $iterm $track]
-  lassign $points px py x1 y1 x2 y2
-  if {abs($py - $track) <= [to_dbu $::htree_direct_reach]} {
-    return [list pin $iterm $points]
+# The direct stubs stand at their pins, so a net's stubs are laid first, and
+# its runs and bridges then keep the spacing from them and from each other
+# as from other nets: in run 24 a run of leaf 1 passed 0.125 um from the
+# stub of tap 1_core_0, a notch that the rule deck flags (m4.2) and that
+# gave the tap's input the run's met4 as antenna area.
+# terms: {inst pin} of each branch; returns the branches
+proc plan_branches {track terms} {
+  set half  [to_dbu 0.59]
+  set reach [to_dbu 3.4]
+  set plans {}
+  foreach term $terms {
+    lassign $term inst pin
+    set iterm [$inst findITerm $pin]
+    set points [pin_stack_points $iterm $track]
+    lassign $points px py x1 y1 x2 y2
+    if {abs($py - $track) <= [to_dbu $::htree_direct_reach]} {
+      add_obstacle met4 [expr {$x2 - $half}] [expr {min($track, $y2) - $half}] [expr {$x2 + $half}] \
+        [expr {max($track, $y2) + $half}] planned
+      lappend plans [list pin $iterm $points]
+    } else {
+      add_obstacle met4 [expr {$x2 - $half}] [expr {$py - $reach}] [expr {$x2 + $half}] [expr {$py + $reach}] planned
+      lappend plans [list run $iterm $points]
+    }
   }
-  set half [to_dbu 0.59]
-  set margin [expr {$track > $py ? -[to_dbu 5.0] : [to_dbu 5.0]}]
-  add_obstacle met4 [expr {$x2 - $half}] [expr {$py - [to_dbu 3.4]}] [expr {$x2 + $half}] [expr {$py + [to_dbu 3.4]}] pending
-  set column [free_column [expr {$x2 - [to_dbu $::htree_bridge_length]}] $track [expr {$py + $margin}]]
-  set ::obstacles(met4) [lsearch -all -inline -not -index 4 $::obstacles(met4) pending]
-  set bridge [free_track $py $column $x2]
-  return [list run $iterm [pin_stack_points $iterm $bridge] $column $bridge]
+  set met5_half [expr {[[layer_named met5] getWidth] / 2}]
+  set branches {}
+  foreach plan $plans {
+    lassign $plan kind iterm points
+    if {$kind eq "pin"} {
+      lappend branches $plan
+      continue
+    }
+    lassign $points px py x1 y1 x2 y2
+    set margin [expr {$track > $py ? -[to_dbu 5.0] : [to_dbu 5.0]}]
+    set column [free_column [expr {$x2 - [to_dbu $::htree_bridge_length]}] $track [expr {$py + $margin}]]
+    set bridge [free_track $py $column $x2]
+    add_obstacle met4 [expr {$column - $half}] [expr {min($track, $bridge) - $half}] [expr {$column + $half}] \
+      [expr {max($track, $bridge) + $half}] planned
+    add_obstacle met5 [expr {min($column, $x2) - $met5_half}] [expr {$bridge - $met5_half}] \
+      [expr {max($column, $x2) + $met5_half}] [expr {$bridge + $met5_half}] planned
+    lappend branches [list run $iterm [pin_stack_points $iterm $bridge] $column $bridge]
+  }
+  foreach layer {met4 met5} {
+    set ::obstacles($layer) [lsearch -all -inline -not -index 4 $::obstacles($layer) planned]
+  }
+  return $branches
 }
 
 proc branch_x {branch} {
@@ -1097,10 +1129,7 @@ proc branch_x {branch} {
 }
 
 proc draw_level {net driver loads track} {
-  set branches [list [branch_to $driver X $track]]
-  foreach inst $loads {
-    lappend branches [branch_to $inst A $track]
-  }
+  set branches [plan_branches $track [concat [list [list $driver X]] [lmap inst $loads {list $inst A}]]]
   set xs [lmap branch $branches {branch_x $branch}]
   draw_net $net $track $branches [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
 }
@@ -1120,12 +1149,13 @@ foreach leaf {0 1 2 3} {
   set driver [lindex $leaf_buffers $leaf]
   set net [lindex $leaf_nets $leaf]
   set track [dict get $track_y leaf_$leaf]
-  set branches [list [branch_to $driver X $track]]
+  set terms [list [list $driver X]]
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] ne $driver} {
-      lappend branches [branch_to [$iterm getInst] A $track]
+      lappend terms [list [$iterm getInst] A]
     }
   }
+  set branches [plan_branches $track $terms]
   set xs [lmap branch $branches {branch_x $branch}]
   set west [tcl::mathfunc::min {*}$xs]
   set east [tcl::mathfunc::max {*}$xs]

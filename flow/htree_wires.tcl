@@ -247,8 +247,55 @@ proc wire_end {} {
       }
     }
   }
+  # Shapes of the net itself that neither overlap nor keep the layer's
+  # spacing form a notch, which the rule deck flags as spacing (m4.2 on a
+  # leaf of run 24, a run beside a tap's stub).
+  set own {}
+  foreach shape [dict get $drawing shapes] {
+    foreach {layer x0 y0 x1 y1} [shape_boxes $shape] {
+      if {$layer in {met4 met5}} {
+        lappend own [list $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set count [llength $own]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $own $i] layer x0 y0 x1 y1
+    set gap [[layer_named $layer] getSpacing]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $own $j] other bx0 by0 bx1 by1
+      if {$other ne $layer} continue
+      if {!($x0 < $bx1 + $gap && $x1 > $bx0 - $gap && $y0 < $by1 + $gap && $y1 > $by0 - $gap)} continue
+      if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} continue
+      set abut_x [expr {($x0 == $bx1 || $x1 == $bx0) && $y0 < $by1 && $y1 > $by0}]
+      set abut_y [expr {($y0 == $by1 || $y1 == $by0) && $x0 < $bx1 && $x1 > $bx0}]
+      if {$abut_x || $abut_y} continue
+      # The gap between the two, which another shape of the net may fill
+      if {$x0 < $bx1 && $x1 > $bx0} {
+        set gap_box [list [expr {max($x0, $bx0)}] [expr {min($y1, $by1)}] [expr {min($x1, $bx1)}] [expr {max($y0, $by0)}]]
+      } elseif {$y0 < $by1 && $y1 > $by0} {
+        set gap_box [list [expr {min($x1, $bx1)}] [expr {max($y0, $by0)}] [expr {max($x0, $bx0)}] [expr {min($y1, $by1)}]]
+      } else {
+        set gap_box [list [expr {min($x1, $bx1)}] [expr {min($y1, $by1)}] [expr {max($x0, $bx0)}] [expr {max($y0, $by0)}]]
+      }
+      lassign $gap_box gx0 gy0 gx1 gy1
+      set filled 0
+      foreach shape $own {
+        lassign $shape fill_layer fx0 fy0 fx1 fy1
+        if {$fill_layer eq $layer && $fx0 <= $gx0 && $fy0 <= $gy0 && $fx1 >= $gx1 && $fy1 >= $gy1} {
+          set filled 1
+          break
+        }
+      }
+      if {$filled} continue
+      utl::warn FLW 177 [format "%s: %s shapes at %.3f %.3f %.3f %.3f and %.3f %.3f %.3f %.3f neither overlap nor keep %.2f um" \
+        $owner $layer [to_microns $x0] [to_microns $y0] [to_microns $x1] [to_microns $y1] \
+        [to_microns $bx0] [to_microns $by0] [to_microns $bx1] [to_microns $by1] [to_microns $gap]]
+      incr conflicts
+    }
+  }
   if {$conflicts} {
-    utl::error FLW 79 "$owner: $conflicts drawn shapes break the spacing to other shapes"
+    utl::error FLW 79 "$owner: $conflicts drawn shapes break the spacing to other shapes or to the net's own"
   }
   set swire [odb::dbSWire_create $net FIXED]
   foreach shape [dict get $drawing shapes] {

@@ -211,22 +211,7 @@ proc buffer_overloaded_drivers {buffer_cell report_file} {
     if {!$found} {
       lassign [[$driver getInst] getLocation] x y
     }
-    set name drive_[$net getId]
-    while {[$block findInst $name] ne "NULL"} {
-      append name _
-    }
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    buffer_pins $net $master drive [list $x $y] [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
     lappend buffered $net
   }
   utl::info FLW 94 "[llength $buffered] of [llength $nets] nets over their limits buffered at their drivers"
@@ -265,6 +250,88 @@ proc cells_at_markers {drc_report reach} {
   return $names
 }
 
+# An instance by the name that a timing report gives it, whose brackets
+# the database escapes; NULL if none.
+proc find_inst_named {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ {}} [$candidate getName]] eq $name} {
+        return $candidate
+      }
+    }
+  }
+  return $inst
+}
+
+# A buffer of the given master named after the net at a place, driven by the
+# net and driving the given pins of it on a new net. Returns the buffer.
+proc buffer_pins {net master prefix place iterms} {
+  set block [ord::get_db_block]
+  set name ${prefix}_[$net getId]
+  while {[$block findInst $name] ne "NULL"} {
+    append name _
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+# The point of a 10 um grid around a driver (dx, dy) and a sink (sx, sy)
+# that stands clear of every macro by the margin (database units) and whose
+# farther end is nearest, the nearer end breaking ties; empty if none.
+proc clear_point {dx dy sx sy margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set place ""
+  set best ""
+  set step [expr {10 * $dbu}]
+  set x0 [expr {min($dx, $sx) - 10 * $step}]
+  set x1 [expr {max($dx, $sx) + 10 * $step}]
+  set y0 [expr {min($dy, $sy) - 10 * $step}]
+  set y1 [expr {max($dy, $sy) + 10 * $step}]
+  set core [$block getCoreArea]
+  for {set x $x0} {$x <= $x1} {incr x $step} {
+    if {$x < [$core xMin] || $x > [$core xMax]} continue
+    for {set y $y0} {$y <= $y1} {incr y $step} {
+      if {$y < [$core yMin] || $y > [$core yMax]} continue
+      set clear 1
+      foreach box $macros {
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && \
+            $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      set near [expr {abs($x - $dx) + abs($y - $dy)}]
+      set far  [expr {abs($x - $sx) + abs($y - $sy)}]
+      set cost [list [expr {max($near, $far)}] [expr {min($near, $far)}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || \
+          ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best $cost
+        set place [list $x $y]
+      }
+    }
+  }
+  return $place
+}
+
 # A macro input over its slew limit at the end of a long net gets a repeater
 # on the way from the net's driver: the macro pin, and the diodes within the
 # given reach (um) of it, move to the repeater's output. The repeater stands
@@ -280,25 +347,11 @@ proc repeat_slow_macro_pins {buffer_cell reach report_file} {
   set file [open $report_file]
   set text [read $file]
   close $file
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros [$inst getBBox]
-    }
-  }
   set master [[ord::get_db] findMaster $buffer_cell]
   set repeaters {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      foreach candidate [$block getInsts] {
-        if {[string map {\\ {}} [$candidate getName]] eq $inst_name} {
-          set inst $candidate
-          break
-        }
-      }
-    }
+    set inst [find_inst_named $inst_name]
     if {$inst eq "NULL"} {
       utl::error FLW 165 "violating pin $inst_name/$pin_name not found in the database"
     }
@@ -314,68 +367,88 @@ proc repeat_slow_macro_pins {buffer_cell reach report_file} {
     lassign [[lindex $drivers 0] getAvgXY] found dx dy
     lassign [$sink getAvgXY] found sx sy
     # The repeater halves the longer of its two wires as far as the macros
-    # allow: the clear point of a 10 um grid around the driver and the pin
-    # whose farther end is nearest, the nearer end breaking ties.
-    set place ""
-    set best ""
-    set step [expr {10 * $dbu}]
-    set x0 [expr {min($dx, $sx) - 10 * $step}]
-    set x1 [expr {max($dx, $sx) + 10 * $step}]
-    set y0 [expr {min($dy, $sy) - 10 * $step}]
-    set y1 [expr {max($dy, $sy) + 10 * $step}]
-    set core [$block getCoreArea]
-    for {set x $x0} {$x <= $x1} {incr x $step} {
-      if {$x < [$core xMin] || $x > [$core xMax]} continue
-      for {set y $y0} {$y <= $y1} {incr y $step} {
-        if {$y < [$core yMin] || $y > [$core yMax]} continue
-        set clear 1
-        foreach box $macros {
-          if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && \
-              $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-            set clear 0
-            break
-          }
-        }
-        if {!$clear} continue
-        set near [expr {abs($x - $dx) + abs($y - $dy)}]
-        set far  [expr {abs($x - $sx) + abs($y - $sy)}]
-        set cost [list [expr {max($near, $far)}] [expr {min($near, $far)}]]
-        if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || \
-            ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
-          set best $cost
-          set place [list $x $y]
-        }
-      }
-    }
+    # allow.
+    set place [clear_point $dx $dy $sx $sy $margin]
     if {$place eq ""} {
       utl::warn FLW 166 "$inst_name/$pin_name: no place clear of the macros for a repeater"
       continue
     }
-    set name repeat_[$net getId]
-    while {[$block findInst $name] ne "NULL"} {
-      append name _
-    }
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    set moved 0
+    set moved {}
     foreach iterm [$net getITerms] {
       if {$iterm ne $sink && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
       lassign [$iterm getAvgXY] found x y
       if {$iterm ne $sink && abs($x - $sx) + abs($y - $sy) > $margin} continue
-      $iterm disconnect
-      $iterm connect $output
-      incr moved
+      lappend moved $iterm
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
+    set buffer [buffer_pins $net $master repeat $place $moved]
+    set name [$buffer getName]
+    set moved [llength $moved]
     lappend repeaters $buffer
     utl::info FLW 167 [format "%s/%s: repeater %s at %.0f, %.0f um, %d pins moved to it" $inst_name $pin_name \
       $name [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] $moved]
   }
   utl::info FLW 168 "[llength $repeaters] repeaters for macro pins over their slew limit"
   return $repeaters
+}
+
+# A macro output whose net reads over the given share of the pin's
+# capacitance limit gets a buffer at the clear point nearest to the pin,
+# outside every macro by the reach (um), which takes over all of its loads.
+# The route lengthens such nets past the repair's margin: on run 24's final
+# layout a log macro's dout0[25] drove 27.63 fF against its 27.56 fF limit,
+# through 90 um of wire to a wire buffer of the repair, and eight more of
+# the log's outputs read over 85 % of the limit. Returns the buffers.
+proc buffer_macro_outputs {buffer_cell share reach report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  # The checks come worst slack first, and a macro pin's limit is the
+  # lowest of any pin, so the pins over the share come before the list ends.
+  set count 5000
+  report_check_types -max_capacitance -verbose -max_count $count -digits 5 > $report_file
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set checks [regexp -all -inline {Pin (\S+) \S+ \(corner \S+\)\s+max capacitance\s+(\S+)\s+capacitance\s+(\S+)} $text]
+  if {![llength $checks]} {
+    utl::error FLW 178 "no capacitance checks read from $report_file"
+  }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set buffers {}
+  set seen {}
+  set listed 0
+  set last_over 0
+  foreach {-> pin limit cap} $checks {
+    incr listed
+    set last_over [expr {$cap > $share * $limit}]
+    if {!$last_over || $pin in $seen} continue
+    lappend seen $pin
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [find_inst_named $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set driver [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$driver eq "NULL" || ![$driver isOutputSignal]} continue
+    set net [$driver getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set place [clear_point $dx $dy $dx $dy $margin]
+    if {$place eq ""} {
+      utl::warn FLW 179 "$pin: no place clear of the macros for an output buffer"
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+    set buffer [buffer_pins $net $master drive $place $loads]
+    set name [$buffer getName]
+    lappend buffers $buffer
+    utl::info FLW 180 [format "%s: %.4f pF of its %.4f pF limit, buffer %s at %.0f, %.0f um" $pin $cap $limit \
+      $name [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+  }
+  if {$listed >= $count && $last_over} {
+    utl::error FLW 181 "all $count capacitance checks listed lie over the share; more may follow"
+  }
+  utl::info FLW 182 "[llength $buffers] macro outputs over [expr {round(100 * $share)}] % of their capacitance limit buffered"
+  return $buffers
 }
 
 # Every net of two or more pins but the H-tree's drawn ones must have guides
