@@ -78,8 +78,14 @@ dict for {net time} $leaves {
       set lane $obstruction
     }
   }
+  # A leaf whose lane the rounds before have used up keeps its stub: in run
+  # 25 leaf 3 took 457, 18 and 124 um in rounds 1 to 3, the last of them cut
+  # to the lane that was left (FLW-0084), and its taps stood 0.01 ns before
+  # the latest leaf's on round 3's extraction, where round 4 stopped on it.
+  # The tap spread of the final layout is checked by make targets.
   if {$lane eq ""} {
-    utl::error FLW 83 "$name has no free lane beyond its stub"
+    utl::warn FLW 83 [format "%s: taps at %.3f ns, %.3f ns early, no free lane left beyond its stub, kept" $name $time $late]
+    continue
   }
   set box [$lane getBBox]
   set far [expr {$side > 0 ? [$box xMax] - $half : [$box xMin] + $half}]
