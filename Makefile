@@ -312,13 +312,21 @@ TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # capacitance limit next to the pin (ECO_MACRO_OUTPUTS), since the route
 # lengthened such nets past it (run 24: one log macro output 0.07 fF over).
 TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco7,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco9,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco4,8_eco5,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco5,8_eco6,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco6,8_eco7,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
+# Two more closing rounds leave the clock as round 7 left it (ECO_FREEZE_CLOCK)
+# and make the hold repair's delay cells on paths short of setup faster: in
+# run 25 each round's padding changes had moved units by a padding step, and
+# setup after rounds 4 to 6 read -0.936, -0.143 and -0.804 ns, the last on
+# delay cells that an earlier round's hold repair had put there (all 81 such
+# cells on paths short of setup after round 6 could become buf_2 with hold met).
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco7,8_eco8,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco8,8_eco9,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

@@ -63,8 +63,17 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set block [ord::get_db_block]
 
+# A round with ECO_FREEZE_CLOCK leaves the clock as the round before left
+# it: no stub or padding trim and no clock-gate or tap-buffer split. In run
+# 25 each closing round's padding moved units by a padding step (about 0.26
+# ns at ss), and the next round read the paths between them anew: setup
+# after rounds 4 to 6 was -0.936, -0.143 and -0.804 ns, the last on a path
+# that round 5's hold repair had given two delay cells (2.6 ns at ss) while
+# its capture unit was later.
+set freeze_clock [expr {[info exists ::env(ECO_FREEZE_CLOCK)] && $::env(ECO_FREEZE_CLOCK)}]
+
 # The top's drawn H-tree is balanced on the extracted layout first.
-if {$design_name eq "mstg_top"} {
+if {$design_name eq "mstg_top" && !$freeze_clock} {
   source flow/htree_trim.tcl
 }
 
@@ -109,7 +118,7 @@ if {$keep_guides} {
 # Nets made before the incremental global route starts are unknown to it:
 # in run 21 the clock-gate splits came first, and five of their nets kept no
 # guides and ended open. The splits and port-buffer moves come after it.
-if {$design_name eq "mstg_top"} {
+if {$design_name eq "mstg_top" && !$freeze_clock} {
   # The first route is timed before any repair: on it, slow clock gates of
   # the rebuild of run 23 put units of tap 1_core_0 1 to 2 ns late, and the
   # window that the latest of them set took 450 padding cells in front of
@@ -176,6 +185,14 @@ if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP)} {
 set setup_sequence "sizeup,swap,buffer"
 if {[info exists ::env(ECO_UNBUFFER)] && $::env(ECO_UNBUFFER)} {
   set setup_sequence "unbuffer,$setup_sequence"
+}
+# A round with ECO_FREEZE_CLOCK first gives each delay cell on a path below
+# the setup margin the fastest master that keeps hold through it at the hold
+# margin (flow/incremental.tcl): the setup repair neither removes nor resizes
+# the hold repair's delay cells, and run 25's seventh round ended its repair
+# at -0.193 ns on a path through two of them (2.6 ns at ss).
+if {$freeze_clock} {
+  trim_delay_cells $eco_setup_margin $repair_hold_margin
 }
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $setup_sequence {*}$setup_options
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent

@@ -495,3 +495,50 @@ proc remake_unguided {} {
   }
   return [llength $nets]
 }
+
+# Each delay cell of the hold repair on a path below the setup slack (ns) at
+# ss takes the fastest of its faster masters that keeps hold through it at
+# the margin (ns), judged on the round's parasitics. The hold repair of one
+# round puts them where the next round's clock or route makes the path
+# critical for setup; on run 24's fourth round all 24 delay cells on failing
+# paths could have been buf_2 with hold at +0.23 to +0.49 ns. Returns the
+# cells changed.
+proc trim_delay_cells {setup_slack hold_margin} {
+  set faster {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1
+              sky130_fd_sc_hd__buf_2}
+  set delay_cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_slack] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      set slash [string last / $name]
+      if {$slash < 0} continue
+      set inst [string range $name 0 [expr {$slash - 1}]]
+      if {[get_property [get_cells $inst] ref_name] in [lrange $faster 0 end-1]} {
+        dict set delay_cells $inst 1
+      }
+    }
+  }
+  set changed {}
+  foreach name [dict keys $delay_cells] {
+    set output [get_pins $name/X]
+    set original [get_property [get_cells $name] ref_name]
+    set chosen $original
+    foreach master [lreverse $faster] {
+      if {$master eq $original} break
+      replace_cell $name $master
+      if {[get_property $output slack_min] >= $hold_margin} {
+        set chosen $master
+        break
+      }
+      replace_cell $name $original
+    }
+    if {$chosen ne $original} {
+      utl::info FLW 183 [format "%s: %s to %s, setup %.3f ns, hold %.3f ns" $name $original $chosen \
+        [get_property $output slack_max] [get_property $output slack_min]]
+      lappend changed $name
+    }
+  }
+  utl::info FLW 184 "[llength $changed] of [dict size $delay_cells] delay cells on paths below $setup_slack ns of setup made faster"
+  return $changed
+}
