@@ -293,12 +293,12 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-# The top's final database is written from its seventh ECO round, the last
-# of four closing rounds. With the guides kept from round to round (run 21)
-# each round routes the top as its first detailed route did. In run 24 the
-# seven rounds left 1, 0, 0, 0, 1, 0 and 0 router markers and 261, 125, 101,
-# 68, 51, 46 and 30 antenna nets, and setup at +0.046 ns and hold at +0.011
-# ns on the flow's extraction of the final.
+# The top's final database is written from its tenth ECO round, the last
+# of seven closing rounds. With the guides kept from round to round (run 21)
+# each round routes the top as its first detailed route did. In run 25 the
+# ten rounds left 0, 19, 0, 0, 10, 0, 0, 15, 0 and 0 router markers and 252,
+# 137, 79, 79, 50, 57, 42, 36, 31 and 24 antenna nets, and setup at +0.352
+# ns and hold at +0.096 ns on the flow's extraction of the final.
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_ff.lib flow/htree.tcl flow/htree_wires.tcl \
                     flow/site_insertion.tcl
 # The stub and padding trims run in the ECO rounds alone.
@@ -312,21 +312,24 @@ TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # capacitance limit next to the pin (ECO_MACRO_OUTPUTS), since the route
 # lengthened such nets past it (run 24: one log macro output 0.07 fF over).
 TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco9,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco10,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco4,8_eco5,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco5,8_eco6,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco6,8_eco7,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
-# Two more closing rounds leave the clock as round 7 left it (ECO_FREEZE_CLOCK)
-# and make the hold repair's delay cells on paths short of setup faster: in
-# run 25 each round's padding changes had moved units by a padding step, and
-# setup after rounds 4 to 6 read -0.936, -0.143 and -0.804 ns, the last on
-# delay cells that an earlier round's hold repair had put there (all 81 such
-# cells on paths short of setup after round 6 could become buf_2 with hold met).
+# Three more closing rounds leave the clock as round 7 left it
+# (ECO_FREEZE_CLOCK) and make the hold repair's delay cells on paths short of
+# setup faster: in run 25 each round's padding changes had moved units by a
+# padding step, and setup after rounds 4 to 6 read -0.936, -0.143 and -0.804
+# ns, the last on delay cells that an earlier round's hold repair had put
+# there (all 81 such cells on paths short of setup after round 6 could become
+# buf_2 with hold met). After rounds 8, 9 and 10 setup read +0.129, -0.693
+# (one net given a 54 fF detour by round 9's route) and +0.352 ns.
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco7,8_eco8,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco8,8_eco9,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco9,8_eco10,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.
