@@ -41,6 +41,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 22    mstg_top closing rounds    signed off    -0.043      -0.04       +0.101     0            0      369,667 placed
 23    mstg_top rebuilt, padding  signed off    -0.372      -1.35       +0.091     0            0      375,595 placed
 24    mstg_top group counters    signed off    +0.046      0.000       +0.011     10           1      382,374 placed
+25    mstg_top tree, 10 ECOs     signed off    +0.352      0.000       +0.096     15           0      388,387 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -87,3 +88,9 @@ the taps' outputs and repairing setup without pin swaps, its closing rounds run 
 the repeater fix (record 'Run 24: the top rebuilt on counters with registered group carries'),
 SIGNOFF FAIL with 26 checks passed (electrical 1 pin, routing and DRC 1 marker on an H-tree leaf,
 31 antenna nets open), with 10 gcells over after the global route.
+Run 25's row is the sign-off command's in a ``make signoff`` on the top taken again from its tree
+stage on run 24's placement, with the H-tree's runs kept clear of their own net's stubs, macro
+outputs buffered in every round, clkbuf_8 as the padding's trim cell and three last rounds that
+keep the clock (record 'Run 25: the H-tree drawn with its own spacing, the clock kept at last'),
+SIGNOFF FAIL with 27 checks passed (routing and DRC clean; clocks and electrical failed, 24
+antenna nets open), with 15 gcells over after the global route.
