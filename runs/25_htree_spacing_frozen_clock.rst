@@ -181,8 +181,10 @@ wire                               3.72 m                      3.68 m
 - The port skew is ``u_playback.u_pbuf.bank_rdata[103]_reg`` at 6.057 ns against a mean of 5.33 ns
   at ss (464 ps at tt and 279 ps at ff, within the limit):
   in its unit below tap ``1_core_1``, buffer ``clkbuf_3_1_0_clk_part_1_core_1_0_net`` reads 1.251
-  ns behind ``clk_part_1_core_1_0``, which drives 0.489 pF on eight branches; the same unit holds
-  the latest register of ``make targets`` (section 25.5).
+  ns behind ``clk_part_1_core_1_0``, whose net carries 0.426 pF of wire to eight buffers that lie
+  within 250 um of each other along the pattern-buffer macros' south edge (y = 1,480 to 1,495 um),
+  so that the branch reaches that buffer at 1.39 ns of slew; the same unit holds the latest
+  register of ``make targets`` (section 25.5).
 - The clock slew is at the registers of clock-gate clone ``u_tset_table.g_set[3].u_clock_gate.
   u_cell_clone3`` (0.338 ns at ss), behind tap ``2_core``'s first buffer, which drives 0.676 pF on
   eleven branches at 1.0 ns of slew at ss. The gate split, which would have split that clone at its
@@ -203,8 +205,9 @@ The same ``make signoff`` ran the project's checks after the two sign-offs, on t
   assembled cell area) and both utilizations (site 52.7%, top 60.6%).
 - Leaf 3's taps read 3.181 and 3.185 ns at ss on the flat layout, 0.10 ns before the other core
   taps (3.280 to 3.294 ns). On the flow's extractions leaf 3's wire read 0.391 pF after round 9 and
-  0.344 pF after round 10 with its drawn wires unchanged (1,129.4 um of met5 in both), and its taps
-  moved from 3.278 to 3.185 ns: the drawn wires' coupling to the signal wires that each whole route
+  0.344 pF after round 10 with its drawn wires unchanged (1,129.4 um of met5 in both): its coupling
+  to other nets fell from 0.085 to 0.058 pF and its capacitance to ground, which takes in the
+  wires of other layers, from 0.306 to 0.286 pF. Its taps moved from 3.278 to 3.185 ns: the drawn wires' coupling to the signal wires that each whole route
   lays beside them changes from round to round, and the trim, which only lengthens stubs, chases it.
 - ``make scan-sim`` flushed all 21 top chains and the site's four; ``make scan-sim-bad`` failed on the
   skipped flip-flop. ``make xcheck`` passed at both levels; ``make xcheck-bad`` and ``make
