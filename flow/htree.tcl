@@ -1193,6 +1193,9 @@ foreach plan $leaf_plans {
     set x1 [expr {$west - $half}]
   }
   odb::dbObstruction_create $block [layer_named met5] $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]
+  # and so are the tracks beside the lane, which a lengthened stub will have
+  # beside it as the drawn wires do (keep_out_beside, flow/htree_wires.tcl).
+  keep_out_beside [list [list rect met5 $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]]]
   odb::dbIntProperty_create $net htree_side $side
 }
 foreach {name load} $leaf_loads {

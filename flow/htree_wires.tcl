@@ -312,8 +312,36 @@ proc wire_end {} {
       }
     }
   }
+  keep_out_beside [dict get $drawing shapes]
   $net setSpecial
   $net setDoNotTouch 1
+}
+
+# The track on each side of every long drawn met4 and met5 piece is kept free
+# of routing by an obstruction over the piece and those tracks, so that a
+# drawn net's load does not change with the signal wires that each whole
+# route lays beside it. In run 25 leaf 3's extracted load went from 0.391 to
+# 0.344 pF between the routes of rounds 9 and 10 with the same drawn wires
+# (coupling 0.085 to 0.058 pF), and the stub trim, which only lengthens,
+# chased that change. The final stage removes these obstructions with the
+# other routing obstructions (flow/final.tcl).
+proc keep_out_beside {shapes} {
+  set block [ord::get_db_block]
+  set least [to_dbu $::htree_keep_out_length]
+  foreach shape $shapes {
+    if {[lindex $shape 0] ne "rect"} continue
+    lassign $shape kind layer_name x0 y0 x1 y1
+    if {$layer_name ni {met4 met5} || max($x1 - $x0, $y1 - $y0) < $least} continue
+    set layer [layer_named $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$x1 - $x0 < $y1 - $y0} {
+      lassign [$grid getGridPatternX 0] offset count pitch
+      odb::dbObstruction_create $block $layer [expr {$x0 - $pitch}] $y0 [expr {$x1 + $pitch}] $y1
+    } else {
+      lassign [$grid getGridPatternY 0] offset count pitch
+      odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $pitch}] $x1 [expr {$y1 + $pitch}]
+    }
+  }
 }
 
 # ============================================================================

@@ -213,12 +213,19 @@ set htree_macro_clearance   1.0
 # pF/um; the layers' own unit values read 4 times too low against the
 # extracted spines), then trimmed in each ECO round on the extracted layout:
 # a stub grows by the leaf's lateness over the leaf buffer's slope at ss
-# (ns/pF), within a kept lane of the track (um).
+# (ns/pF), within a kept lane of the track (um). A leaf within the
+# tolerance (ns) of the latest keeps its stub: the stub only grows, and in
+# run 25 the leaves' loads moved by up to 0.05 pF between routes with the
+# same drawn wires, so that a tolerance of 5 ps lengthened every leaf in turn
+# and used up leaf 3's lane by the third round.
 set htree_pin_capacitance   0.00745
 set htree_wire_capacitance  {met4 0.00028 met5 0.00038}
 set htree_trim_slope        1.03
 set htree_trim_lane         600.0
-set htree_trim_tolerance    0.005
+set htree_trim_tolerance    0.02
+# The tracks beside every drawn met4 and met5 piece longer than this (um)
+# are kept free of routing up to the final stage (flow/htree_wires.tcl).
+set htree_keep_out_length   5.0
 
 # Taps: a buffer of the leaves' own type north of each site's clock pin (its
 # run keeps clear of the site below), and one for each sink group of a
