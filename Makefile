@@ -311,7 +311,12 @@ TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # Every round also buffers the macro outputs over the repair's share of their
 # capacitance limit next to the pin (ECO_MACRO_OUTPUTS), since the route
 # lengthened such nets past it (run 24: one log macro output 0.07 fF over).
-TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1
+# Every round keeps the wires of the clock nets whose cells it did not change
+# (ECO_KEEP_CLOCK_WIRES), so that the padding's balance is not undone by the
+# next whole route (run 25's last round detoured one part net by 0.43 pF).
+# On run 25's ninth round's database, its tenth round with the clock wires
+# kept (1,158 nets) ended at 0 router markers, as it had without them.
+TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1 ECO_KEEP_CLOCK_WIRES=1
 $(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco10,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
@@ -319,8 +324,9 @@ $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco4,8_eco5,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco5,8_eco6,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco6,8_eco7,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
-# Three more closing rounds leave the clock as round 7 left it
-# (ECO_FREEZE_CLOCK) and make the hold repair's delay cells on paths short of
+# Three more closing rounds leave the clock's balance as round 7 left it
+# (ECO_FREEZE_CLOCK: no stub or padding trim; the gate and tap-buffer splits
+# stay on) and make the hold repair's delay cells on paths short of
 # setup faster: in run 25 each round's padding changes had moved units by a
 # padding step, and setup after rounds 4 to 6 read -0.936, -0.143 and -0.804
 # ns, the last on delay cells that an earlier round's hold repair had put

@@ -63,8 +63,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set block [ord::get_db_block]
 
-# A round with ECO_FREEZE_CLOCK leaves the clock as the round before left
-# it: no stub or padding trim and no clock-gate or tap-buffer split. In run
+# A round with ECO_FREEZE_CLOCK leaves the clock's balance as the round
+# before left it: no stub or padding trim. Its clock-gate and tap-buffer
+# splits stay on, since run 25's last three rounds, which left them out as
+# well, ended with 5 registers of one unsplit gate clone at 190 ps of clock
+# slew at tt (the sign-off's limit 150 ps). In run
 # 25 each closing round's padding moved units by a padding step (about 0.26
 # ns at ss), and the next round read the paths between them anew: setup
 # after rounds 4 to 6 was -0.936, -0.143 and -0.804 ns, the last on a path
@@ -90,6 +93,7 @@ foreach inst [$block getInsts] {
 }
 set cells [cell_places]
 set nets  [net_pins]
+set start_cells $cells
 
 # A level that routes again as a whole does so in every round: on the top,
 # a second round that routed only its changed nets among the old wires
@@ -118,12 +122,12 @@ if {$keep_guides} {
 # Nets made before the incremental global route starts are unknown to it:
 # in run 21 the clock-gate splits came first, and five of their nets kept no
 # guides and ended open. The splits and port-buffer moves come after it.
-if {$design_name eq "mstg_top" && !$freeze_clock} {
+if {$design_name eq "mstg_top"} {
   # The first route is timed before any repair: on it, slow clock gates of
   # the rebuild of run 23 put units of tap 1_core_0 1 to 2 ns late, and the
   # window that the latest of them set took 450 padding cells in front of
   # the others. The padding is set again from the second round on.
-  if {[string match 8_eco* $eco_input]} {
+  if {[string match 8_eco* $eco_input] && !$freeze_clock} {
     source flow/pad_trim.tcl
     pad_trim $pad_window $pad_tolerance $pad_late_limit $pad_site_lateness $eco_gate_slew $htree_tap_buffer \
       $pad_trim_cells $out/${eco_output}_pads.rpt
@@ -299,11 +303,28 @@ if {$route_all} {
     repair_antennas -jumper_only -iterations 1 -ratio_margin $::env(ECO_JUMPER_MARGIN) -allow_congestion
     require_guides
   }
+  # A round with ECO_KEEP_CLOCK_WIRES keeps the wires of the clock nets whose
+  # cells it did not change (the changed ones lost theirs above), and the
+  # router routes the other nets around them, so that a unit's clock delay,
+  # which the padding balanced, stays as it was read. In run 25 the last
+  # round's whole route took one part net of tap 1_core_1 along the pattern
+  # buffer's south edge (0.426 pF), and its registers ended 0.7 ns after the
+  # others (port skew 727 ps, core skew 1.005 ns at ss).
+  set clock_nets [dict create]
+  if {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)} {
+    set clock_nets [routed_clock_nets]
+  }
+  set kept 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {[dict exists $clock_nets [$net getName]] && [cells_kept $net $start_cells]} {
+        incr kept
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
     }
   }
+  utl::info FLW 185 "$kept routed clock nets keep their wires"
   detailed_route -output_drc $drc_report -droute_end_iter $route_rounds -verbose 1
 } else {
   global_route -end_incremental -allow_congestion

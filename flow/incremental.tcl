@@ -542,3 +542,48 @@ proc trim_delay_cells {setup_slack hold_margin} {
   utl::info FLW 184 "[llength $changed] of [dict size $delay_cells] delay cells on paths below $setup_slack ns of setup made faster"
   return $changed
 }
+
+# The routed nets of the clock network: from every register's clock pin up
+# through the buffers and clock gates that drive it, to the drawn H-tree's
+# special nets. Returns a dict of net name to net.
+proc routed_clock_nets {} {
+  set found [dict create]
+  set todo {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend todo [$iterm getNet]
+    }
+  }
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[$net isSpecial] || [dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      foreach name {A CLK} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend todo [$input getNet]
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Whether every cell on a net keeps the master and place that it had before
+proc cells_kept {net before} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      return 0
+    }
+  }
+  return 1
+}
