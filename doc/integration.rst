@@ -152,28 +152,28 @@ The budgets were set once from flat timing across both levels. ``make site-budge
 tests/site_budgets_flat.tcl, which reads the site SDC, times the flat design and reports the flat
 arrival of each group at the four placements against its budget, each group in the mode that
 times it. The table gives the flat figure on the run 16 layouts, from which the budgets were set,
-on the run 19 layouts, the first built on them, and on the run 25 top (ss, the worst placement).
+on the run 19 layouts, the first built on them, and on the run 26 top (ss, the worst placement).
 
 =====================  ==========  ==========  ======================  ========================  ========================
-Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 25 top
+Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 26 top
 =====================  ==========  ==========  ======================  ========================  ========================
-north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 5.902 ns
-                                                                                                 (u_site1)
-results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.168 ns on u_site0
-edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.874 ns on
+north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 4.718 ns
+                                                                                                 (u_site0)
+results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.158 ns on u_site1
+edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.871 ns on
                                                u_site0                 u_site1                   u_site2
-cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         7.116 to 7.231 ns
-cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.080 ns
+cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.945 to 6.030 ns
+cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.068 ns
                                                                        (u_site1)                 (u_site2)
-scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 14.116 ns
+scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 13.822 ns
                                                                        (scan_in)                 (u_site2 scan inputs)
 =====================  ==========  ==========  ======================  ========================  ========================
 
 On the run 19 layouts every group is within its budget at all four placements, in both modes and
 at ss and ff (``make site-budgets``: 56 checks in func mode and 24 in shift mode at each corner).
 The comparator returns' minimum is the tightest, 7 ps inside its budget on u_site1 at ss. On the
-run 25 top every group is within its budget at all four placements as well, with the same 160
-checks (on the run 23 and run 24 tops too). The slowest scan input of run 22's top, ``u_site2/scan_in[3]`` (15.032 ns), was the path
+run 26 top every group is within its budget at all four placements as well, with the same 160
+checks (on the run 23, 24 and 25 tops too). The slowest scan input of run 22's top, ``u_site2/scan_in[3]`` (15.032 ns), was the path
 whose slew its electrical check found over the limit; in run 23 the top's electrical check
 passes.
 
@@ -181,23 +181,24 @@ passes.
 -----------------------
 
 Each site's registers sit its own tree's insertion behind its pin, as the table below gives for
-the run 19 layouts and the run 25 top (``make site-budgets``, times from the clock's source,
+the run 19 layouts and the run 26 top (``make site-budgets``, times from the clock's source,
 register means).
 
 =========  ============  ==================  ============  ==================  ============  ==================
 Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)  Pin, ss (ns)  Registers, ss (ns)
-           run 19        run 19              run 19        run 19              run 25        run 25
+           run 19        run 19              run 19        run 19              run 26        run 26
 =========  ============  ==================  ============  ==================  ============  ==================
-u_site0    3.870         5.863               1.366         2.124               3.319         5.338
-u_site1    3.882         5.884               1.356         2.118               3.325         5.344
-u_site2    3.815         5.811               1.344         2.103               3.336         5.355
-u_site3    3.799         5.793               1.339         2.098               3.220         5.243
+u_site0    3.870         5.863               1.366         2.124               3.225         5.249
+u_site1    3.882         5.884               1.356         2.118               3.205         5.230
+u_site2    3.815         5.811               1.344         2.103               3.226         5.250
+u_site3    3.799         5.793               1.339         2.098               3.135         5.164
 =========  ============  ==================  ============  ==================  ============  ==================
 
-In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 25 top, with one H-tree
-buffer a branch, they arrive 0.46 to 0.58 ns earlier at ss and within 116 ps, u_site3 first, whose
-leaf reads 0.10 ns early (record 'Run 25: the H-tree drawn with its own spacing, the clock kept at
-last'); at ff 1.166 to 1.200 ns, within 34 ps (registers 1.933 to 1.966 ns). Every group holds
+In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 26 top they arrive
+0.59 to 0.68 ns earlier at ss and within 91 ps, u_site3 first, whose leaf reads 0.09 ns early
+(record 'Run 26: free tracks beside the H-tree, clock wires kept in each route'); at ff 1.141 to
+1.178 ns, within 37 ps (registers 1.910 to 1.945 ns). On the run 25 top they arrived within 116 ps
+at ss. Every group holds
 alike at the four placements. On run 23's top the pins arrived within 22 ps at ss, on run 22's
 within 49 ps.
 
@@ -247,7 +248,7 @@ Chain  Flip-flops   Input           Output
 The chains hold all 5,334 flip-flops of the site, and its 16 clock gates take their test enable
 from ``scan_en``. The top wires the site chains to its own scan ports and adds four ``core_clk``
 chains and one ``reg_clk`` chain, 21 in all. Its scan ports stand on the west edge south of the
-core clock pin. The top chains are listed below (runs 24 and 25, on the same placement).
+core clock pin. The top chains are listed below (runs 24, 25 and 26, on the same placement).
 
 ========  ==========  =============  ==================================================
 Chains    Clock       Flip-flops     Content
@@ -261,7 +262,7 @@ The chains shift at 25 MHz, with ``core_clk`` and ``reg_clk`` at 40.0 ns. The fu
 ``scan_en`` and ``test_mode`` at 0 by case analysis, and the shift mode holds both at 1. With
 ``test_mode`` high the reset synchronizers pass the reset pins straight through and the site
 ignores ``rst_n``. The scan shift simulation (``make scan-sim``) flushed the four site chains in
-run 09 and the 21 top chains in run 10, and again on run 24's and run 25's final netlists.
+run 09 and the 21 top chains in run 10, and again on the final netlists of runs 24, 25 and 26.
 
 6 Resets
 ========
@@ -371,8 +372,8 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 25 on its views, which is not (record 'Run 25: the H-tree
-drawn with its own spacing, the clock kept at last'). The previous builds (the site of run 11 and
+which is signed off, and the top of run 26 on its views, which is not (record 'Run 26: free tracks
+beside the H-tree, clock wires kept in each route'). The previous builds (the site of run 11 and
 the top of run 24, from which release 1.0 was made) are given for comparison, with the run that
 measured each.
 
@@ -395,23 +396,23 @@ measured each.
    * - Top setup, sign-off (ss), estimate
      - 0
      - +0.046 ns (run 24)
-     - +0.352 ns (run 25)
+     - +0.299 ns (run 26)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
      - +0.011 ns, +0.032 ns (run 24)
-     - +0.096 ns, +0.145 ns (run 25)
+     - +0.098 ns, +0.160 ns (run 26)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
      - 0.074 ns at ss, 0.041 ns at ff (run 24)
-     - 0.155 ns at ss, not met; 0.050 ns at ff (run 25)
+     - 0.135 ns at ss, not met; 0.055 ns at ff (run 26)
    * - Insertion to any flip-flop
      - 6.0 ns
      - 6.381 ns at ss, not met; 2.298 ns at ff (run 24)
-     - 6.361 ns at ss, not met; 2.320 ns at ff (run 25)
+     - 6.070 ns at ss, not met; 2.208 ns at ff (run 26)
    * - Skew across the core domain
      - 0.6 ns
      - 1.073 ns at ss, not met; 0.400 ns at ff (run 24)
-     - 1.005 ns at ss, not met; 0.395 ns at ff (run 25)
+     - 0.869 ns at ss, not met; 0.295 ns at ff (run 26)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
@@ -419,7 +420,7 @@ measured each.
    * - Top port skew
      - 500 ps
      - 83 ps at tt (run 24)
-     - 727 ps at ss, not met; 464 ps at tt (run 25)
+     - 140 ps at ss, 60 ps at tt (run 26)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
@@ -427,7 +428,7 @@ measured each.
    * - Top clock slew (tt)
      - 150 ps
      - 131.5 ps (run 24)
-     - 190.1 ps on 5 registers, not met (run 25)
+     - 131.1 ps (run 26)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
@@ -435,7 +436,7 @@ measured each.
    * - Top IR drop
      - 2.0%
      - 1.20% (run 24)
-     - 1.20% (run 25)
+     - 1.20% (run 26)
    * - Site DRC, LVS, antennas
      - clean
      - clean (run 11)
@@ -443,7 +444,7 @@ measured each.
    * - Top DRC, LVS, antennas
      - clean
      - LVS clean; 1 met4 spacing marker on an H-tree leaf, 31 antenna nets; not met (run 24)
-     - DRC, LVS and router clean; 24 antenna nets, not met (run 25)
+     - DRC, LVS and router clean; 20 antenna nets, not met (run 26)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
@@ -451,7 +452,7 @@ measured each.
    * - Top utilization, placed with the sites and SRAMs
      - --
      - 60.6% (run 24)
-     - 60.6% (run 25)
+     - 60.6% (run 26)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

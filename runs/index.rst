@@ -42,6 +42,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 23    mstg_top rebuilt, padding  signed off    -0.372      -1.35       +0.091     0            0      375,595 placed
 24    mstg_top group counters    signed off    +0.046      0.000       +0.011     10           1      382,374 placed
 25    mstg_top tree, 10 ECOs     signed off    +0.352      0.000       +0.096     15           0      388,387 placed
+26    mstg_top kept clock wires  signed off    +0.299      0.000       +0.098     19           0      385,287 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -94,3 +95,9 @@ outputs buffered in every round, clkbuf_8 as the padding's trim cell and three l
 keep the clock (record 'Run 25: the H-tree drawn with its own spacing, the clock kept at last'),
 SIGNOFF FAIL with 27 checks passed (routing and DRC clean; clocks and electrical failed, 24
 antenna nets open), with 15 gcells over after the global route.
+Run 26's row is the sign-off command's in a ``make signoff`` on the top taken again from its tree
+stage on run 24's placement, with the tracks beside the drawn H-tree kept free and each round's
+whole route keeping the wires of the clock nets whose cells it did not change (record 'Run 26: free
+tracks beside the H-tree, clock wires kept in each route'), SIGNOFF FAIL with 27 checks passed
+(clocks and electrical clean on the layout and failed only on stale pending rows, 20 antenna nets
+open), with 19 gcells over after the global route.

@@ -13,26 +13,24 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 25 (record 'Run 25: the H-tree drawn with
-its own spacing, the clock kept at last').
+doc/images/mstg_top_final.png shows the routed top of run 26 (record 'Run 26: free tracks beside
+the H-tree, clock wires kept in each route').
 
 Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top; this README carries the later
-run 25. **The design is not signed off.**
+run 26. **The design is not signed off.**
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
-placement utilization (run 19, commit defec95's flow; run again on the same layout in run 24 after
-the top's RTL and bench changes and in run 25, SIGNOFF PASS with 28 checks each time). The top was
-taken again from its tree stage in run 25 (commit 32ab5c5's flow), and
-its `signoff run` in that run's `make signoff` ends SIGNOFF FAIL with 27 checks passed: setup and
-hold meet at every corner (+0.352 ns at ss, +0.096 ns at ff), and the routing, DRC, structure,
-equivalence, LVS, parasitics and IR checks pass. It fails on the clocks check (port skew 0.727 ns at
-ss on one late unit, clock slew 190 ps at tt on five registers of one clock gate) and on one net
-over its slew and capacitance limits (electrical), and 24 antenna nets are open; each stands in
-signoff/pending. The project's own checks miss tap spread (0.155 ns at ss), insertion (6.361 ns at
-ss) and core skew (1.005 ns at ss); flat setup and hold, the boundary groups, hold buffers,
-utilization, scan shift and the four-state reset check pass. Run 24's top met the clocks check
-and tap spread, and failed routing and DRC on one marker and electrical on one macro output
-(runs/index.rst).
+placement utilization (run 19, commit defec95's flow; run again on the same layout in runs 24, 25
+and 26, SIGNOFF PASS with 28 checks each time). The top was taken again from its tree stage in run
+26 (commit d5864ec's flow), and its `signoff run` in that run's `make signoff` ends SIGNOFF FAIL
+with 27 checks passed: setup and hold meet at every corner (+0.299 ns at ss, +0.098 ns at ff), and
+the routing, DRC, structure, equivalence, LVS, parasitics, IR, clocks and electrical checks pass
+on the layout (port skew 140 ps at ss, clock slew 131.1 ps at tt; the clocks and electrical checks
+failed in that run only on their pending rows, which still listed run 25's misses and have been
+removed since). 20 antenna nets are open, in signoff/pending. The project's own checks miss tap
+spread (0.135 ns at ss), insertion (6.070 ns at ss) and core skew (0.869 ns at ss); flat setup and
+hold, the boundary groups, hold buffers, utilization, scan shift and the four-state reset check
+pass (runs/index.rst).
 
 ## Targets and measured results
 
@@ -54,36 +52,35 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.73% of the assembled area | 25 |
-| Top setup, sign-off (ss) | 0 | +0.352 ns; recovery met | 25 |
-| Top hold, sign-off (ff, tt) | 0 | +0.096 ns, +0.145 ns | 25 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 727 ps at ss (one late unit; 464 ps at tt), 190.1 ps at tt (five registers of one gate); not met (run 24: 83 ps, 131.5 ps at tt) | 25 |
-| Top IR drop | 2.0% | 1.20% | 25 |
+| Hold buffers | 8% of cell area (both levels) | 0.70% of the assembled area | 26 |
+| Top setup, sign-off (ss) | 0 | +0.299 ns; recovery met | 26 |
+| Top hold, sign-off (ff, tt) | 0 | +0.098 ns, +0.160 ns | 26 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 140 ps at ss (60 ps at tt), 131.1 ps at tt (run 25: 727 ps at ss and 190.1 ps, not met) | 26 |
+| Top IR drop | 2.0% | 1.20% | 26 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.282 ns worst boundary group (u_site1, top to site) | 25 |
-| Flat timing, whole design | met | setup +0.159 ns at ss, hold +0.096 ns at ff | 25 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.155 ns at ss (not met, leaf 3 early), 0.050 ns at ff (13 taps); run 24: 0.074 ns at ss | 25 |
-| Insertion to any flop | 6.0 ns | 6.361 ns at ss (not met, one late unit), 2.320 ns at ff | 25 |
-| Skew across the core domain | 0.6 ns | 1.005 ns at ss (not met, the same unit), 0.395 ns at ff | 25 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 25 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 25 |
-| Top DRC, LVS, antennas | clean | DRC, router and LVS clean; 24 antenna nets; not met | 25 |
-| Top electrical | no pin over its limits | one net: 88.14 fF against 85.15 fF at its driver and 1.531 ns of slew (limit 1.5 ns) at four pins, at ss; not met | 25 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.252 ns worst boundary group (u_site1, top to site) | 26 |
+| Flat timing, whole design | met | setup +0.159 ns at ss, hold +0.098 ns at ff | 26 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.135 ns at ss (not met, leaf 3 early), 0.055 ns at ff (13 taps); run 24: 0.074 ns at ss | 26 |
+| Insertion to any flop | 6.0 ns | 6.070 ns at ss (not met, gate clones of two FIFO entries), 2.208 ns at ff | 26 |
+| Skew across the core domain | 0.6 ns | 0.869 ns at ss (not met, from one early unit to those clones), 0.295 ns at ff | 26 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 26 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 26 |
+| Top DRC, LVS, antennas | clean | DRC, router and LVS clean; 20 antenna nets; not met | 26 |
+| Top electrical | no pin over its limits | no pin over (worst slew 1.211 ns of 1.5 ns, worst macro output 24.65 fF of 27.56 fF, at ss) | 26 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- 24 antenna nets: the diodes go in before each whole route, which makes new violators out of
-  nets far under the ratio on the old wires; a wider margin would reach few of them, diodes after
-  the last route with only their nets routed again left the router over 600 markers, and jumpers
-  on the kept guides changed nothing.
-- Clocks, tap spread, insertion and core skew: the drawn H-tree leaves' load changes with the signal
-  wires that each whole route lays beside them (0.05 pF on leaf 3 between two rounds), the stub trim
-  only lengthens and used up leaf 3's lane, one unit's clock net reads 1.25 ns through one buffer,
-  and the last three rounds, which keep the clock, left one slow clock gate unsplit.
-- One net below the log macros was given a detour by the last route (electrical), which the
-  round's repair did not see; a sizing stage that routed only its changed nets did not converge.
+- 20 antenna nets: the diodes go in before each whole route, which makes new violators out of
+  nets far under the ratio on the old wires; a wider margin would reach few of them, and diodes
+  judged on the final wires reach all but one of them but leave the router some 290 markers on the
+  nets that it routes again among the kept wires.
+- Tap spread, insertion and core skew: the drawn H-tree leaves' load changes with the signal wires
+  that each whole route lays across them, the stub trim only lengthens and used up leaf 3's lane
+  (leaf 3 0.09 ns early), the gate clones of two sequencer FIFO entries end 0.5 ns after the bulk
+  of the top's registers, and new padding cells, whose nets each route lays anew, moved one unit
+  0.4 to 0.7 ns from the padding's prediction in three rounds running.
 - The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
   held by two assertions in the register file that `make access-bad` shows failing.
 
@@ -109,7 +106,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 170,690 um2 (12,136 cells, run 24) | 388,387 um2, 60.6% of the core with blocks and SRAMs (run 25) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 170,690 um2 (12,136 cells, run 24) | 385,287 um2, 60.6% of the core with blocks and SRAMs (run 26) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -156,6 +153,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's run 19 and the top's run 25 databases, and `make check-handoff` passes 38
+`make handoff` was run on the site's run 19 and the top's run 26 databases, and `make check-handoff` passes 38
 checks on the 9 views; `make check-handoff-bad` rejects the damaged abstract and parasitics.
 Release 1.0 was made from the views of run 24's top, with the design not signed off (doc/release.rst).
