@@ -202,7 +202,15 @@ The same ``make signoff`` ran the project's checks after the two sign-offs, on t
   taken out, for 5.62 ns); on the final it reads 5.201 ns behind a clkbuf_16 and a clkbuf_4 of
   padding. Each change made new padding cells, whose nets a round's route lays anew and which the
   kept clock wires therefore do not hold, and the unit moved 0.4 to 0.7 ns from the padding's
-  prediction each time; rounds 8 to 10 kept the padding as round 7 left it.
+  prediction each time; rounds 8 to 10 kept the padding as round 7 left it. The clock paths on the
+  rounds' own databases and extractions (a probe outside the project) show where the time went.
+  Round 5's new clkbuf_16 stood at 941.6, 878.6 um, 27 um north of the part buffer, yet the net
+  into it carried 0.064 pF and 0.313 ns of slew, and the net out of it 0.052 pF; round 6's new
+  clkbuf_8 at 939.3, 875.8 um drove 0.047 pF. Wires of that size are some 300 um long, so the
+  route took these 27 um nets round a crowded spot: nine diodes of one net (``net9925``) stand at
+  937 to 946, 879 to 884 um, and 234 of the 288 markers of the diode trial of section 26.5 lie
+  between y = 850 and 1,000 um. Without the two new cells (round 7's result) the unit's nets read
+  0.004 to 0.011 pF.
 - ``make scan-sim`` flushed all 21 top chains and the site's four; ``make scan-sim-bad`` failed on
   the skipped flip-flop. ``make xcheck`` passed at both levels; ``make xcheck-bad`` and ``make
   access-bad`` were rejected as they must be.
@@ -224,10 +232,14 @@ A trial on this run's final database (4 threads, fillers removed, every other ce
 antenna repair judged on the detailed route's own wires found 21 violations on the 20 nets and put
 46 diodes on them; the router, with every other wire kept, stopped once on a pin without access
 point (``u_fail_merge.record_issued[18]_reg/RESET_B``, whose net was routed again), then went from
-991 markers to 288 in 11 passes and stayed at 288 through 20. A second repair put 5 diodes on the
-4 nets then left, and the router again ended at 288 markers; one antenna net was left. The markers
-are shorts and spacing on the rerouted antenna nets themselves (``net1910``, 40 markers;
-``net9925``, 33).
+991 markers to 288 in 11 passes and stayed at 288 through 20. Two more repairs put 5 diodes on the
+4 nets then left and 1 diode on the last, and the router ended each at 288 markers; one antenna net
+was left. The markers lie on the nets that the router laid anew, which are long nets of the
+timing-set table's read logic and the site interfaces with 17 to 42 pins each (``net1910``, 42
+pins, 40 markers; ``net9925``, 42 pins, 33); 234 of the 288 markers lie between y = 850 and 1,000
+um. Taking the wires off the 126 nets named in those markers and routing them again among the
+rest (the same database, 4 threads) ended at 871 markers after 20 passes, and a second such step on
+368 nets started at 6,447; it was stopped there.
 
 26.6 Left open
 ==============
@@ -236,6 +248,8 @@ are shorts and spacing on the rerouted antenna nets themselves (``net1910``, 40 
   but the router leaves markers on the nets that it routes again among the kept wires.
 - Tap spread (leaf 3 0.09 ns early; its lane is used up, and the trim only lengthens), insertion
   and core skew (the gated clones of two FIFO entries 0.5 ns behind the bulk of the top's
-  registers, in units whose ungated parts the padding also holds). A trim that can shorten a stub,
+  registers; the latest, below ``clk_part_1_core_1_27``, has five padding cells in front of its
+  part buffer). A trim that can shorten a stub,
   the tap-buffer split off in the rounds that keep the padding, and padding set per gate clone are
-  the next steps.
+  the next steps, with the padding cells kept out of crowded spots (or their nets routed ahead of
+  the signal nets), since a new padding cell's 27 um net took 0.06 pF through the route.
