@@ -132,7 +132,13 @@ set tap_distance            14
 # Fences are lifted for global placement and their cells mapped in after it.
 set place_release_fences    0
 set place_lift_fences       1
-set place_density           0.55
+# The timing-set table's read logic and its neighbours in the core band
+# packed to 55 to 61% in 100 x 50 um bins at placement and 79% after the
+# rounds, and the routes there took a 27 um padding net over 0.06 pF and
+# left the antenna trials' markers (run 26). At 0.40 the bins where that
+# logic stands peak at 49% at placement, with 16% more wire and setup +1.014 ns
+# against +0.909 ns.
+set place_density           0.40
 set place_pad               1
 # Slew is repaired to half the limit: at 20% the routed top kept 182 cell
 # pins over the limit after two ECO rounds (up to 4.59 ns on the fail log's
@@ -217,11 +223,12 @@ set htree_macro_clearance   1.0
 # tolerance (ns) of the latest keeps its stub: the stub only grows, and in
 # run 25 the leaves' loads moved by up to 0.05 pF between routes with the
 # same drawn wires, so that a tolerance of 5 ps lengthened every leaf in turn
-# and used up leaf 3's lane by the third round.
+# and used up leaf 3's lane by the third round. In run 26 leaf 3 took 599 um
+# of a 600 um lane by round 2 and stood up to 0.08 ns early from round 5 on.
 set htree_pin_capacitance   0.00745
 set htree_wire_capacitance  {met4 0.00028 met5 0.00038}
 set htree_trim_slope        1.03
-set htree_trim_lane         600.0
+set htree_trim_lane         1000.0
 set htree_trim_tolerance    0.02
 # The tracks beside every drawn met4 and met5 piece longer than this (um)
 # are kept free of routing up to the final stage (flow/htree_wires.tcl).
