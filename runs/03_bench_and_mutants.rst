@@ -46,5 +46,14 @@ expect and tag delay lines, the site enable register), ``res_valid``, which the 
 together with ``match``, the address after ABORT, which no read uses before START reloads it,
 and three timing details of the fail merge and configuration read whose exact cycle the
 specification leaves open. They stay listed as survivors; none was removed by a design change.
+
+A later draw of the top (the RTL after freeze, as signed off in run 26) left one survivor outside
+these groups: the register port's acknowledge synchronizer with its reset bypass stuck on, so
+that it leaves reset with ``core_rst_n`` instead of two ``reg_clk`` edges later. The
+``core_reset`` run now holds a read of ID over a core reset and releases the reset just after a
+``reg_clk`` edge, with the next ``core_clk`` edge in each third of its period, and the monitor
+fails any ``rp_ack`` that rises before the fifth ``reg_clk`` edge after the release. The mutant
+failed it (acknowledges on edges 4, 4 and 5), the design passes (5, 5 and 5), and the sign-off's
+mutation check then caught 29 of 30 of the top's mutants and 16 of 20 in its control logic.
 The bench takes 8.8 s over the twelve runs; the run past 2^20 vectors (``+test=long``) passes
 in 37 s outside CI.

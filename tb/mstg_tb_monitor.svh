@@ -417,9 +417,11 @@
   int      posedges_since_release = 0;
   bit      rp_ack_previous = 0;
   realtime ack_rise_time = -1.0;
+  realtime core_edge_time = 0.0;
 
   function void on_core_posedge();
     watchdog();
+    core_edge_time = $realtime;
     if (!bus.core_rst_n)
       posedges_since_release = 0;
     else if (posedges_since_release < 1000)
@@ -440,23 +442,41 @@
       fail("pl_ready unknown after reset");
   endtask
 
+  // The core reset reaches the acknowledge synchronizer through its own two-stage reset
+  // synchronizer in the reg_clk domain. The acknowledge then takes the synchronizer's two edges
+  // and the rp_ack register's one, so rp_ack can rise no earlier than the fifth reg_clk rising
+  // edge after core_rst_n rises. Test mode bypasses the reset synchronizer.
+  localparam int FIRST_ACK_EDGE = 5;
+
   // Resets as they stood at the last rising edge of reg_clk, where rp_ack changes
   bit core_reset_at_edge = 0;
   bit reg_reset_at_edge = 0;
+  int reg_edges_after_core_release = 0;
+  int ack_rise_edge = -1;
 
   function void on_reg_posedge();
     core_reset_at_edge = !bus.core_rst_n;
     reg_reset_at_edge  = !bus.reg_rst_n;
+    if (!bus.core_rst_n)
+      reg_edges_after_core_release = 0;
+    else if (reg_edges_after_core_release < 1000)
+      reg_edges_after_core_release++;
   endfunction
 
   function void on_reg_negedge();
-    if (bus.rp_ack === 1'b1 && !rp_ack_previous)
+    if (bus.rp_ack === 1'b1 && !rp_ack_previous) begin
       ack_rise_time = $realtime - REG_PERIOD_NS / 2.0;
+      ack_rise_edge = reg_edges_after_core_release;
+    end
     if (observe_enable && power_on_done) begin
       if (bus.rp_ack === 1'b1 && !rp_ack_previous && reg_reset_at_edge)
         fail("rp_ack raised while the register port is in reset (interface specification 1.2, 7)");
       else if (bus.rp_ack === 1'b1 && !rp_ack_previous && core_reset_at_edge)
         fail("rp_ack raised while the core is in reset (interface specification 1.2, 7)");
+      else if (bus.rp_ack === 1'b1 && !rp_ack_previous && bus.test_mode === 1'b0
+               && reg_edges_after_core_release < FIRST_ACK_EDGE)
+        fail($sformatf("rp_ack raised on reg_clk rising edge %0d after core_rst_n rose, expected edge %0d at the earliest: the acknowledge left reset before its two-stage reset synchronizer released it (interface specification 6)",
+                       reg_edges_after_core_release, FIRST_ACK_EDGE));
       if (bus.rp_ack === 1'b1 && !rp_ack_previous && !bus.rp_req)
         fail("rp_ack raised without a request (interface specification 1.2)");
       if (bus.rp_ack === 1'b1 && !bus.reg_rst_n)

@@ -48,6 +48,18 @@
     bus.reg_rst_n = 1'b1;
   endtask
 
+  // Waits for a rising edge of reg_clk that the next rising edge of core_clk follows by
+  // from_ns to to_ns, or for limit edges
+  task reg_edge_before_core_edge(real from_ns, real to_ns, int limit = 12);
+    real lead;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge bus.reg_clk);
+      lead = core_period_ns - ($realtime - core_edge_time);
+      if (lead >= from_ns && lead < to_ns)
+        return;
+    end
+  endtask
+
   // ==========================================================================
   // Reset values
   // ==========================================================================
@@ -132,6 +144,8 @@
     logic [31:0]    data;
     access_result_t result;
     int             first;
+    int             earliest_edge;
+    string          ack_edges;
     step("setup");
     program_default_sets();
     set_latencies(5, 16, 1, 9);
@@ -209,6 +223,46 @@
     reg_expect(REG_FAIL_LIMIT, 32'h7, "FAIL_LIMIT written during the core reset", "interface specification 6.1");
     stream.fail_limit = 7;
     reg_write(REG_FAIL_LIMIT, 0);
+
+    step("acknowledge release after a core reset, three phases of core_clk");
+    earliest_edge = 1000;
+    ack_edges     = "";
+    for (int phase = 0; phase < 3; phase++) begin
+      fork
+        begin
+          @(posedge bus.core_clk);
+          #1;
+          core_reset_assert();
+
+          // The port raises its request level on the second edge after rp_req, so the core
+          // takes the held read as soon as its reset ends. With a core_clk edge close behind a
+          // release just after a reg_clk edge, the core answers before the second reg_clk edge,
+          // and only the reset synchronizer's hold keeps the acknowledge out.
+          @(posedge bus.rp_req);
+          reg_cycles(2);
+          reg_edge_before_core_edge(phase * core_period_ns / 3.0, (phase + 1) * core_period_ns / 3.0);
+          #0.1;
+          core_reset_release();
+        end
+        begin
+          @(negedge bus.core_rst_n);
+          reg_access(1'b0, REG_ID, '0, data, result);
+        end
+      join
+      check_value($sformatf("ID read held over a core reset, phase %0d", phase), data, ID_VALUE,
+                  "interface specification 6.1");
+      if (ack_rise_edge < earliest_edge)
+        earliest_edge = ack_rise_edge;
+      ack_edges = {ack_edges, $sformatf(" %0d", ack_rise_edge)};
+    end
+    note($sformatf("held reads acknowledged on reg_clk edges%s after the core reset's release", ack_edges));
+
+    // The core answers a held read seven core cycles after its reset ends (reset and request
+    // synchronizers, IDLE, LOOKUP, EXECUTE). When that comes before the third reg_clk edge, the
+    // earliest phase shows the synchronizer's exact hold.
+    if (earliest_edge > FIRST_ACK_EDGE && 7.0 * core_period_ns < 3.0 * REG_PERIOD_NS)
+      fail($sformatf("held reads acknowledged on reg_clk edge %0d after the core reset's release at the earliest, expected edge %0d: the acknowledge stayed in reset past its synchronizer's two edges (interface specification 6)",
+                     earliest_edge, FIRST_ACK_EDGE));
 
     step("minimum-length core reset from a random state");
     randomize_state(150);

@@ -44,7 +44,7 @@ repeated by `make ci` on a clean checkout.
 | Match to post-loop vector | at most 8 cycles | 8 cycles | 03, bench `loops` |
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | CI |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI |
 | Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 19 |
 | Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 19 |
 | Site DRC, LVS, antennas, router markers | clean | clean | 19 |
