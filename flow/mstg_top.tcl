@@ -133,12 +133,13 @@ set tap_distance            14
 set place_release_fences    0
 set place_lift_fences       1
 # The timing-set table's read logic and its neighbours in the core band
-# packed to 55 to 61% in 100 x 50 um bins at placement and 79% after the
-# rounds, and the routes there took a 27 um padding net over 0.06 pF and
-# left the antenna trials' markers (run 26). At 0.40 the bins where that
-# logic stands peak at 49% at placement, with 16% more wire and setup +1.014 ns
-# against +0.909 ns.
-set place_density           0.40
+# pack to 55 to 61% in 100 x 50 um bins at placement and 79% after the
+# rounds (run 26). A lower density spreads them but congests the rest: at
+# 0.40 the band peaked at 49% at placement, and the global route after the
+# tree ended 56,612 gcells over with 5.57 m of wire, against 19 and 4.39 m
+# (run 27, stopped there); a global route of the placements alone gave
+# congestion reports of 4, 11,356 and 78,596 lines at 0.55, 0.45 and 0.40.
+set place_density           0.55
 set place_pad               1
 # Slew is repaired to half the limit: at 20% the routed top kept 182 cell
 # pins over the limit after two ECO rounds (up to 4.59 ns on the fail log's

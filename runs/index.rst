@@ -43,6 +43,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 24    mstg_top group counters    signed off    +0.046      0.000       +0.011     10           1      382,374 placed
 25    mstg_top tree, 10 ECOs     signed off    +0.352      0.000       +0.096     15           0      388,387 placed
 26    mstg_top kept clock wires  signed off    +0.299      0.000       +0.098     19           0      385,287 placed
+27    mstg_top density 0.40      global route  --          --          --         56,612       --     --
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -101,3 +102,5 @@ whole route keeping the wires of the clock nets whose cells it did not change (r
 tracks beside the H-tree, clock wires kept in each route'), SIGNOFF FAIL with 27 checks passed
 (clocks and electrical clean on the layout and failed only on stale pending rows, 20 antenna nets
 open), with 19 gcells over after the global route.
+Run 27 placed the top at a density of 0.40 to spread the core band and was stopped at its global
+route, 56,612 gcells over (record 'Run 27: the core band spread, stopped at global route').
