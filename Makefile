@@ -293,9 +293,10 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-# The top's final database is written from its tenth ECO round, the last
-# of seven closing rounds. With the guides kept from round to round (run 21)
-# each round routes the top as its first detailed route did. In run 25 the
+# The top's final database is written from its last closing round, after
+# the clock is set once more on the tenth round (8_clock, 8_close below).
+# With the guides kept from round to round (run 21) each round routes the
+# top as its first detailed route did. In run 25 the
 # ten rounds left 0, 19, 0, 0, 10, 0, 0, 15, 0 and 0 router markers and 252,
 # 137, 79, 79, 50, 57, 42, 36, 31 and 24 antenna nets, and setup at +0.352
 # ns and hold at +0.096 ns on the flow's extraction of the final.
@@ -317,7 +318,7 @@ TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # On run 25's ninth round's database, its tenth round with the clock wires
 # kept (1,158 nets) ended at 0 router markers, as it had without them.
 TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1 ECO_KEEP_CLOCK_WIRES=1
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_eco10,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_close,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
@@ -336,6 +337,23 @@ $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco7,8_eco8,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco8,8_eco9,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco9,8_eco10,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
+
+# The clock set once more on the tenth round's database (flow/clock_close.tcl:
+# leaf stubs and padding, for the tap spread and core skew that the frozen
+# rounds left), and a last closing round on it that routes the top as the
+# rounds before did, with the clock's unchanged wires kept. The final database
+# is written from that round.
+$(TOP)/8_eco10_%.spef: $(TOP)/8_eco10.odb flow/extract.tcl
+	LEVEL=mstg_top DB=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl > $(TOP)/8_eco10_extract_$*.log
+
+$(TOP)/8_clock.key: FORCE $(TOP)/8_eco10.odb $(TOP)/8_eco10_ss.spef $(TOP)/8_eco10_ff.spef flow/clock_close.tcl \
+                    flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS)
+	@$(KEY) $@ -- $^
+
+$(TOP)/8_clock.odb: $(TOP)/8_clock.key
+	LEVEL=mstg_top CLOCK_INPUT=8_eco10 CLOCK_OUTPUT=8_clock $(OPENROAD) flow/clock_close.tcl > $(TOP)/8_clock.log
+
+$(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_clock,8_close,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 
 # The top's feed points for sign-off, generated from its power grid and
 # committed; the check compares the committed file with the grid.

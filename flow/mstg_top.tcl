@@ -132,13 +132,6 @@ set tap_distance            14
 # Fences are lifted for global placement and their cells mapped in after it.
 set place_release_fences    0
 set place_lift_fences       1
-# The timing-set table's read logic and its neighbours in the core band
-# pack to 55 to 61% in 100 x 50 um bins at placement and 79% after the
-# rounds (run 26). A lower density spreads them but congests the rest: at
-# 0.40 the band peaked at 49% at placement, and the global route after the
-# tree ended 56,612 gcells over with 5.57 m of wire, against 19 and 4.39 m
-# (run 27, stopped there); a global route of the placements alone gave
-# congestion reports of 4, 11,356 and 78,596 lines at 0.55, 0.45 and 0.40.
 set place_density           0.55
 set place_pad               1
 # Slew is repaired to half the limit: at 20% the routed top kept 182 cell
@@ -224,12 +217,11 @@ set htree_macro_clearance   1.0
 # tolerance (ns) of the latest keeps its stub: the stub only grows, and in
 # run 25 the leaves' loads moved by up to 0.05 pF between routes with the
 # same drawn wires, so that a tolerance of 5 ps lengthened every leaf in turn
-# and used up leaf 3's lane by the third round. In run 26 leaf 3 took 599 um
-# of a 600 um lane by round 2 and stood up to 0.08 ns early from round 5 on.
+# and used up leaf 3's lane by the third round.
 set htree_pin_capacitance   0.00745
 set htree_wire_capacitance  {met4 0.00028 met5 0.00038}
 set htree_trim_slope        1.03
-set htree_trim_lane         1000.0
+set htree_trim_lane         600.0
 set htree_trim_tolerance    0.02
 # The tracks beside every drawn met4 and met5 piece longer than this (um)
 # are kept free of routing up to the final stage (flow/htree_wires.tcl).
