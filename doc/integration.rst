@@ -152,28 +152,28 @@ The budgets were set once from flat timing across both levels. ``make site-budge
 tests/site_budgets_flat.tcl, which reads the site SDC, times the flat design and reports the flat
 arrival of each group at the four placements against its budget, each group in the mode that
 times it. The table gives the flat figure on the run 16 layouts, from which the budgets were set,
-on the run 19 layouts, the first built on them, and on the run 26 top (ss, the worst placement).
+on the run 19 layouts, the first built on them, and on the run 28 top (ss, the worst placement).
 
 =====================  ==========  ==========  ======================  ========================  ========================
-Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 26 top
+Group                  Old budget  New budget  Run 16 layouts          Run 19 layouts            Run 28 top
 =====================  ==========  ==========  ======================  ========================  ========================
-north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 4.718 ns
-                                                                                                 (u_site0)
-results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.158 ns on u_site1
-edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.871 ns on
-                                               u_site0                 u_site1                   u_site2
-cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.945 to 6.030 ns
-cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.068 ns
-                                                                       (u_site1)                 (u_site2)
-scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 13.822 ns
+north, cfg, cfg_rdata  6.0, 0.0    6.0, 0.0    within the budgets      within; north 5.412 ns    within; north 4.835 ns
+                                                                                                 (u_site1)
+results, min           0.0         -0.25       -0.160 ns on u_site0    +0.118 ns on u_site1      +0.154 ns on u_site1
+edge_code              5.4, 0.0    5.4, 0.0    within, 4.815 ns on     within, 4.894 ns on       within, 4.856 ns on
+                                               u_site0                 u_site1                   u_site3
+cmp_ret, max           6.0         7.5         7.195 to 7.250 ns       5.921 to 6.007 ns         5.955 to 5.995 ns
+cmp_ret, min           0.0         -0.15       down to -0.061 ns       down to -0.143 ns         down to -0.053 ns
+                                                                       (u_site1)                 (u_site3)
+scan, max (shift)      10.0 (25%)  16.0 (40%)  up to 14.14 ns          up to 14.727 ns           up to 13.884 ns
                                                                        (scan_in)                 (u_site2 scan inputs)
 =====================  ==========  ==========  ======================  ========================  ========================
 
 On the run 19 layouts every group is within its budget at all four placements, in both modes and
 at ss and ff (``make site-budgets``: 56 checks in func mode and 24 in shift mode at each corner).
 The comparator returns' minimum is the tightest, 7 ps inside its budget on u_site1 at ss. On the
-run 26 top every group is within its budget at all four placements as well, with the same 160
-checks (on the run 23, 24 and 25 tops too). The slowest scan input of run 22's top, ``u_site2/scan_in[3]`` (15.032 ns), was the path
+run 28 top every group is within its budget at all four placements as well, with the same 160
+checks (on the run 23 to 26 tops too). The slowest scan input of run 22's top, ``u_site2/scan_in[3]`` (15.032 ns), was the path
 whose slew its electrical check found over the limit; in run 23 the top's electrical check
 passes.
 
@@ -181,24 +181,24 @@ passes.
 -----------------------
 
 Each site's registers sit its own tree's insertion behind its pin, as the table below gives for
-the run 19 layouts and the run 26 top (``make site-budgets``, times from the clock's source,
+the run 19 layouts and the run 28 top (``make site-budgets``, times from the clock's source,
 register means).
 
 =========  ============  ==================  ============  ==================  ============  ==================
 Site       Pin, ss (ns)  Registers, ss (ns)  Pin, ff (ns)  Registers, ff (ns)  Pin, ss (ns)  Registers, ss (ns)
-           run 19        run 19              run 19        run 19              run 26        run 26
+           run 19        run 19              run 19        run 19              run 28        run 28
 =========  ============  ==================  ============  ==================  ============  ==================
-u_site0    3.870         5.863               1.366         2.124               3.225         5.249
-u_site1    3.882         5.884               1.356         2.118               3.205         5.230
-u_site2    3.815         5.811               1.344         2.103               3.226         5.250
-u_site3    3.799         5.793               1.339         2.098               3.135         5.164
+u_site0    3.870         5.863               1.366         2.124               3.218         5.241
+u_site1    3.882         5.884               1.356         2.118               3.213         5.238
+u_site2    3.815         5.811               1.344         2.103               3.238         5.262
+u_site3    3.799         5.793               1.339         2.098               3.244         5.269
 =========  ============  ==================  ============  ==================  ============  ==================
 
-In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 26 top they arrive
-0.59 to 0.68 ns earlier at ss and within 91 ps, u_site3 first, whose leaf reads 0.09 ns early
-(record 'Run 26: free tracks beside the H-tree, clock wires kept in each route'); at ff 1.141 to
-1.178 ns, within 37 ps (registers 1.910 to 1.945 ns). On the run 25 top they arrived within 116 ps
-at ss. Every group holds
+In run 19 the pins arrive within 83 ps at ss and 27 ps at ff. On the run 28 top they arrive
+0.56 to 0.67 ns earlier at ss and within 31 ps, u_site1 first; at ff 1.167 to 1.176 ns, within 9 ps
+(registers 1.935 to 1.944 ns). On the run 26 top, whose leaf 3 read 0.09 ns early, they arrived
+within 91 ps at ss (record 'Run 26: free tracks beside the H-tree, clock wires kept in each
+route'), on the run 25 top within 116 ps at ss. Every group holds
 alike at the four placements. On run 23's top the pins arrived within 22 ps at ss, on run 22's
 within 49 ps.
 
@@ -248,7 +248,7 @@ Chain  Flip-flops   Input           Output
 The chains hold all 5,334 flip-flops of the site, and its 16 clock gates take their test enable
 from ``scan_en``. The top wires the site chains to its own scan ports and adds four ``core_clk``
 chains and one ``reg_clk`` chain, 21 in all. Its scan ports stand on the west edge south of the
-core clock pin. The top chains are listed below (runs 24, 25 and 26, on the same placement).
+core clock pin. The top chains are listed below (runs 24 to 28, on the same placement).
 
 ========  ==========  =============  ==================================================
 Chains    Clock       Flip-flops     Content
@@ -262,7 +262,7 @@ The chains shift at 25 MHz, with ``core_clk`` and ``reg_clk`` at 40.0 ns. The fu
 ``scan_en`` and ``test_mode`` at 0 by case analysis, and the shift mode holds both at 1. With
 ``test_mode`` high the reset synchronizers pass the reset pins straight through and the site
 ignores ``rst_n``. The scan shift simulation (``make scan-sim``) flushed the four site chains in
-run 09 and the 21 top chains in run 10, and again on the final netlists of runs 24, 25 and 26.
+run 09 and the 21 top chains in run 10, and again on the final netlists of runs 24, 25, 26 and 28.
 
 6 Resets
 ========
@@ -372,8 +372,8 @@ flat_timing   both         flat timing, boundary and clock-target reports at ss 
 =====================
 
 The figures of the hand-off builds are listed below against their limits: the site of run 19,
-which is signed off, and the top of run 26 on its views, which is not (record 'Run 26: free tracks
-beside the H-tree, clock wires kept in each route'). The previous builds (the site of run 11 and
+which is signed off, and the top of run 28 on its views, which is not (record 'Run 28: the clock
+set once more on the tenth round, one more round'). The previous builds (the site of run 11 and
 the top of run 24, from which release 1.0 was made) are given for comparison, with the run that
 measured each.
 
@@ -396,23 +396,23 @@ measured each.
    * - Top setup, sign-off (ss), estimate
      - 0
      - +0.046 ns (run 24)
-     - +0.299 ns (run 26)
+     - +0.348 ns (run 28)
    * - Top hold, sign-off (ff, tt), estimate
      - 0
      - +0.011 ns, +0.032 ns (run 24)
-     - +0.098 ns, +0.160 ns (run 26)
+     - +0.100 ns, +0.161 ns (run 28)
    * - Tap-to-tap spread (extracted, ss and ff)
      - 100 ps
      - 0.074 ns at ss, 0.041 ns at ff (run 24)
-     - 0.135 ns at ss, not met; 0.055 ns at ff (run 26)
+     - 0.074 ns at ss, 0.029 ns at ff (run 28)
    * - Insertion to any flip-flop
      - 6.0 ns
      - 6.381 ns at ss, not met; 2.298 ns at ff (run 24)
-     - 6.070 ns at ss, not met; 2.208 ns at ff (run 26)
+     - 5.883 ns at ss, 2.134 ns at ff (run 28)
    * - Skew across the core domain
      - 0.6 ns
      - 1.073 ns at ss, not met; 0.400 ns at ff (run 24)
-     - 0.869 ns at ss, not met; 0.295 ns at ff (run 26)
+     - 0.576 ns at ss, 0.212 ns at ff (run 28)
    * - Site port skew
      - 300 ps
      - 142 ps (run 11)
@@ -420,7 +420,7 @@ measured each.
    * - Top port skew
      - 500 ps
      - 83 ps at tt (run 24)
-     - 140 ps at ss, 60 ps at tt (run 26)
+     - 61 ps at ss, 49 ps at tt (run 28)
    * - Site clock slew (tt)
      - 150 ps
      - 148 ps (run 11)
@@ -428,7 +428,7 @@ measured each.
    * - Top clock slew (tt)
      - 150 ps
      - 131.5 ps (run 24)
-     - 131.1 ps (run 26)
+     - 131.1 ps (run 28)
    * - Site IR drop
      - 1.0%
      - 0.012% (run 11)
@@ -436,7 +436,7 @@ measured each.
    * - Top IR drop
      - 2.0%
      - 1.20% (run 24)
-     - 1.20% (run 26)
+     - 1.20% (run 28)
    * - Site DRC, LVS, antennas
      - clean
      - clean (run 11)
@@ -444,7 +444,7 @@ measured each.
    * - Top DRC, LVS, antennas
      - clean
      - LVS clean; 1 met4 spacing marker on an H-tree leaf, 31 antenna nets; not met (run 24)
-     - DRC, LVS and router clean; 20 antenna nets, not met (run 26)
+     - DRC, LVS and router clean; 10 antenna nets, not met (run 28)
    * - Site utilization, placed
      - 52%
      - 52.7% (run 11)
@@ -452,7 +452,7 @@ measured each.
    * - Top utilization, placed with the sites and SRAMs
      - --
      - 60.6% (run 24)
-     - 60.6% (run 26)
+     - 60.6% (run 28)
 
 The SRAM macros have a typical Liberty view only, so every path through an SRAM at ss or ff is an
 estimate, and the rows marked as estimates rest on such paths.

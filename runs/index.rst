@@ -44,6 +44,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 25    mstg_top tree, 10 ECOs     signed off    +0.352      0.000       +0.096     15           0      388,387 placed
 26    mstg_top kept clock wires  signed off    +0.299      0.000       +0.098     19           0      385,287 placed
 27    mstg_top density 0.40      global route  --          --          --         56,612       --     --
+28    mstg_top clock stage       signed off    +0.348      0.000       +0.100     19           0      385,587 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -104,3 +105,8 @@ tracks beside the H-tree, clock wires kept in each route'), SIGNOFF FAIL with 27
 open), with 19 gcells over after the global route.
 Run 27 placed the top at a density of 0.40 to spread the core band and was stopped at its global
 route, 56,612 gcells over (record 'Run 27: the core band spread, stopped at global route').
+Run 28's row is the sign-off command's in a ``make signoff`` on run 26's tenth ECO round continued
+by a stage that sets the H-tree's leaf stubs and the padding below the taps once more and one more
+closing round (record 'Run 28: the clock set once more on the tenth round, one more round'),
+SIGNOFF OPEN with 29 checks passed (10 antenna nets open), with run 26's global route (19 gcells
+over); the project's tap spread, insertion and core skew checks pass again.

@@ -13,24 +13,23 @@ The picture shows the signed-off site of run 19 (record 'Run 19: both levels reb
 synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
 channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
 accumulator, configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 26 (record 'Run 26: free tracks beside
-the H-tree, clock wires kept in each route').
+doc/images/mstg_top_final.png shows the routed top of run 28 (record 'Run 28: the clock set once
+more on the tenth round, one more round').
 
 Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top; this README carries the later
-run 26. **The design is not signed off.**
+run 28. **The design is not signed off.**
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow; run again on the same layout in runs 24, 25
-and 26, SIGNOFF PASS with 28 checks each time). The top was taken again from its tree stage in run
-26 (commit d5864ec's flow), and its `signoff run` in that run's `make signoff` ends SIGNOFF FAIL
-with 27 checks passed: setup and hold meet at every corner (+0.299 ns at ss, +0.098 ns at ff), and
-the routing, DRC, structure, equivalence, LVS, parasitics, IR, clocks and electrical checks pass
-on the layout (port skew 140 ps at ss, clock slew 131.1 ps at tt; the clocks and electrical checks
-failed in that run only on their pending rows, which still listed run 25's misses and have been
-removed since). 20 antenna nets are open, in signoff/pending. The project's own checks miss tap
-spread (0.135 ns at ss), insertion (6.070 ns at ss) and core skew (0.869 ns at ss); flat setup and
-hold, the boundary groups, hold buffers, utilization, scan shift and the four-state reset check
-pass (runs/index.rst).
+and 26, and again in run 28, SIGNOFF PASS with 28 checks each time). The top continues run 26's
+tenth ECO round in run 28 (commit a87c7c8's flow): a stage that sets the H-tree's leaf stubs and
+the padding below the taps once more, and one more closing round. Its `signoff run` in that run's
+`make signoff` ends SIGNOFF OPEN with 29 checks passed: setup and hold meet at every corner (+0.348
+ns at ss, +0.100 ns at ff), and the routing, DRC, structure, equivalence, LVS, parasitics, IR,
+clocks and electrical checks pass (port skew 61 ps at ss, clock slew 131.1 ps at tt). 10 antenna
+nets are open, in signoff/pending. The project's own checks all pass: tap spread 0.074 ns,
+insertion 5.883 ns and core skew 0.576 ns at ss, flat setup and hold, the boundary groups, hold
+buffers, utilization, scan shift and the four-state reset check (runs/index.rst).
 
 ## Targets and measured results
 
@@ -52,35 +51,32 @@ repeated by `make ci` on a clean checkout.
 | Site IR drop | 1.0% | 0.012% | 19 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
-| Hold buffers | 8% of cell area (both levels) | 0.70% of the assembled area | 26 |
-| Top setup, sign-off (ss) | 0 | +0.299 ns; recovery met | 26 |
-| Top hold, sign-off (ff, tt) | 0 | +0.098 ns, +0.160 ns | 26 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 140 ps at ss (60 ps at tt), 131.1 ps at tt (run 25: 727 ps at ss and 190.1 ps, not met) | 26 |
-| Top IR drop | 2.0% | 1.20% | 26 |
+| Hold buffers | 8% of cell area (both levels) | 0.70% of the assembled area | 28 |
+| Top setup, sign-off (ss) | 0 | +0.348 ns; recovery met | 28 |
+| Top hold, sign-off (ff, tt) | 0 | +0.100 ns, +0.161 ns | 28 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 61 ps at ss (49 ps at tt), 131.1 ps at tt | 28 |
+| Top IR drop | 2.0% | 1.20% | 28 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.252 ns worst boundary group (u_site1, top to site) | 26 |
-| Flat timing, whole design | met | setup +0.159 ns at ss, hold +0.098 ns at ff | 26 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.135 ns at ss (not met, leaf 3 early), 0.055 ns at ff (13 taps); run 24: 0.074 ns at ss | 26 |
-| Insertion to any flop | 6.0 ns | 6.070 ns at ss (not met, gate clones of two FIFO entries), 2.208 ns at ff | 26 |
-| Skew across the core domain | 0.6 ns | 0.869 ns at ss (not met, from one early unit to those clones), 0.295 ns at ff | 26 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 26 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 26 |
-| Top DRC, LVS, antennas | clean | DRC, router and LVS clean; 20 antenna nets; not met | 26 |
-| Top electrical | no pin over its limits | no pin over (worst slew 1.211 ns of 1.5 ns, worst macro output 24.65 fF of 27.56 fF, at ss) | 26 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.295 ns worst boundary group (u_site1, site to top) | 28 |
+| Flat timing, whole design | met | setup +0.159 ns at ss, hold +0.100 ns at ff | 28 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.074 ns at ss, 0.029 ns at ff (13 taps); run 26: 0.135 ns at ss, not met | 28 |
+| Insertion to any flop | 6.0 ns | 5.883 ns at ss, 2.134 ns at ff; run 26: 6.070 ns at ss, not met | 28 |
+| Skew across the core domain | 0.6 ns | 0.576 ns at ss, 0.212 ns at ff; run 26: 0.869 ns at ss, not met | 28 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 28 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 28 |
+| Top DRC, LVS, antennas | clean | DRC, router and LVS clean; 10 antenna nets; not met | 28 |
+| Top electrical | no pin over its limits | no pin over (worst slew 1.227 ns of 1.5 ns, worst macro output 26.95 fF of 27.56 fF, at ss) | 28 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- 20 antenna nets: the diodes go in before each whole route, which makes new violators out of
-  nets far under the ratio on the old wires; a wider margin would reach few of them, and diodes
-  judged on the final wires reach all but one of them but leave the router some 290 markers on the
-  nets that it routes again among the kept wires.
-- Tap spread, insertion and core skew: the drawn H-tree leaves' load changes with the signal wires
-  that each whole route lays across them, the stub trim only lengthens and used up leaf 3's lane
-  (leaf 3 0.09 ns early), the gate clones of two sequencer FIFO entries end 0.5 ns after the bulk
-  of the top's registers, and new padding cells, whose nets each route lays anew, moved one unit
-  0.4 to 0.7 ns from the padding's prediction in three rounds running.
+- 10 antenna nets: the diodes go in before each whole route, which makes new violators out of
+  nets far under the ratio on the old wires, and three met1 nets keep their miss through the
+  diodes that the round gives them; diodes judged on the final wires reach most of them, but the
+  router, routing their nets again among the kept wires, stalls on long nets in the core band
+  (78 to 316 markers in runs 26 and 28). The top's whole routes lay 1.37 m of its 3.70 m of wire
+  on met1, in runs along the rows (run 28).
 - The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
   held by two assertions in the register file that `make access-bad` shows failing.
 
@@ -106,7 +102,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 170,690 um2 (12,136 cells, run 24) | 385,287 um2, 60.6% of the core with blocks and SRAMs (run 26) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 170,690 um2 (12,136 cells, run 24) | 385,587 um2, 60.6% of the core with blocks and SRAMs (run 28) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -153,6 +149,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's run 19 and the top's run 26 databases, and `make check-handoff` passes 38
+`make handoff` was run on the site's run 19 and the top's run 28 databases, and `make check-handoff` passes 38
 checks on the 9 views; `make check-handoff-bad` rejects the damaged abstract and parasitics.
 Release 1.0 was made from the views of run 24's top, with the design not signed off (doc/release.rst).
