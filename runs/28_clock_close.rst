@@ -189,11 +189,15 @@ earliest units below tap ``1_core_1``, padded (from 5.307 ns), and the latest be
 ==============
 
 - 10 antenna nets (sign-off antenna). Every route that this run tried after the last whole route
-  stalled on the long nets that it routed again (78 markers at best, 4 nets left). The top's whole
-  routes lay 1.37 m of its 3.70 m of wire on met1, in runs along the rows of up to 400 um, which
-  is where the met1 misses and the stalled routes lie: a global route that keeps signal nets off
-  met1 (met2 up, met1 for pin access alone) is the next step, to be judged at global route for
-  congestion before the rounds.
+  stalled on the nets that it routed again (78 markers at best, 4 nets left), in the core band, in
+  the sites' north pin band and at the north macros' edge. The top's whole routes lay 1.37 m of
+  its 3.70 m of wire on met1, in runs along the rows of up to 400 um, where the three met1 misses
+  lie. Keeping signal nets off met1 is no way out: a global route of the placed top (run 26's
+  placement, no clock tree, 20 congestion rounds, a probe outside the project) with signal nets
+  on met2 to met5 ended with congestion in an 80,000-line report, against 4 lines with met1.
+  Five of the 10 nets end at pins of ``u_site1`` (2 to 16 such nets after each of run 26's
+  rounds), which diodes at the site's inputs, declared in its abstract, would protect; that is a
+  site rebuild, not tried.
 - The new stage's padding and stub steps were planned on the flow's extraction and held through
   one whole route with the clock wires kept; a next whole route may move the leaves' loads again
   (run 26, section 26.2).
