@@ -108,6 +108,18 @@ Each ran on a copy in a folder of its own, at 3 or 4 threads unless named.
 
 The two runs on ``8_close`` ran while the sign-off below ran at 11 cores.
 
+- **A diode beside every north input pin of the sites before the closing round** (12 threads, in
+  the build folder, after the sign-off; its outputs were moved out and run 28's put back). Of the
+  nets over the ratio after run 26's rounds and this run's, 2 to 16 a round ended at a site pin,
+  all on the north edge (bcast 79 pins in all, scan_in 39, rst_n 15, cfg_wdata 5, test_mode 3,
+  scan_en 3, cfg_addr 2, site_en 1), and 5 of this run's 10. A stage between the clock stage and
+  the round put 672 diodes 10.5 um north of the pins, legalized with every other cell locked (up
+  to 111 um away), and took the wires and guides off their 670 nets, which the round made again
+  (674 nets, FLW-0159). The round's route ended at 7 markers and 105 antenna nets: 52 at site
+  pins (49 of them bcast, on met3, still judged against 400, the ratio without a diode, so the
+  router had joined the diodes above met3) and 70 on nets that the round had made again. The
+  stage was not kept.
+
 28.4 Sign-off
 =============
 
@@ -195,9 +207,9 @@ earliest units below tap ``1_core_1``, padded (from 5.307 ns), and the latest be
   lie. Keeping signal nets off met1 is no way out: a global route of the placed top (run 26's
   placement, no clock tree, 20 congestion rounds, a probe outside the project) with signal nets
   on met2 to met5 ended with congestion in an 80,000-line report, against 4 lines with met1.
-  Five of the 10 nets end at pins of ``u_site1`` (2 to 16 such nets after each of run 26's
-  rounds), which diodes at the site's inputs, declared in its abstract, would protect; that is a
-  site rebuild, not tried.
+  Five of the 10 nets end at pins of ``u_site1``; diodes beside the pins at the top made it worse
+  (section 28.3). Diodes inside the site at its north inputs, declared in its abstract, would
+  protect them whatever the top's route; that is a site rebuild, not tried.
 - The new stage's padding and stub steps were planned on the flow's extraction and held through
   one whole route with the clock wires kept; a next whole route may move the leaves' loads again
   (run 26, section 26.2).
