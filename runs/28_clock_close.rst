@@ -119,6 +119,16 @@ The two runs on ``8_close`` ran while the sign-off below ran at 11 cores.
   pins (49 of them bcast, on met3, still judged against 400, the ratio without a diode, so the
   router had joined the diodes above met3) and 70 on nets that the round had made again. The
   stage was not kept.
+- **Diodes inside the site, at its north inputs** (8 threads, on the site's last routed round, run
+  19's ``8_eco3``): a diode at the first gate of each of the 169 north inputs, legalized with every
+  other cell locked, an incremental global route for their nets and the router on those nets
+  alone. The router went from 176 markers to 0 in four passes, and the site's antenna check found
+  0 nets.
+- **The top's check with those diodes declared**: run 28's final read with the site master's 169
+  north input pins given a diode's diffusion area (0.4347 um2, in memory, on the same database):
+  6 nets over the ratio against 10. The four nets that end at ``u_site1``'s ``scan_en``,
+  ``bcast[14]``, ``bcast[30]`` and ``cfg_addr[3]`` pass; ``net3266`` keeps its miss at a repeater's
+  scan input, and the three met1 nets and two met3 nets at top cells stay.
 
 28.4 Sign-off
 =============
@@ -207,9 +217,12 @@ earliest units below tap ``1_core_1``, padded (from 5.307 ns), and the latest be
   lie. Keeping signal nets off met1 is no way out: a global route of the placed top (run 26's
   placement, no clock tree, 20 congestion rounds, a probe outside the project) with signal nets
   on met2 to met5 ended with congestion in an 80,000-line report, against 4 lines with met1.
-  Five of the 10 nets end at pins of ``u_site1``; diodes beside the pins at the top made it worse
-  (section 28.3). Diodes inside the site at its north inputs, declared in its abstract, would
-  protect them whatever the top's route; that is a site rebuild, not tried.
+  Five of the 10 nets end at pins of ``u_site1``; diodes beside the pins at the top made it worse,
+  while diodes inside the site routed clean there and, declared in its abstract, would clear four
+  of them (section 28.3). That takes a site ECO stage, the diodes' diffusion area in the abstract
+  (``flow/abstract.tcl`` now writes gate area alone on inputs) and the top built again on the new
+  views from its floorplan, since the top's database holds the site master as it was read there;
+  the other six nets need a fix of their own.
 - The new stage's padding and stub steps were planned on the flow's extraction and held through
   one whole route with the clock wires kept; a next whole route may move the leaves' loads again
   (run 26, section 26.2).
