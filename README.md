@@ -76,9 +76,9 @@ Every miss stands in signoff/pending with its figure. The main ones:
   diodes that the round gives them; diodes judged on the final wires reach most of them, but the
   router, routing their nets again among the kept wires, stalls on long nets in the core band
   (78 to 316 markers in runs 26 and 28). The top's whole routes lay 1.37 m of its 3.70 m of wire
-  on met1, in runs along the rows (run 28). Diodes inside the site at its north inputs, declared
-  in its abstract, would clear the four that end at site pins (a trial on run 28's final); that
-  needs the top built again on the new site views.
+  on met1, in runs along the rows (run 28). Diodes inside the site at its north inputs,
+  declared in its abstract, would clear four of the five that end at site pins (a trial on run
+  28's final); that needs the top built again on the new site views.
 - The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
   held by two assertions in the register file that `make access-bad` shows failing.
 
