@@ -238,8 +238,16 @@ $(SITE)/5_timing.rpt: $(SITE)/5_placed.odb flow/timing.tcl $(SITE_SDC)
 	cat $(SITE)/5_timing_func.summary $(SITE)/5_timing_shift.summary > $@
 
 # The site's second round left 13 slew and 4 capacitance pins over their
-# limits (run 17), so it takes a third.
-$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_eco3))
+# limits (run 17), so it takes a third. Its north inputs then get a diode at
+# their first gate (flow/input_diodes.tcl), and the final database is written
+# from that stage.
+$(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_diodes))
+
+$(SITE)/8_diodes.key: FORCE $(SITE)/8_eco3.odb flow/input_diodes.tcl flow/incremental.tcl flow/mstg_site.tcl $(PLATFORM)
+	@$(KEY) $@ -- $^
+
+$(SITE)/8_diodes.odb: $(SITE)/8_diodes.key
+	LEVEL=mstg_site DIODE_INPUT=8_eco3 DIODE_OUTPUT=8_diodes $(OPENROAD) flow/input_diodes.tcl > $(SITE)/8_diodes.log
 
 # One session for each corner's timing view; the slow one also writes the LEF.
 $(SITE)/mstg_site.lef: $(SITE)/final.odb $(foreach view,ss tt ff,$(SITE)/final_$(view).spef) flow/abstract.tcl $(SITE_SDC)

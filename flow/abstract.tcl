@@ -344,16 +344,19 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# An input carries the gate area that it reaches inside the site, an output
+# An input carries the gate area that it reaches inside the site, and the
+# diffusion area of the diodes on its net (flow/input_diodes.tcl), an output
 # the diffusion area of the cells that drive it.
 set pin_areas {}
 set missing {}
+set protected 0
 foreach bterm [$block getBTerms] {
   set direction [$bterm getIoType]
   if {$direction ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL"} continue
   set kind [expr {$direction eq "INPUT" ? "GATE" : "DIFF"}]
   set total 0.0
   set found 0
+  set diode_area 0.0
   foreach iterm [[$bterm getNet] getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getIoType] ne $direction} continue
@@ -362,18 +365,25 @@ foreach bterm [$block getBTerms] {
       set total [expr {$total + [dict get $cell_areas $key $kind]}]
       incr found
     }
+    if {$direction eq "INPUT" && [dict exists $cell_areas $key DIFF]} {
+      set diode_area [expr {$diode_area + [dict get $cell_areas $key DIFF]}]
+    }
   }
   if {$found} {
-    dict set pin_areas [$bterm getName] [list ANTENNA${kind}AREA [format %.6f $total]]
+    dict set pin_areas [$bterm getName] [list [list ANTENNA${kind}AREA [format %.6f $total]]]
   } else {
     lappend missing [$bterm getName]
+  }
+  if {$diode_area > 0} {
+    dict lappend pin_areas [$bterm getName] [list ANTENNADIFFAREA [format %.6f $diode_area]]
+    incr protected
   }
 }
 
 # A pin with no cell area found keeps the flow's gate area, so that the top's
 # antenna repair still protects it.
 foreach name $missing {
-  dict set pin_areas $name [list ANTENNAGATEAREA $antenna_gate_area]
+  dict lappend pin_areas $name [list ANTENNAGATEAREA $antenna_gate_area]
 }
 if {[llength $missing]} {
   utl::warn FLW 31 "[llength $missing] pins with no cell antenna area take $antenna_gate_area um2 of gate: [lrange $missing 0 9]"
@@ -386,14 +396,16 @@ foreach line [split $lef \n] {
   regexp {^\s*PIN (\S+)$} $line -> pin_name
   lappend text $line
   if {[regexp {^(\s*)DIRECTION (INPUT|OUTPUT) ;$} $line -> indent] && [dict exists $pin_areas $pin_name]} {
-    lappend text "$indent[join [dict get $pin_areas $pin_name]] ;"
+    foreach area [dict get $pin_areas $pin_name] {
+      lappend text "$indent[join $area] ;"
+    }
     incr written
   }
 }
 if {$written != [dict size $pin_areas]} {
   utl::error FLW 32 "antenna areas written on $written of [dict size $pin_areas] signal pins"
 }
-utl::info FLW 33 "antenna areas on $written signal pins, [llength $missing] of them the flow's gate area"
+utl::info FLW 33 "antenna areas on $written signal pins, [llength $missing] of them the flow's gate area, $protected with a diode's diffusion area"
 
 set file [open $out/$design_name.lef w]
 puts -nonewline $file [join $text \n]

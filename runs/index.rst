@@ -45,6 +45,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 26    mstg_top kept clock wires  signed off    +0.299      0.000       +0.098     19           0      385,287 placed
 27    mstg_top density 0.40      global route  --          --          --         56,612       --     --
 28    mstg_top clock stage       signed off    +0.348      0.000       +0.100     19           0      385,587 placed
+29    mstg_site input diodes     signed off    +0.159      0.000       +0.051     0            0      275,442 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -110,3 +111,7 @@ by a stage that sets the H-tree's leaf stubs and the padding below the taps once
 closing round (record 'Run 28: the clock set once more on the tenth round, one more round'),
 SIGNOFF OPEN with 29 checks passed (10 antenna nets open), with run 26's global route (19 gcells
 over); the project's tap spread, insertion and core skew checks pass again.
+Run 29's row is the sign-off command's on the site built again from its third ECO round with a
+diode at the first gate of each north input (record 'Run 29: a diode at each north input of the
+site, the top started on it'), SIGNOFF PASS with 28 checks; the top built again on it is not yet
+through sign-off.

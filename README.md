@@ -9,10 +9,11 @@ port. The site (`mstg_site`) is hardened once and placed four times in the top (
 
 ![Site layout](doc/images/mstg_site_final.png)
 
-The picture shows the signed-off site of run 19 (record 'Run 19: both levels rebuilt from
-synthesis, the top's gates cloned'), drawn by `make pictures` from its final database: each
-channel's column, coloured by unit, stands above its slice of the south edge, and the broadcast,
-accumulator, configuration and match logic take the band along the north edge.
+The picture shows the signed-off site of run 29 (record 'Run 29: a diode at each north input of
+the site, the top started on it'; run 19's layout with 169 input diodes), drawn from its final
+database as `make pictures` draws it: each channel's column, coloured by unit, stands above its
+slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
+band along the north edge.
 doc/images/mstg_top_final.png shows the routed top of run 28 (record 'Run 28: the clock set once
 more on the tenth round, one more round').
 
@@ -21,15 +22,19 @@ run 28. **The design is not signed off.**
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow; run again on the same layout in runs 24, 25
-and 26, and again in run 28, SIGNOFF PASS with 28 checks each time). The top continues run 26's
-tenth ECO round in run 28 (commit a87c7c8's flow): a stage that sets the H-tree's leaf stubs and
-the padding below the taps once more, and one more closing round. Its `signoff run` in that run's
+and 26, and again in run 28, SIGNOFF PASS with 28 checks each time). In run 29 the site gained a
+diode at the first gate of each north input, declared in its abstract, and its `signoff run` ends
+SIGNOFF PASS with 28 checks again (52.8% utilization by the sign-off command). The top continues
+run 26's tenth ECO round in run 28 (commit a87c7c8's flow): a stage that sets the H-tree's leaf
+stubs and the padding below the taps once more, and one more closing round. Its `signoff run` in that run's
 `make signoff` ends SIGNOFF OPEN with 29 checks passed: setup and hold meet at every corner (+0.348
 ns at ss, +0.100 ns at ff), and the routing, DRC, structure, equivalence, LVS, parasitics, IR,
 clocks and electrical checks pass (port skew 61 ps at ss, clock slew 131.1 ps at tt). 10 antenna
 nets are open, in signoff/pending. The project's own checks all pass: tap spread 0.074 ns,
 insertion 5.883 ns and core skew 0.576 ns at ss, flat setup and hold, the boundary groups, hold
-buffers, utilization, scan shift and the four-state reset check (runs/index.rst).
+buffers, utilization, scan shift and the four-state reset check (runs/index.rst). Run 28's top
+was built on run 19's site; with the site's abstract changed in run 29, `make` builds the top
+again from its floorplan, and that build has not been through sign-off yet.
 
 ## Targets and measured results
 
@@ -44,13 +49,13 @@ repeated by `make ci` on a clean checkout.
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI |
-| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 19 |
-| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 19 |
-| Site DRC, LVS, antennas, router markers | clean | clean | 19 |
-| Site clock slew (tt), port skew | 150 ps, 300 ps | 146.9 ps, 119 ps | 19 |
-| Site IR drop | 1.0% | 0.012% | 19 |
+| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
+| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 29 |
+| Site DRC, LVS, antennas, router markers | clean | clean | 29 |
+| Site clock slew (tt), port skew | 150 ps, 300 ps | 146.9 ps, 119 ps | 29 |
+| Site IR drop | 1.0% | 0.012% | 29 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
-| Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells) | 19 |
+| Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells, run 19); 52.8% by the sign-off command with the input diodes (275,442 um2) | 19, 29 |
 | Hold buffers | 8% of cell area (both levels) | 0.70% of the assembled area | 28 |
 | Top setup, sign-off (ss) | 0 | +0.348 ns; recovery met | 28 |
 | Top hold, sign-off (ff, tt) | 0 | +0.100 ns, +0.161 ns | 28 |
@@ -78,7 +83,8 @@ Every miss stands in signoff/pending with its figure. The main ones:
   (78 to 316 markers in runs 26 and 28). The top's whole routes lay 1.37 m of its 3.70 m of wire
   on met1, in runs along the rows (run 28). Diodes inside the site at its north inputs,
   declared in its abstract, would clear four of the five that end at site pins (a trial on run
-  28's final); that needs the top built again on the new site views.
+  28's final); the site carries them since run 29, and the top built on it is yet to be signed
+  off.
 - The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
   held by two assertions in the register file that `make access-bad` shows failing.
 
