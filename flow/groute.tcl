@@ -89,19 +89,31 @@ if {[file exists $congestion]} {
 
 # Repair on routed parasitics is left out where a level sets groute_repair
 # to 0. At the top it ran for over 40 minutes on 1,115 endpoints.
+# A repair buffer that the legalizer finds no place for within its reach
+# (500 sites and 100 rows) is given a wider reach: on the top built again on
+# the site with its input diodes (run 29), one wire buffer of the repair on
+# the guides stopped the stage (DPL-0036). A level whose legalization passes
+# is legalized as before.
+proc legalize_repair {} {
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 206 "legalization failed ($message); again with a reach of 2,000 sites and 400 rows"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
 if {![info exists groute_repair] || $groute_repair} {
   # The incremental routes after each repair may leave a little overflow, which
   # the detailed router clears or reports.
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   global_route -start_incremental
-  detailed_placement
+  legalize_repair
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $repair_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $max_hold_buffer_percent
   global_route -start_incremental
-  detailed_placement
+  legalize_repair
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 }
 

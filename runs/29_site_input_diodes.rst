@@ -63,7 +63,16 @@ targets``).
 ============
 
 With the site's abstract changed, ``make`` builds the top again from its floorplan: its stages to
-placement at 8 threads and the rest at 12, as in run 26. That build was started in this session
-and had not ended when the session's work was committed; its figures belong to the next record.
-The top of run 28, built on run 19's site, is kept outside the project's build folder for
-comparison. Until the top is built again, the top's last sign-off is run 28's.
+placement at 8 threads and the rest at 12, as in run 26. The placement read setup +0.909 ns at
+ss, as run 24's did. The global-route stage then stopped: after the repair on the guides (444
+cells resized, 825 buffers on 459 nets), the legalizer found no place for one wire buffer
+(``wire8421``) within its reach of 500 sites and 100 rows (DPL-0036). ``flow/groute.tcl`` now
+legalizes a repair again with a reach of 2,000 sites and 400 rows where the first attempt fails
+(FLW-0206), and the stage passed with it. A level whose legalization passes runs as before: the
+site's global-route stage, which passed, kept its outputs, with its key written again and its
+database touched, so that ``make`` finds the site up to date.
+
+The top's build went on from there. It had not ended when the session's work was committed; its
+figures belong to the next record. The top of run 28, built on run 19's site, is kept outside the
+project's build folder for comparison. Until the top is built again, the top's last sign-off is
+run 28's.
