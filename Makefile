@@ -50,10 +50,13 @@ check-floorplan-top: $(TOP)/5_placed.odb
 	LEVEL=mstg_top DB=$< $(OPENROAD) tests/check_floorplan.tcl | tee $(TOP)/check_floorplan.log
 
 # The check must reject the placed site with the faults that tests/cases
-# puts into it, each under its own check.
+# puts into it, and a site setting of 60 % utilization, each under its own
+# check.
 check-floorplan-bad: $(SITE)/4_global.odb
 	LEVEL=mstg_site DB=$< OUT=$(SITE)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl > $(SITE)/bad_floorplan.log
-	! LEVEL=mstg_site DB=$(SITE)/bad_floorplan.odb $(OPENROAD) tests/check_floorplan.tcl > $(SITE)/check_bad.log
+	sed 's/^set core_utilization .*/set core_utilization        0.60/' flow/mstg_site.tcl > $(SITE)/bad_settings.tcl
+	! cmp -s flow/mstg_site.tcl $(SITE)/bad_settings.tcl
+	! LEVEL=mstg_site DB=$(SITE)/bad_floorplan.odb SETTINGS=$(SITE)/bad_settings.tcl $(OPENROAD) tests/check_floorplan.tcl > $(SITE)/check_bad.log
 	@for name in $$(cat tests/cases/bad_floorplan.expect); do \
 	  grep -q "^FAIL $$name:" $(SITE)/check_bad.log || { echo "check_floorplan missed $$name"; exit 1; }; \
 	  echo "rejected: $$name"; \

@@ -3,7 +3,12 @@
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
-source flow/$::env(LEVEL).tcl
+# A faulty case may name its own copy of the level's settings.
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+} else {
+  source flow/$::env(LEVEL).tcl
+}
 source flow/vernier_pins.tcl
 
 read_physical $hardened_blocks
@@ -200,12 +205,19 @@ check utilization:placed [expr {$utilization <= $max_placed_utilization}] \
 # ============================================================================
 
 if {$design_name eq "mstg_site"} {
-  # The core is sized for the planned placed cell area at the placement
-  # utilization; the final figure is held to it by the utilization script.
-  set planned [expr {$core_placed_area / $core_area}]
-  check utilization:outline [expr {abs($planned - $core_utilization) <= 0.005}] \
-    [format "%.0f um2 of planned placed cells fill %.2f %% of the core, set %.2f %%" $core_placed_area \
-      [expr {100 * $planned}] [expr {100 * $core_utilization}]]
+  # Specification, section 8.1: 52 % placement utilization at the end of
+  # the flow, within 2 points. At global placement the cells that later
+  # stages add are still missing, 6.7 % of the core in run 29's site.
+  set specified_utilization 0.52
+  set later_share           0.067
+  set utilization_tolerance 0.02
+  check utilization:setting [expr {abs($core_utilization - $specified_utilization) < 0.0005}] \
+    [format "core_utilization %.3f, specified %.3f" $core_utilization $specified_utilization]
+  set expected [expr {$specified_utilization - $later_share}]
+  set placed   [expr {$cell_area / $core_area}]
+  check utilization:global_place [expr {abs($placed - $expected) <= $utilization_tolerance}] \
+    [format "%.0f um2 of standard cells fill %.2f %% of the core, expected %.2f +- %.1f %%" $cell_area \
+      [expr {100 * $placed}] [expr {100 * $expected}] [expr {100 * $utilization_tolerance}]]
 
   set width  [expr {$die_x1 - $die_x0}]
   set height [expr {$die_y1 - $die_y0}]

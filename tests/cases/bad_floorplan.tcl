@@ -35,6 +35,18 @@ set flop [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__d
 $flop setLocation [expr {round(300 * $dbu)}] [expr {round(300 * $dbu)}]
 $flop setPlacementStatus PLACED
 
+# Buffers over 6 % of the core, stacked at one spot
+set core   [$block getCoreArea]
+set limit  [expr {0.06 * [$core dx] * [$core dy]}]
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set added  0.0
+for {set i 0} {$added < $limit} {incr i} {
+  set inst [odb::dbInst_create $block $buffer bad_extra_$i]
+  $inst setLocation [expr {round(400 * $dbu)}] [expr {round(400 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set added [expr {$added + [$buffer getWidth] * [$buffer getHeight]}]
+}
+
 # A cell outside the core
 set inst [lindex [$block getInsts] 0]
 $inst setLocation 0 0
