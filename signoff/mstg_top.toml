@@ -86,7 +86,7 @@ reason = "the read data is held from the acknowledge until the next request, and
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous resets, released through a reset synchronizer in each domain"
+reason = "asynchronous resets, each asserted and released only in its own domain through its reset synchronizer; the core reset reaches the reg_clk domain only as the acknowledge level, through its two-stage synchronizer"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -25,6 +25,8 @@ module mstg_fail_log (
 );
 
   logic        empty;
+  logic        low_found_empty;
+  logic        high_empty;
   logic        write_now;
   logic        drop_now;
   logic        pop_now;
@@ -51,13 +53,16 @@ module mstg_fail_log (
   // Port 0 arbitration
   // --------------------------------------------------------------------------
 
-  // A register read takes the port, and the record waits for the next cycle.
+  // A register read takes the port, and the record waits for the next cycle. A LOG_HIGH read
+  // that follows a LOG_LOW read of an empty log finds the log empty too, so that it neither
+  // returns nor removes a record whose low word the host did not get.
   assign empty         = level == 9'd0;
   assign full          = level == 9'd256;
+  assign high_empty    = empty || low_found_empty;
   assign record_accept = !read_request;
   assign write_now     = record_valid && !read_request && !full;
   assign drop_now      = record_valid && !read_request && full;
-  assign pop_now       = read_request && read_high && !empty;
+  assign pop_now       = read_request && read_high && !high_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +74,7 @@ module mstg_fail_log (
       port_wdata_high  <= 32'd0;
     end else begin
       port_enable_low  <= write_now || (read_request && !read_high && !empty);
-      port_enable_high <= write_now || (read_request && read_high && !empty);
+      port_enable_high <= write_now || pop_now;
       port_write       <= write_now;
       port_address     <= read_request ? read_pointer : write_pointer;
       port_wdata_low   <= record[31:0];
@@ -80,6 +85,17 @@ module mstg_fail_log (
   // --------------------------------------------------------------------------
   // Pointers and counts
   // --------------------------------------------------------------------------
+
+  // Set by a LOG_LOW read of an empty log, and cleared by the next log read of either word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_found_empty <= 1'b0;
+    end else if (clear) begin
+      low_found_empty <= 1'b0;
+    end else if (read_request) begin
+      low_found_empty <= !read_high && empty;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +143,7 @@ module mstg_fail_log (
       read_stage <= {read_stage[2:0], read_request};
       if (read_request) begin
         reply_high  <= read_high;
-        reply_empty <= empty;
+        reply_empty <= read_high ? high_empty : empty;
       end
     end
   end

@@ -16,7 +16,8 @@ module mstg_fail_merge (
   input  logic [31:0]      issued_count,
   input  logic             lrec_valid,
   input  logic [63:0]      lrec_data,
-  input  logic             ctl_start,
+  input  logic             start_taken,
+  output logic             results_idle,
 
   // registers
   input  logic             clear_log,
@@ -109,7 +110,7 @@ module mstg_fail_merge (
       if (!rst_n) begin
         fail_limit_mask[site] <= 1'b0;
       end else begin
-        if (ctl_start) begin
+        if (start_taken) begin
           fail_limit_mask[site] <= 1'b0;
         end else if (counted[site] && limit_reached[site]) begin
           fail_limit_mask[site] <= 1'b1;
@@ -149,6 +150,9 @@ module mstg_fail_merge (
       end
     end
   end
+
+  // Every fail result taken from the FIFOs has been restored against the issued count.
+  assign results_idle = fifo_empty == 4'hF;
 
   assign load_allowed = !record_valid || record_accept;
   assign loop_grant   = load_allowed && loop_pending;

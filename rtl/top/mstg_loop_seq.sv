@@ -14,6 +14,7 @@ module mstg_loop_seq (
   input  logic        cfg_log_enable,
   input  logic [23:0] cfg_match_timeout,
   input  logic        clr_underrun,
+  input  logic        results_idle,
 
   // M4 result capture
   input  logic [3:0]  m4_valid,
@@ -49,6 +50,7 @@ module mstg_loop_seq (
   output logic [4:0]  iss_select,
   output logic [19:0] iss_tag,
   output logic [31:0] issued_count,
+  output logic        start_taken,
 
   // loop record
   output logic        lrec_valid,
@@ -57,6 +59,7 @@ module mstg_loop_seq (
   // status
   output logic        st_running,
   output logic        st_done,
+  output logic [31:0] st_issued,
   output logic        st_underrun,
   output logic        st_in_match_loop,
   output logic [3:0]  st_site_mask
@@ -71,6 +74,11 @@ module mstg_loop_seq (
 
   localparam logic [2:0] START_CYCLES = 3'd4;
 
+  // A vector issued in cycle t is at the sites' ports in t + 2 (M6, M7), and its results are at
+  // M4 by t + 2 + 9 + L, at most t + 27 with L = 16, and in the site's fail FIFO from t + 28.
+  // The drain count is loaded at each issue and runs out in t + 32.
+  localparam logic [4:0] DRAIN_CYCLES = 5'd31;
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -82,11 +90,23 @@ module mstg_loop_seq (
   logic [2:0]  start_wait_q;
   logic [31:0] issued_q;
   logic        start;
+  logic        start_request;
+  logic        start_held_q;
+  logic [4:0]  drain_q;
+  logic        drained;
   logic        stop;
   logic        flush;
 
-  assign start = ctl_start & ~running_q & ~ctl_abort;
-  assign flush = start | ctl_abort | stop;
+  // A START is taken once every result of the previous pattern has been handled: no vector
+  // issued for DRAIN_CYCLES and every site's fail FIFO empty, so that those results are
+  // counted, masked and restored against the previous pattern's issued count. Until then it
+  // is held, and the status reads as running. ABORT drops a held START, and a START written
+  // with ABORT is ignored.
+  assign drained       = (drain_q == 5'd0) & results_idle;
+  assign start_request = (ctl_start & ~running_q) | start_held_q;
+  assign start         = start_request & drained & ~ctl_abort;
+  assign flush         = start | ctl_abort | stop;
+  assign start_taken   = start;
 
   // ==========================================================================
   // Units
@@ -393,6 +413,9 @@ module mstg_loop_seq (
       running_q    <= 1'b0;
       first_q      <= 1'b0;
       start_wait_q <= '0;
+      if (stop) begin
+        done_q <= 1'b1;
+      end
       if (issuing) begin
         issued_q <= issued_q + 32'd1;
       end
@@ -416,6 +439,24 @@ module mstg_loop_seq (
       end
     end
   end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held_q <= 1'b0;
+      drain_q      <= '0;
+    end else begin
+      start_held_q <= start_request & ~drained & ~ctl_abort;
+      if (issuing) begin
+        drain_q <= DRAIN_CYCLES;
+      end else if (drain_q != 5'd0) begin
+        drain_q <= drain_q - 5'd1;
+      end
+    end
+  end
+
+  // Every result reaches M4 within the drain count of its vector's issue.
+  a_results_within_drain: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (m4_valid != 4'd0) |-> (running_q | (drain_q != 5'd0)));
 
   // The first vector is issued in the fifth cycle after START when it is already
   // committed, so the four running cycles before it are not counted as underrun.
@@ -454,8 +495,9 @@ module mstg_loop_seq (
 
   assign release_ptr      = release_q;
   assign desc_free_ptr    = desc_free_q;
-  assign st_running       = running_q;
-  assign st_done          = done_q;
+  assign st_running       = running_q | start_held_q;
+  assign st_done          = done_q & ~start_held_q;
+  assign st_issued        = start_held_q ? 32'd0 : issued_q;
   assign st_underrun      = underrun_q;
   assign st_in_match_loop = in_match_loop;
 

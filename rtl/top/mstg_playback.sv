@@ -20,6 +20,7 @@ module mstg_playback (
   input  logic [23:0] cfg_match_timeout,
   input  logic        clr_underrun,
   input  logic        clr_pattern_error,
+  input  logic        results_idle,
 
   // M4 result capture
   input  logic [3:0]  m4_valid,
@@ -36,6 +37,7 @@ module mstg_playback (
   output logic [4:0]  iss_select,
   output logic [19:0] iss_tag,
   output logic [31:0] issued_count,
+  output logic        start_taken,
 
   // loop record
   output logic        lrec_valid,
@@ -44,6 +46,7 @@ module mstg_playback (
   // status
   output logic        st_running,
   output logic        st_done,
+  output logic [31:0] st_issued,
   output logic        st_underrun,
   output logic        st_pattern_error,
   output logic        st_in_match_loop,
@@ -131,6 +134,7 @@ module mstg_playback (
     .cfg_log_enable    (cfg_log_enable),
     .cfg_match_timeout (cfg_match_timeout),
     .clr_underrun      (clr_underrun),
+    .results_idle      (results_idle),
     .m4_valid          (m4_valid),
     .m4_match          (m4_match),
     .m4_tag            (m4_tag),
@@ -158,10 +162,12 @@ module mstg_playback (
     .iss_select        (iss_select),
     .iss_tag           (iss_tag),
     .issued_count      (issued_count),
+    .start_taken       (start_taken),
     .lrec_valid        (lrec_valid),
     .lrec_data         (lrec_data),
     .st_running        (st_running),
     .st_done           (st_done),
+    .st_issued         (st_issued),
     .st_underrun       (st_underrun),
     .st_in_match_loop  (st_in_match_loop),
     .st_site_mask      (st_site_mask)

@@ -5,7 +5,6 @@
 module mstg_reg_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        acknowledge_rst_n,
 
   // host side
   input  logic        rp_req,
@@ -30,12 +29,17 @@ module mstg_reg_port (
   logic raise;
   logic complete;
 
-  // The acknowledge synchronizer is cleared by the core reset alone. An acknowledge withdrawn by
-  // a core reset is then never taken, and the access is repeated after the reset. A register
-  // reset leaves it tracking the core, so a new request waits for the dropped one to finish.
+  // The acknowledge synchronizer has no reset: it only follows the core's acknowledge level,
+  // which a core reset clears in the core domain, so that a core reset reaches this domain
+  // through the synchronizer alone and every register here sees it at a reg_clk edge. An
+  // acknowledge that a core reset withdraws is either seen, and the access completes with the
+  // read data that the core holds through its reset, or not seen, and the access is performed
+  // again after the reset. A register reset leaves the synchronizer tracking the core, so a new
+  // request waits for a dropped one to finish. Its two flip-flops take their value from the
+  // acknowledge level at the second reg_clk edge, within the register reset.
   mstg_sync u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (acknowledge_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge_level),
     .q     (acknowledge_seen)
   );

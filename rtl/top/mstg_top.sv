@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module mstg_top #(
-  parameter int TIMING_SETS = 8
+  parameter int TIMING_SETS = 16
 ) (
   input  logic         core_clk,
   input  logic         reg_clk,
@@ -46,7 +46,6 @@ module mstg_top #(
 
   logic core_reset_n;
   logic reg_reset_n;
-  logic acknowledge_reset_n;
   logic site_reset_n;
 
   mstg_reset_sync u_core_reset_sync (
@@ -61,15 +60,6 @@ module mstg_top #(
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (reg_reset_n)
-  );
-
-  // The core reset, released in the reg_clk domain, clears the register port's acknowledge
-  // synchronizer.
-  mstg_reset_sync u_acknowledge_reset_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (acknowledge_reset_n)
   );
 
   // One register resets all four sites, so that they leave reset in the same cycle.
@@ -123,6 +113,9 @@ module mstg_top #(
   logic [4:0]        iss_select;
   logic [19:0]       iss_tag;
   logic [31:0]       issued_count;
+  logic [31:0]       st_issued;
+  logic              start_taken;
+  logic              results_idle;
   logic              lrec_valid;
   logic [63:0]       lrec_data;
   logic              st_running;
@@ -175,7 +168,6 @@ module mstg_top #(
   mstg_reg_port u_reg_port (
     .clk               (reg_clk),
     .rst_n             (reg_reset_n),
-    .acknowledge_rst_n (acknowledge_reset_n),
     .rp_req            (rp_req),
     .rp_we             (rp_we),
     .rp_addr           (rp_addr),
@@ -219,7 +211,7 @@ module mstg_top #(
     .st_in_match_loop  (st_in_match_loop),
     .st_site_mask      (st_site_mask),
     .buffer_level      (st_buffer_level),
-    .issued_count      (issued_count),
+    .issued_count      (st_issued),
     .fail_count        (fail_count),
     .fail_dropped      (fail_dropped),
     .log_level         (log_level),
@@ -254,6 +246,7 @@ module mstg_top #(
     .cfg_match_timeout (cfg_match_timeout),
     .clr_underrun      (clr_underrun),
     .clr_pattern_error (clr_pattern_error),
+    .results_idle      (results_idle),
     .m4_valid          (m4_valid),
     .m4_match          (m4_match),
     .m4_tag            (m4_tag),
@@ -266,10 +259,12 @@ module mstg_top #(
     .iss_select        (iss_select),
     .iss_tag           (iss_tag),
     .issued_count      (issued_count),
+    .start_taken       (start_taken),
     .lrec_valid        (lrec_valid),
     .lrec_data         (lrec_data),
     .st_running        (st_running),
     .st_done           (st_done),
+    .st_issued         (st_issued),
     .st_underrun       (st_underrun),
     .st_pattern_error  (st_pattern_error),
     .st_in_match_loop  (st_in_match_loop),
@@ -324,7 +319,8 @@ module mstg_top #(
     .issued_count    (issued_count),
     .lrec_valid      (lrec_valid),
     .lrec_data       (lrec_data),
-    .ctl_start       (ctl_start),
+    .start_taken     (start_taken),
+    .results_idle    (results_idle),
     .clear_log       (clear_log),
     .clear_counts    (clear_counts),
     .fail_limit      (cfg_fail_limit),
