@@ -13,7 +13,7 @@ package mstg_model_pkg;
   localparam int SITES         = 4;
   localparam int CHANNELS      = 16;
   localparam int EDGES         = 3;
-  localparam int TIMING_SETS   = 8;
+  localparam int TIMING_SETS   = 16;
   localparam int TAG_MODULUS   = 1 << 20;
   localparam int TAG_HALF      = 1 << 19;
   localparam int FILTER_CYCLES = 64;
@@ -478,6 +478,13 @@ package mstg_model_pkg;
     logic [15:0]  site_fail_mask [SITES];
     logic [63:0]  records [$];
     fail_event_t  fail_events [$];
+    longint       last_fail_cycle;
+
+    // START waits for the previous pattern's results, and clears the masks when it is taken
+    bit           start_pending;
+
+    // a LOG_LOW read that returned 0, which the next LOG_HIGH read must answer with 0
+    bit           log_low_empty;
 
     function new();
       core_reset();
@@ -508,6 +515,9 @@ package mstg_model_pkg;
       limit_mask       = '0;
       match_timeout    = 0;
       fail_limit       = 0;
+      last_fail_cycle  = -1;
+      start_pending    = 0;
+      log_low_empty    = 0;
       for (int t = 0; t < TIMING_SETS; t++) begin
         tsets[t]             = '0;
         pend_valid[t]        = 0;
@@ -528,6 +538,8 @@ package mstg_model_pkg;
     // Host commands
     // ------------------------------------------------------------------------
 
+    // ISSUED and DONE read as cleared at once. The masks stay until the first vector, since the
+    // design takes START only once every result of the previous pattern has been counted.
     function void start(longint cycle);
       if (mode != MODE_STOPPED)
         return;
@@ -539,18 +551,77 @@ package mstg_model_pkg;
       done           = 0;
       counted_active = 0;
       loop_active    = 0;
-      timeout_mask   = '0;
-      limit_mask     = '0;
+      start_pending  = 1;
+    endfunction
+
+    function void start_taken();
+      if (!start_pending)
+        return;
+      start_pending = 0;
+      timeout_mask  = '0;
+      limit_mask    = '0;
       fail_events.delete();
+    endfunction
+
+    // CONTROL write: a START with ABORT in the same write is ignored
+    function void control(bit start_bit, bit abort_bit, longint cycle);
+      if (start_bit && !abort_bit)
+        start(cycle);
+      if (abort_bit)
+        abort();
     endfunction
 
     function void abort();
       aborting = 1;
+      if (mode == MODE_STOPPED)
+        abort_stopped();
+    endfunction
+
+    // An ABORT that finds playback stopped, or that meets the HALT, empties the buffer and keeps
+    // ISSUED and DONE
+    function void abort_stopped();
+      aborting      = 0;
+      loop_active   = 0;
+      next_unplayed = pattern.size();
     endfunction
 
     function void clear_counts();
       for (int s = 0; s < SITES; s++)
         fail_count[s] = 0;
+    endfunction
+
+    function void clear_log();
+      records.delete();
+      log_low_empty = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Log reads
+    // ------------------------------------------------------------------------
+
+    // A LOG_LOW read of 0 found the log empty unless a record with a zero low word waits
+    function bit log_zero_low_record(logic [31:0] high);
+      foreach (records[i])
+        if (records[i][31:0] == 32'h0 && records[i][63:32] == high)
+          return 1;
+      return 0;
+    endfunction
+
+    // Returns 0 where a LOG_HIGH read breaks the rule of an empty LOG_LOW read before it
+    function bit log_read(bit high, logic [31:0] data);
+      bit allowed;
+      allowed = 1;
+      if (high && log_low_empty && data != 0 && !log_zero_low_record(data))
+        allowed = 0;
+      log_low_empty = !high && data == 0;
+      return allowed;
+    endfunction
+
+    // LOG_HIGH answer: 0 after a LOG_LOW read of an empty log, else the oldest record's high word
+    function logic [31:0] log_high_word();
+      if (log_low_empty || records.size() == 0)
+        return '0;
+      return records[0][63:32];
     endfunction
 
     function logic [3:0] site_mask();
@@ -796,8 +867,10 @@ package mstg_model_pkg;
       vector       = pattern[pc];
       opcode       = opcode_of(vector);
       restart_next = 0;
-      if (mode == MODE_AWAIT)
+      if (mode == MODE_AWAIT) begin
         mode = MODE_RUNNING;
+        start_taken();
+      end
       case (opcode)
         OP_LOOP: begin
           if (!counted_active) begin
@@ -877,6 +950,8 @@ package mstg_model_pkg;
           if (candidate.action == ACT_EXIT)
             exit_loop(candidate.cause, cycle);
           advance(cycle);
+          if (aborting && mode == MODE_STOPPED)
+            abort_stopped();
         end
         ACT_STOP: begin
           mode          = MODE_STOPPED;
@@ -922,6 +997,7 @@ package mstg_model_pkg;
         site_fail_mask[site] |= fail_mask;
       if (issue.log && fail_mask != 0 && !site_masked(site)) begin
         fail_count[site]++;
+        last_fail_cycle = match_cycle;
         records.push_back(fail_record(site, fail_mask, issue.count));
         fail_events.push_back('{match_cycle, site, fail_record(site, fail_mask, issue.count)});
         // a count already past the limit, which START leaves, masks again at the next fail
@@ -934,23 +1010,28 @@ package mstg_model_pkg;
   endclass
 
   // ==========================================================================
-  // Fail merge without log reads
+  // Fail merge, with at most one log read
   // ==========================================================================
 
   // Fail records in the order the merge takes them, and the records lost at each site's
   // FIFO. A record enters its FIFO in the cycle after its capture and can be taken from
   // the next cycle on. One record is taken per cycle, round robin from the site after
   // last_site. A record that arrives in the cycle of a pop still finds a full FIFO full.
+  // A log read in read_cycle (in the cycles of events) holds back the record taken in the
+  // cycle before, and with it the take of read_cycle; a formatter left empty takes as usual.
   function automatic void merge_fail_records(fail_event_t events [$], int last_site,
-                                             ref logic [63:0] taken [$], ref int unsigned dropped [SITES]);
+                                             ref logic [63:0] taken [$], ref int unsigned dropped [SITES],
+                                             input longint read_cycle = -1);
     logic [63:0] fifo [SITES][$];
     bit          full [SITES];
     bit          waiting;
+    bit          holding;
     int          next;
     int          pick;
     int          site;
     longint      cycle;
     taken.delete();
+    holding = 0;
     for (int s = 0; s < SITES; s++)
       dropped[s] = 0;
     if (events.size() == 0)
@@ -963,9 +1044,11 @@ package mstg_model_pkg;
 
       // one record taken
       pick = -1;
-      for (int step = 1; step <= SITES; step++)
-        if (pick < 0 && fifo[(last_site + step) % SITES].size() > 0)
-          pick = (last_site + step) % SITES;
+      if (!(holding && cycle == read_cycle))
+        for (int step = 1; step <= SITES; step++)
+          if (pick < 0 && fifo[(last_site + step) % SITES].size() > 0)
+            pick = (last_site + step) % SITES;
+      holding = pick >= 0;
       if (pick >= 0) begin
         taken.push_back(fifo[pick].pop_front());
         last_site = pick;

@@ -140,6 +140,7 @@
   typedef enum int {ACCESS_DONE, ACCESS_DROPPED, ACCESS_TIMEOUT} access_result_t;
 
   int          reg_reset_epoch = 0;
+  longint      start_request_cycle = -1;
   longint      last_req_cycle = 0;
   longint      last_ack_cycle = 0;
   logic [31:0] staged_low = '0;
@@ -266,10 +267,9 @@
         sites[site].deskew_rewrite(register, wdata[15:0], bus.cycle + 5);
     end
     if (address == REG_CONTROL) begin
-      if (wdata[0])
-        stream.start(bus.cycle);
-      if (wdata[1])
-        stream.abort();
+      if (wdata[0] && !wdata[1])
+        start_request_cycle = bus.cycle;
+      stream.control(wdata[0], wdata[1], bus.cycle);
     end
     if (address >= REG_TSET && address < REG_TSET + 16'(2 * TIMING_SETS) && address[0]) begin
       index = int'(address - REG_TSET) / 2;
@@ -283,12 +283,17 @@
     int site;
     int register;
     int index;
-    if (!we)
+    if (!we) begin
+      if (address == REG_LOG_LOW || address == REG_LOG_HIGH)
+        if (!stream.log_read(address == REG_LOG_HIGH, rdata))
+          fail($sformatf("LOG_HIGH read 0x%08h after a LOG_LOW read of an empty log, expected 0 with no record removed (interface specification 5.4)",
+                         rdata));
       return;
+    end
     case (address)
       REG_CONTROL: begin
         if (wdata[2])
-          stream.records.delete();
+          stream.clear_log();
         if (wdata[3])
           stream.clear_counts();
       end

@@ -442,40 +442,62 @@
       fail("pl_ready unknown after reset");
   endtask
 
-  // The core reset reaches the acknowledge synchronizer through its own two-stage reset
-  // synchronizer in the reg_clk domain. The acknowledge then takes the synchronizer's two edges
-  // and the rp_ack register's one, so rp_ack can rise no earlier than the fifth reg_clk rising
-  // edge after core_rst_n rises. Test mode bypasses the reset synchronizer.
-  localparam int FIRST_ACK_EDGE = 5;
+  // A core reset withdraws the core's acknowledge level, but the port's acknowledge synchronizer
+  // has no reset: an acknowledge that it sampled before the reset still completes its access,
+  // on the first or second reg_clk edge after core_rst_n falls. Any other acknowledge crosses
+  // the synchronizer's two stages and the rp_ack register after the core reset ends, so it
+  // rises on the third reg_clk edge after core_rst_n rises at the earliest.
+  localparam int CARRIED_ACK_EDGES = 2;
+  localparam int FIRST_ACK_EDGE    = 3;
 
   // Resets as they stood at the last rising edge of reg_clk, where rp_ack changes
-  bit core_reset_at_edge = 0;
-  bit reg_reset_at_edge = 0;
-  int reg_edges_after_core_release = 0;
-  int ack_rise_edge = -1;
+  bit      core_reset_at_edge = 0;
+  bit      reg_reset_at_edge = 0;
+  int      reg_edges_after_core_release = 0;
+  int      reg_edges_after_core_assert = 1000;
+  int      ack_rise_edge = -1;
+  bit      ack_carried = 0;
+  longint  ack_rises = 0;
+  realtime reg_rise_time = -1.0;
 
   function void on_reg_posedge();
+    reg_rise_time      = $realtime;
     core_reset_at_edge = !bus.core_rst_n;
     reg_reset_at_edge  = !bus.reg_rst_n;
     if (!bus.core_rst_n)
       reg_edges_after_core_release = 0;
     else if (reg_edges_after_core_release < 1000)
       reg_edges_after_core_release++;
+    if (reg_edges_after_core_assert < 1000)
+      reg_edges_after_core_assert++;
+  endfunction
+
+  // reg_clk-domain registers of the port take every change at a rising edge of reg_clk,
+  // a register reset aside
+  function void reg_port_changed(string name);
+    if (!power_on_done || bus.reg_rst_n !== 1'b1 || bus.test_mode === 1'b1)
+      return;
+    if ($realtime != reg_rise_time)
+      fail($sformatf("%s changed at %0.3f ns, between reg_clk rising edges (the last at %0.3f ns): a core reset reached the reg_clk domain without an edge (interface specification 6)",
+                     name, $realtime, reg_rise_time));
   endfunction
 
   function void on_reg_negedge();
     if (bus.rp_ack === 1'b1 && !rp_ack_previous) begin
-      ack_rise_time = $realtime - REG_PERIOD_NS / 2.0;
-      ack_rise_edge = reg_edges_after_core_release;
+      ack_rise_time      = $realtime - REG_PERIOD_NS / 2.0;
+      ack_rise_edge      = reg_edges_after_core_release;
+      ack_carried        = reg_edges_after_core_assert >= 1 && reg_edges_after_core_assert <= CARRIED_ACK_EDGES;
+      ack_rises++;
     end
     if (observe_enable && power_on_done) begin
       if (bus.rp_ack === 1'b1 && !rp_ack_previous && reg_reset_at_edge)
         fail("rp_ack raised while the register port is in reset (interface specification 1.2, 7)");
-      else if (bus.rp_ack === 1'b1 && !rp_ack_previous && core_reset_at_edge)
-        fail("rp_ack raised while the core is in reset (interface specification 1.2, 7)");
-      else if (bus.rp_ack === 1'b1 && !rp_ack_previous && bus.test_mode === 1'b0
+      else if (bus.rp_ack === 1'b1 && !rp_ack_previous && core_reset_at_edge && !ack_carried)
+        fail($sformatf("rp_ack raised while the core is in reset, on reg_clk rising edge %0d after core_rst_n fell, where only an acknowledge sampled before the reset may complete, by edge %0d (interface specification 1.2, 7)",
+                       reg_edges_after_core_assert, CARRIED_ACK_EDGES));
+      else if (bus.rp_ack === 1'b1 && !rp_ack_previous && bus.test_mode === 1'b0 && !ack_carried
                && reg_edges_after_core_release < FIRST_ACK_EDGE)
-        fail($sformatf("rp_ack raised on reg_clk rising edge %0d after core_rst_n rose, expected edge %0d at the earliest: the acknowledge left reset before its two-stage reset synchronizer released it (interface specification 6)",
+        fail($sformatf("rp_ack raised on reg_clk rising edge %0d after core_rst_n rose, expected edge %0d at the earliest: an acknowledge after the reset crosses two synchronizer stages and the rp_ack register (interface specification 6)",
                        reg_edges_after_core_release, FIRST_ACK_EDGE));
       if (bus.rp_ack === 1'b1 && !rp_ack_previous && !bus.rp_req)
         fail("rp_ack raised without a request (interface specification 1.2)");

@@ -557,4 +557,10 @@
     test_merge_full_log();
     test_merge_log_reads();
     test_pattern_rules();
+
+    // the START, ABORT and log-poll rules, which also run alone
+    test_log_poll();
+    test_start_after_done();
+    test_abort_at_halt();
+    test_start_while_running();
   endtask

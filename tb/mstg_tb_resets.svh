@@ -12,8 +12,9 @@
   // ==========================================================================
 
   function void core_reset_assert();
-    bus.core_rst_n       = 1'b0;
-    core_assert_time = $realtime;
+    bus.core_rst_n              = 1'b0;
+    core_assert_time            = $realtime;
+    reg_edges_after_core_assert = 0;
     link_queue.delete();
     link_pending = 0;
     model_core_reset();
@@ -87,7 +88,7 @@
     end
   endtask
 
-  // Registers the host set acked_first a register reset, which must keep them
+  // Registers the host set before a register reset, which must keep them
   task check_core_registers(string when);
     for (int r = 3; r <= 5; r++)
       reg_expect(16'(r), expected_register(16'(r)), $sformatf("register 0x%0h %s", r, when), "interface specification 6.2");
@@ -145,6 +146,7 @@
     access_result_t result;
     int             first;
     int             earliest_edge;
+    int             answer_edge;
     string          ack_edges;
     step("setup");
     program_default_sets();
@@ -257,18 +259,21 @@
     end
     note($sformatf("held reads acknowledged on reg_clk edges%s after the core reset's release", ack_edges));
 
-    // The core answers a held read seven core cycles after its reset ends (reset and request
-    // synchronizers, IDLE, LOOKUP, EXECUTE). When that comes before the third reg_clk edge, the
-    // earliest phase shows the synchronizer's exact hold.
-    if (earliest_edge > FIRST_ACK_EDGE && 7.0 * core_period_ns < 3.0 * REG_PERIOD_NS)
-      fail($sformatf("held reads acknowledged on reg_clk edge %0d after the core reset's release at the earliest, expected edge %0d: the acknowledge stayed in reset past its synchronizer's two edges (interface specification 6)",
-                     earliest_edge, FIRST_ACK_EDGE));
+    // The core answers a held read on its seventh rising edge after the release (reset and
+    // request synchronizers, IDLE, LOOKUP, EXECUTE), which the earliest phase puts 6 to 6 1/3
+    // core cycles after it. rp_ack rises two reg_clk edges after the edge that samples the answer.
+    answer_edge = int'($ceil((6.0 + 1.0 / 3.0) * core_period_ns / REG_PERIOD_NS));
+    if (earliest_edge > answer_edge + 2)
+      fail($sformatf("held reads acknowledged on reg_clk edge %0d after the core reset's release at the earliest, expected edge %0d: the acknowledge was held past its synchronizer's two edges (interface specification 6)",
+                     earliest_edge, answer_edge + 2));
 
     step("minimum-length core reset from a random state");
     randomize_state(150);
     core_reset_pulse();
     check_reset_values("after a minimum-length core reset");
     playback_after_reset("after a minimum-length core reset");
+
+    test_core_reset_port();
   endtask
 
   // ==========================================================================
@@ -376,7 +381,8 @@
     join
     if (result != ACCESS_DONE)
       fail($sformatf("core reset %0d cycles into a write: the access did not complete (interface specification 6.1)", offset));
-    acked_first = ack_rise_time < core_assert_time;
+    // an acknowledge that the port sampled before the reset is for a write the reset then cleared
+    acked_first = ack_rise_time < core_assert_time || ack_carried;
     if (ack_rise_time >= core_assert_time && ack_rise_time < core_assert_time + CORE_RESET_CYCLES * core_period_ns)
       note($sformatf("core reset from %0.1f ns to %0.1f ns, rp_ack rose at %0.1f ns", core_assert_time,
                      core_assert_time + CORE_RESET_CYCLES * core_period_ns, ack_rise_time));

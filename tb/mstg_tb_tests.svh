@@ -820,6 +820,10 @@
     program_default_sets();
     for (int round = 0; round < 5; round++)
       locate_scenario(round);
+
+    // the log read rules, which also run alone
+    test_log_clear_pair();
+    test_log_read_take();
   endtask
 
   // ==========================================================================
@@ -849,7 +853,9 @@
   endtask
 
   task test_tsets();
-    int     first;
+    int          first;
+    int          rewritten [2];
+    longint      rewrite_cycle;
     logic [31:0] data;
     step("setup");
     program_default_sets();
@@ -935,6 +941,33 @@
       void'(pattern_add(tset_codes(pattern_next_address()), n % 4 == 0 ? 7 : n % 4 == 1 ? 20 : n % 4 == 2 ? 6 : 12,
                         n == 39 ? OP_HALT : OP_NOP));
     run_playback("sets 6, 7, 12 and select 20");
+
+    // Set 0 differs from every upper set, so that a select of 16 or more that reached set
+    // select - 16 or select - 8 shows at the pins.
+    step("sets 8 to 15 and selects past the table");
+    for (int t = 8; t < TIMING_SETS; t++)
+      tset_program(t, make_tset(128, 4 * t, 40 + 3 * t, 70 + 2 * t));
+    stream.tset_settle(bus.cycle + 1000);
+    for (int r = 16; r < 2 * TIMING_SETS + 4; r++)
+      reg_expect(REG_TSET + 16'(r), expected_register(REG_TSET + 16'(r)), $sformatf("TSET word %0d", r),
+                 "interface specification 5.3");
+    for (int n = 0; n < 300; n++)
+      void'(pattern_add(tset_codes(pattern_next_address()), n % 2 == 0 ? 8 + (n / 2) % 8 : 16 + (n / 2) % 16,
+                        n == 299 ? OP_HALT : OP_NOP));
+    link_wait_idle();
+    clear_statistics();
+    control(CONTROL_START);
+    core_cycles(40);
+    rewrite_cycle = bus.cycle;
+    rewritten     = '{14, 9};
+    rewrite_while_playing(14, make_tset(128, 25, 75, 115), "upper sets");
+    rewrite_while_playing(9, make_tset(128, 60, 5, 45), "upper sets");
+    wait_playback();
+    check_playback();
+    foreach (rewritten[i])
+      if (rewritten[i] < TIMING_SETS && stream.tset_switch_cycle[rewritten[i]] < rewrite_cycle)
+        fail($sformatf("upper sets: set %0d never switched to its new contents at the pins (specification 3.1)",
+                       rewritten[i]));
   endtask
 
   // ==========================================================================
@@ -945,7 +978,7 @@
     int first;
     int kind;
     step("setup");
-    for (int t = 0; t < 8; t++)
+    for (int t = 0; t < TIMING_SETS; t++)
       tset_program(t, make_tset(128, rng.range(0, 100), rng.range(0, 127), 90));
     stream.tset_settle(bus.cycle + 1000);
     for (int s = 0; s < SITES; s++)
@@ -965,14 +998,14 @@
         kind = rng.range(0, 4);
         case (kind)
           0: add_compare_block(rng.range(4, 20), 5, 4'hF);
-          1: void'(add_counted_loop(rng.range(2, 6), rng.range(1, 5), rng.range(0, 7)));
+          1: void'(add_counted_loop(rng.range(2, 6), rng.range(1, 5), rng.range(0, 31)));
           2: begin
-            first = add_match_loop(rng.range(1, 9), rng.range(0, 7));
+            first = add_match_loop(rng.range(1, 9), rng.range(0, 31));
             for (int s = 0; s < SITES; s++)
               set_ready(first, s, round % 3 == 1 && rng.chance(30) ? -1 : rng.range(0, 30));
           end
-          3: void'(pattern_add(plain_codes(pattern_next_address()), rng.range(0, 7), OP_NOP, rng.range(1, 6)));
-          default: void'(pattern_add(plain_codes(pattern_next_address()), rng.range(0, 7), OP_RESERVED,
+          3: void'(pattern_add(plain_codes(pattern_next_address()), rng.range(0, 31), OP_NOP, rng.range(1, 6)));
+          default: void'(pattern_add(plain_codes(pattern_next_address()), rng.range(0, 31), OP_RESERVED,
                                      rng.range(0, 2)));
         endcase
       end

@@ -99,6 +99,20 @@ module mstg_tb;
     if (bench != null)
       bench.on_reg_negedge();
 
+  always @(bus.rp_ack)
+    if (bench != null)
+      bench.reg_port_changed("rp_ack");
+
+  always @(bus.rp_rdata)
+    if (bench != null)
+      bench.reg_port_changed("rp_rdata");
+
+  // The port's internal registers are watched only in a build that defines MSTG_REG_PORT_PROBE,
+  // since the sign-off bench may not reach inside the design.
+`ifdef MSTG_REG_PORT_PROBE
+  `include "mstg_tb_probe.svh"
+`endif
+
   initial begin : main
     string test_name;
     if (!$value$plusargs("test=%s", test_name))
