@@ -169,8 +169,7 @@ The findings are listed below.
        on die_area_um2 at both levels (run 11)
    * - R21
      - Eight timing sets are below the planned 16.
-     - Not a fault
-     - No change. The sizing parameter is set within its accepted range of 8 to 24 to come nearest
-       the planned size of the top logic: 8 sets give 11,925 cells against the planned 11,000, and
-       16 sets 13,067. The top keeps every unit at an accepted configuration.
-     - Not applicable
+     - Medium
+     - The top is built with the planned 16 sets, 13,567 cells after synthesis against the
+       planned 11,000 and the locked limit of 22,000.
+     - ``tsets``

@@ -54,12 +54,15 @@ transferred.
 1.2 Register port
 -----------------
 
-The register port is a four-phase handshake in the ``reg_clk`` domain. The host raises ``rp_req``
-with ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable, and holds them until ``rp_ack`` is high. The
-port raises ``rp_ack`` when the access is complete, with ``rp_rdata`` valid for a read. The host
-then lowers ``rp_req``, and the port lowers ``rp_ack`` in the next cycle. A new request may be
-raised once ``rp_ack`` is low. An access takes about ten ``reg_clk`` cycles; the port gives no
-acknowledge while either domain is in reset. ``rp_rdata`` is 0 after a write.
+The register port is a four-phase handshake in the ``reg_clk`` domain. All ``reg_clk`` ports are
+sampled and driven on the rising edge of ``reg_clk``. The host raises ``rp_req`` with ``rp_we``,
+``rp_addr`` and ``rp_wdata`` stable, and holds them until ``rp_ack`` is high. The port raises
+``rp_ack`` when the access is complete, with ``rp_rdata`` valid for a read. The host then lowers
+``rp_req``, and the port lowers ``rp_ack`` at the first edge that samples ``rp_req`` low. A new
+request may be raised once ``rp_ack`` is low. An access takes about ten ``reg_clk`` cycles. The
+port gives no acknowledge while the register reset is asserted, and none for an access that the
+core performs after a core reset until that reset ends (section 6.1). ``rp_rdata`` holds the data
+of the last acknowledged access, 0 for a write, until the next acknowledge.
 
 2 Site ports
 ============
@@ -137,9 +140,12 @@ Address    Name          Type  Function
 0 to 47    DESKEW        RW    deskew of channel c and edge e at address 3c + e, unsigned units
 48         CMP_LATENCY   RW    bits [3:0]: compare latency L - 1 (L is 1 to 16)
 49         STATUS        RW1C  bit 0: overrun, sticky; write 1 to clear
-50         FAIL_MASK     RC    channels that failed on any reported log-enabled vector; a write
+50         FAIL_MASK     WC    channels that failed on any reported log-enabled vector; a write
                                clears it, and a fail in the cycle of the write is kept
 =========  ============  ====  ===============================================================
+
+Type RW1C clears the bits written as 1. Type WC is read without effect and is cleared whole by
+any write.
 
 A DESKEW write during playback is seen whole: each edge uses the old or the new 16-bit value. The
 new value is used by every vector that reaches S3 from the third cycle after the request, and the
@@ -199,15 +205,21 @@ Bit    Name            Function
 -----------
 
 START begins playback at the oldest committed vector that has not been played, clears ISSUED, DONE
-and the timeout and fail-limit masks, and is ignored while RUNNING is set. ABORT stops playback,
-empties the pattern buffer and its loop descriptors, and must be written with the link idle. It
-keeps ISSUED, DONE, the sticky flags and the masks.
-CLEAR_LOG empties the log and clears LOG_DROPPED. CLEAR_COUNTS clears FAIL_COUNT and DROPPED.
+and the timeout and fail-limit masks, and is ignored while RUNNING is set. From the START's write,
+STATUS reads RUNNING 1 and DONE 0 and ISSUED reads 0. Playback begins, and the masks are cleared,
+once every result of the previous pattern has been handled (specification, section 5.2), at the
+earliest 32 ``core_clk`` cycles after its last vector was issued, so that its last fail records
+keep their counts. ABORT stops playback, empties the pattern buffer and its loop descriptors, and
+must be written with the link idle. It keeps ISSUED, DONE, the sticky flags and the masks, writes
+no loop record, and drops a START that has not yet begun playback. START written together with
+ABORT is ignored. CLEAR_LOG empties the log and clears LOG_DROPPED. CLEAR_COUNTS clears FAIL_COUNT
+and DROPPED. Both act at the write, so records and counts of a previous pattern that are still in
+flight then land after the clear.
 
 5.3 Timing sets
 ---------------
 
-A TSET_LOW write is staged and does not change the set. A TSET_HIGH write of set t loads set t
+A TSET_LOW write is staged and does not change the set. A core reset clears the staged word. A TSET_HIGH write of set t loads set t
 whole from its own data and the staged word, whichever set the staged word was written for. A
 read returns the set's current contents. Addresses of sets at ``TIMING_SETS`` or above read 0 and
 ignore writes.
@@ -216,7 +228,10 @@ ignore writes.
 ------------
 
 LOG_LOW returns the low word of the oldest record, and LOG_HIGH returns its high word and removes
-it. A read of an empty log returns 0. The host reads LOG_LOW, then LOG_HIGH.
+it. A read of an empty log returns 0. The host reads LOG_LOW, then LOG_HIGH. A LOG_HIGH read that
+follows a LOG_LOW read of an empty log returns 0 and removes nothing, even when a record has been
+written in between, so that a host polling the log this way takes whole records only. CLEAR_LOG
+ends such a pair, and a LOG_HIGH read after it returns and removes the oldest record as usual.
 
 6 Resets
 ========
@@ -242,16 +257,20 @@ the same cycle.
 --------------------
 
 A core reset stops playback, empties the buffer and the log, and clears the timing sets, the site
-configuration and every counter. ``pl_ready`` is low during the reset. A register access that is
-outstanding when the core reset is asserted is held and completes after the reset ends, so a write
-then lands in the freshly reset registers. An access raised during a core reset is acknowledged
-only after it ends.
+configuration and every counter. ``pl_ready`` is low during the reset. The core reset reaches the
+``reg_clk`` side only as the core's acknowledge level, through its two-stage synchronizer, so the
+port sees it at a ``reg_clk`` edge. An access that the core performed before the reset and that the
+port acknowledges within two ``reg_clk`` cycles of the reset's assertion completes then, and the
+reset clears its effect. Every other access that is outstanding when the core reset is asserted is
+held and completes once, after the reset ends, so a write then lands in the freshly reset
+registers. An access raised during a core reset is acknowledged only after it ends.
 
 6.2 Register reset alone
 ------------------------
 
 A register reset lowers ``rp_ack`` and drops any outstanding request. A write that was outstanding
-has either taken effect or not, and the host repeats it. The core keeps playing. The port accepts
+has either taken effect or not, and the host repeats it. A LOG_HIGH read that was outstanding may
+have removed its record. The core keeps playing. The port accepts
 a new request in the first cycle after the reset ends, and holds it until the core side has
 finished with the dropped one.
 
@@ -268,10 +287,14 @@ Deskew write against its use           each edge uses the whole old or new value
 Log read against a merge write         the read takes port 0; the write waits one cycle and is not lost
 Log read of a record being written     the record is readable from the cycle after its write
 Link write against a full buffer       ``pl_ready`` is low; no vector is lost
-Link write against a retained body     a loop body stays until its loop exits; ``pl_ready`` falls meanwhile
-Register access during either reset    held, and acknowledged after both domains are out of reset
+Link write against a retained body     a body stays until its last pass or exit; ``pl_ready`` falls meanwhile
+Register access during either reset    held, and acknowledged once both domains are out of reset (6.1)
 Loop record against a fail record      the loop record is written first
 Two sites' fail records                round robin, one record per cycle
+ABORT against the HALT's issue         the HALT is issued and counted, and DONE is set
+START against the last results         START waits for them, and they keep their counts and masks
+START against ABORT in one write       START is ignored
+LOG_HIGH after an empty LOG_LOW        returns 0 and removes nothing, even if a record was logged between
 =====================================  ======================================================================
 
 8 Channel map and vernier pin order

@@ -21,14 +21,13 @@ The design has two levels. The site partition ``mstg_site`` is hardened once and
 layout. The top level ``mstg_top`` holds the pattern buffer, loop sequencer, timing-set table,
 broadcast, fail merge and register port.
 
-The main sizes are listed below. ``TIMING_SETS`` is 8, the accepted value whose top level comes
-nearest the planned 11,000 cells: the first synthesis gave 12,851 top cells at 16 sets, about 155
-cells a set, so even the smallest accepted count lies above the plan.
+The main sizes are listed below. ``TIMING_SETS`` is the planned 16. Synthesis gives 13,567 top
+cells with 16 sets, above the planned 11,000 and within the top's limit of 22,000.
 
 =========================  ========  ===========================================================
 Parameter                  Value     Note
 =========================  ========  ===========================================================
-``TIMING_SETS``            8         top parameter, accepted 8 to 24; changes only the top level
+``TIMING_SETS``            16        top parameter, accepted 8 to 24; changes only the top level
 Sites                      4
 Channels per site          16
 Edges per channel          3         A, B and C
@@ -98,9 +97,10 @@ Code    Name    Action
 ======  ======  ==============================================================================
 
 The repeat field of LOOP, MLOOP, ENDM and MONE vectors is ignored. The four vectors that follow an
-ENDM or MONE vector must be NOP or HALT vectors with a repeat count of 0, or the pattern must end
-with HALT among them. The pattern receiver flags a break of these rules as a pattern error
-(section 5.1); playback after a pattern error is undefined.
+ENDM or MONE vector must be NOP, reserved (7) or HALT vectors with a repeat count of 0, and a HALT
+among them ends the rule. The pattern receiver flags a break of these rules as a pattern error
+(section 5.1), and playback after a pattern error is undefined. A loop body must not hold a HALT.
+The receiver does not check it, and playback is then undefined.
 
 3 Timing sets and edge placement
 ================================
@@ -126,8 +126,8 @@ The slot of a vector is ``acc[15:7]``. Every vector occupies one code cycle, so 
 advance by exactly one from each vector to the next. A legal period sequence therefore keeps
 ``acc[6:0] + period`` within 128 to 255. The only legal constant period is 128; periods that
 differ from 128 move the fine phase of later vectors and must return it before it leaves the
-slot. A valid vector without restart whose slot is not exactly one above its predecessor's sets
-the sticky overrun flag.
+slot. A valid vector without restart whose slot is not exactly one above the slot of the cycle
+before (its predecessor's, or that of a cycle with no vector) sets the sticky overrun flag.
 
 3.3 Edge time and carry
 -----------------------
@@ -245,9 +245,11 @@ descriptor: the start and end address, the kind and the pass count. A vector bec
 (committed) when it is outside any loop, when the end of its counted loop has been written, or,
 for a match loop, when the loop's end and the four vectors after it (or a HALT) have been written.
 The sequencer therefore knows where every loop ends before it starts the loop. The receiver holds
-up to four descriptors and lowers ``pl_ready`` when they or the ring are full. A vector is
-released, and its place reused, once it has been read and cannot be read again: a loop body is
-retained until its loop exits.
+up to four descriptors and lowers ``pl_ready`` when they or the ring are full. While four loops are
+held, the first vector of a further loop and at most one vector after it are transferred and wait
+in the receiver, and ``pl_ready`` stays low until one of the four is freed. A vector is released,
+and its place reused, once it has been read and cannot be read again. A counted loop's body is
+released during its last pass, and a match loop's body when the loop exits.
 
 A loop that opens inside another, an end without a start, a body outside 2 to 1,000 vectors, or
 post-loop vectors that are not plain set the sticky pattern-error flag.
@@ -255,8 +257,11 @@ post-loop vectors that are not plain set the sticky pattern-error flag.
 5.2 Sequencer
 -------------
 
-Playback starts when the host writes START. The first vector issued after START carries the
-restart bit, and the issued count starts at 0. The tag of a vector is the low 20 bits of the count
+Playback starts when the sequencer takes a START. A START is taken once every result of the
+previous pattern has been handled, that is no vector has been issued for 31 cycles and every
+site's fail FIFO is empty. Those results are then counted, masked and restored against the previous
+pattern's issued count. The first vector issued after START carries the restart bit, and the
+issued count starts at 0. The tag of a vector is the low 20 bits of the count
 of vectors issued before it since START. Every issue of a repeated vector or of a loop body counts.
 
 The address generator reads one vector per cycle on port 1, following the descriptors: at a
@@ -288,9 +293,11 @@ the same answer there.
 
 The loop exits when the post-loop queue is full and every unmasked site has matched, or when the
 loop has run for MATCH_TIMEOUT cycles (0 disables the timeout). Both the 64 cycles and the timeout
-count from the cycle in which the loop's first vector is issued, so a timeout of T issues exactly
-T loop vectors. The queue is full within 11 cycles of the loop's start, before any match can
-return, so only a timeout shorter than that can be delayed by it. When causes meet, the exit
+count from the cycle in which the loop's first vector is issued. The queue is full within 12
+cycles of the loop's start, before any match can return, so a timeout of 12 or more issues exactly
+that many loop vectors. A shorter one, and an exit for no unmasked site, take effect by the 12th
+loop vector. A MATCH_TIMEOUT at or below the cycles that a running loop has run ends it as a
+timeout. When causes meet, the exit
 cause is "no unmasked site" first, then match, then timeout. A timeout masks every unmasked
 site that has not matched. The exit takes effect at M6 in the cycle after the decision, in mid-body
 if need be. The post-loop vector P and the three after it come from the queue, the address
@@ -302,7 +309,9 @@ generator restarts at P + 4, and the stream keeps one vector per cycle. A loop r
 
 A site is masked when its bit in SITE_ENABLE is clear, on a match-loop timeout, or when its fail
 count reaches FAIL_LIMIT. A masked site's matches do not count and its fails are neither counted
-nor logged. START clears the timeout and fail-limit masks.
+nor logged. A START that the sequencer takes clears the timeout and fail-limit masks. Only
+SITE_ENABLE drives a site's ``site_en``. A site masked by a timeout or the fail limit keeps its edge
+codes and results, and its FAIL_MASK register collects its fails.
 
 5.5 Timing-set table and broadcast
 ----------------------------------
@@ -325,15 +334,17 @@ the 32-bit issued count of the failing vector from its 20-bit tag:
 ``count = issued - ((issued[19:0] - tag) mod 2^20)``
 
 where ``issued`` is the count of vectors issued so far. This is exact while a record is younger
-than 2^19 cycles. Loop records from the sequencer take priority over fail records. A record that
+than 2^19 cycles, and a START waits for every record of the previous pattern (section 5.2). Loop records from the sequencer take priority over fail records. A record that
 finds its site's FIFO full is dropped and counted in that site's DROPPED register; one that finds
 the log full is dropped and counted in LOG_DROPPED. FAIL_COUNT counts every fail result (``fail_valid``) of an
-unmasked site, logged or not. The fail that brings the count to FAIL_LIMIT is counted and logged,
-and masks the site for later ones; START clears the mask but not the count.
+unmasked site, logged or not. The fail that brings the count to FAIL_LIMIT or beyond is counted and
+logged, and masks the site for later ones. START clears the mask but not the count.
 
 The log is a FIFO of 256 records of 64 bits, the low word in one 256x32 macro and the high word in
 the other. The merge writes through port 0. A register read of the log takes port 0 ahead of a
-merge write, which waits one cycle. Port 1 is tied off.
+merge write, which waits one cycle. Port 1 is tied off. A LOG_HIGH read that follows a LOG_LOW
+read of an empty log finds the log empty, so that the host never takes a record whose low word it
+did not read.
 
 Log records are listed below.
 
@@ -413,12 +424,17 @@ core is sized for the placed cell area of the frozen site at 52% placement utili
 um2 of standard cells (scan flip-flops, taps, diodes, repair, clock and hold buffers, with fillers
 and decaps left out), against the 275,322 um2 that the routed site of run 09 held. Sized from the
 synthesized area at 52%, the core was 73% full after the clock tree and global routing overflowed
-(run 07). The die's width is a whole number of met4 pitches (0.92 um), so that the top can place
-every copy with its pins on the top's own tracks. The 416 vernier pins sit on the south edge in
-the vernier pin order, each on the met2 track nearest its even position at a step of 1.747 um, so
-the gaps between them are 1.38 and 1.84 um and each channel has a 45.4 um slice of the edge. The
-136-bit broadcast, the clock tap (at the centre), control, configuration, results and scan sit on
-the north edge. Routing uses met1 to met4, and met4 straps are the supply pins.
+(run 07). The final site is held to 52% within 2 points. At global placement the site of run 29
+held 248,404 um2 of standard cells with its taps (46.1% of the core) and at the end 284,460 um2
+(52.8%), so placement repair, the clock tree, routing repair and the closing rounds add 6.7 points.
+CI therefore holds the placed site to 45.3% within the same 2 points, and the flow's
+``core_utilization`` to 0.52. The die's width is a whole number of met4 pitches (0.92 um), so
+that the top can place every copy with its pins on the top's own tracks. The 416 vernier pins sit
+on the south edge in the vernier pin order, each on the met2 track nearest its even position at a
+step of 1.747 um, so the gaps between them are 1.38 and 1.84 um and each channel has a 45.4 um
+slice of the edge. The 136-bit broadcast, the clock tap (at the centre), control, configuration,
+results and scan sit on the north edge. Routing uses met1 to met4, and met4 straps are the supply
+pins.
 
 Each channel's column (its deskew registers, adders, carry and code registers, expect line and
 compare, with its own copies of the time base and the compare latency) is fenced above its slice
