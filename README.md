@@ -18,7 +18,11 @@ doc/images/mstg_top_final.png shows the routed top of run 28 (record 'Run 28: th
 more on the tenth round, one more round').
 
 Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top; this README carries the later
-run 28. **The design is not signed off.**
+runs 28 to 30. **The design is not signed off.** Since commit 4c2c7cb the top's RTL has five
+mended faults at its ports and registers and the planned 16 timing sets, and the top is being
+built again on it (run 30, record 'Run 30: the top rebuilt on the mended ports and registers, 16
+sets'). That build has not been through sign-off, so every top figure below is of run 28's
+layout, built from the RTL before that commit with 8 timing sets.
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow; run again on the same layout in runs 24, 25
@@ -33,8 +37,9 @@ clocks and electrical checks pass (port skew 61 ps at ss, clock slew 131.1 ps at
 nets are open, in signoff/pending. The project's own checks all pass: tap spread 0.074 ns,
 insertion 5.883 ns and core skew 0.576 ns at ss, flat setup and hold, the boundary groups, hold
 buffers, utilization, scan shift and the four-state reset check (runs/index.rst). Run 28's top
-was built on run 19's site; with the site's abstract changed in run 29, `make` builds the top
-again from its floorplan, and that build has not been through sign-off yet.
+was built on run 19's site. Run 30 builds the top from synthesis on run 29's site and the new
+RTL; its global route had no overflow (setup -0.148 ns at ss), and its ECO rounds were running at
+this commit.
 
 ## Targets and measured results
 
@@ -46,9 +51,10 @@ repeated by `make ci` on a clean checkout.
 | Edge placements per cycle | 192 | 192 | 03, bench `workload` |
 | Vector to edge code | at most 6 cycles, equal at all sites | 5 cycles | 03, every bench run |
 | Match to post-loop vector | at most 8 cycles | 8 cycles | 03, bench `loops` |
-| Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.3% | CI |
+| Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.54% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (4 proved equivalent) | CI |
+| Timing sets | planned 16, accepted 8 to 24 | 16 in the RTL since 4c2c7cb; run 28's layout holds 8 | 30 |
 | Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
 | Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 29 |
 | Site DRC, LVS, antennas, router markers | clean | clean | 29 |
@@ -85,6 +91,14 @@ Every miss stands in signoff/pending with its figure. The main ones:
   declared in its abstract, would clear four of the five that end at site pins (a trial on run
   28's final); the site carries them since run 29, and the top built on it is yet to be signed
   off.
+- The top on the RTL of commit 4c2c7cb (five port and register mends, 16 timing sets) is not
+  yet laid out and signed off: run 30 was in its sixth ECO round at this commit, with 48 antenna
+  nets after its fifth. The hand-off views in build/handoff are of run 28's layout.
+- An ABORT that drops a START still held for the previous pattern's results is stated in the
+  interface specification but not tested: a START is held for at most about 40 core cycles,
+  shorter than the two register writes that the bench needs to send START and then ABORT.
+- Four surviving top mutants (21, 104, 109 and 113: reset values and one ABORT address constant)
+  were read as equivalent at the ports, and none was shown so in simulation.
 - The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
   held by two assertions in the register file that `make access-bad` shows failing.
 
@@ -104,13 +118,19 @@ top and the site's sign-off on its unchanged layout. The fail counts, the fail F
 and the log's drop count are kept in bytes with registered carries between them (`mstg_counter`),
 so that a count's enable passes through one byte's carry chain (run 23's setup misses, the log's
 drop count behind its full compare, 20 levels), with an assertion on each carry flag; the bench
-counts past 512 fails and 65,536 drops at each site for it (run 24). The measured areas and the
+counts past 512 fails and 65,536 drops at each site for it (run 24). Commit 4c2c7cb mends five
+faults that bench cases with input allowed by the interface specification showed: a LOG_HIGH read
+after a LOG_LOW read of an empty log now returns 0, a START waits for the previous pattern's
+results so that they keep their counts, an ABORT that meets the HALT sets DONE, the fail-limit
+masks clear only on a START that is taken, and the core reset reaches the register port only
+through its acknowledge synchronizer. It also sets the planned 16 timing sets. Each mend has a
+bench check that fails on the RTL before it (commit ac902af). The measured areas and the
 outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 170,690 um2 (12,136 cells, run 24) | 385,587 um2, 60.6% of the core with blocks and SRAMs (run 28) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 190,080 um2 (13,567 cells with 16 timing sets, run 30) | 385,587 um2, 60.6% of the core with blocks and SRAMs (run 28, 8 timing sets) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
