@@ -37,8 +37,8 @@ set clock_output $::env(CLOCK_OUTPUT)
 # Width of the window of register insertion at ss (ns): the core skew limit
 # of 0.6 ns less 20 ps for the changed nets' routes.
 set close_window 0.58
-# As in the ECO rounds (flow/eco.tcl): units whose registers read over this
-# clock slew at ss are left as they are, the sites' registers are taken at
+# As in the ECO rounds (flow/eco.tcl): registers that read over this clock
+# slew at ss are left to the gate split, the sites' registers are taken at
 # their view's insertion plus this lateness (ns), and padding goes in as
 # clkbuf_8 cells.
 set close_gate_slew    0.225
@@ -318,12 +318,32 @@ proc close_padding {window shifts max_slew tap_cell trim_cells report} {
     lassign $unit anchor pads pins
     set leaf [leaf_above [[clock_input $anchor] getNet]]
     set shift [expr {$leaf eq "" ? 0.0 : [dict get $shifts $leaf]}]
-    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    # Registers over the slew limit are late by their slew, which the
+    # closing round's gate split repairs by moving them to a new clone of
+    # their gate under the same unit: the unit is read without them (run 30's
+    # tenth round: 5 registers at up to 7.230 ns, with 1.381 ns of slew on
+    # gated nets of 0.2 to 0.3 pF, drew every padded unit 1.4 ns later).
+    set slews [lmap pin $pins {get_property $pin slew_max}]
+    set slew  [tcl::mathfunc::max {*}$slews]
+    set times {}
+    foreach pin $pins pin_slew $slews {
+      if {$pin_slew <= $max_slew} {
+        lappend times [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $times]} {
+      puts $report [format "%-40s %4d registers, each over %.3f ns of slew, left to the gate split" \
+        [string map {\\ {}} $name] [llength $pins] $max_slew]
+      continue
+    }
     set low  [expr {[tcl::mathfunc::min {*}$times] + $shift}]
     set high [expr {[tcl::mathfunc::max {*}$times] + $shift}]
-    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {[llength $times] < [llength $pins]} {
+      puts $report [format "%-40s %4d of %d registers over %.3f ns of slew (up to %.3f ns), left to the gate split" \
+        [string map {\\ {}} $name] [expr {[llength $pins] - [llength $times]}] [llength $pins] $max_slew $slew]
+    }
     dict set ranges $name [list $low $high $slew]
-    if {![llength $pads] || $slew > $max_slew} {
+    if {![llength $pads]} {
       lappend fixed_low $low
       lappend fixed_high $high
     }
@@ -340,7 +360,6 @@ proc close_padding {window shifts max_slew tap_cell trim_cells report} {
   set removed 0
   dict for {name range} $ranges {
     lassign $range low high slew
-    if {$slew > $max_slew} continue
     lassign [dict get $units $name] anchor pads pins
     set was [list $low $high]
     set what ""
