@@ -25,17 +25,17 @@ mstg_top,bench_link_vectors_per_cycle,1
 mstg_top,bench_vectors_per_cycle,1
 mstg_top,bench_workload_end_ns,89820
 mstg_top,bench_workload_start_ns,17820
-mstg_top,cell_area_um2,385587
+mstg_top,cell_area_um2,426504
 mstg_top,core_area_um2,6.83103e+06
 mstg_top,die_area_um2,6.94836e+06
-mstg_top,excepted_endpoints,9776
+mstg_top,excepted_endpoints,11504
 mstg_top,exceptions,12
-mstg_top,hold_slack_ns,0.100285
+mstg_top,hold_slack_ns,0.046685
 mstg_top,max_delays_ns,12
 mstg_top,multicycles,3
 mstg_top,period_ns,12
-mstg_top,power_mw,195.566
-mstg_top,setup_slack_ns,0.347573
-mstg_top,synth_cells,12136
-mstg_top,timed_endpoints,34258
-mstg_top,wire_length_um,3.70272e+06
+mstg_top,power_mw,200.764
+mstg_top,setup_slack_ns,-2.49665
+mstg_top,synth_cells,13557
+mstg_top,timed_endpoints,37938
+mstg_top,wire_length_um,3.81352e+06
