@@ -46,7 +46,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 27    mstg_top density 0.40      global route  --          --          --         56,612       --     --
 28    mstg_top clock stage       signed off    +0.348      0.000       +0.100     19           0      385,587 placed
 29    mstg_site input diodes     signed off    +0.159      0.000       +0.051     0            0      275,442 placed
-30    mstg_top 16 ts, fixes      global route  -0.148      -0.148      +0.101     0            --     190,080 synth
+30    mstg_top 16 ts, fixes      signed off    -2.497      -141.070    +0.047     0            3      426,504 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -116,7 +116,9 @@ Run 29's row is the sign-off command's on the site built again from its third EC
 diode at the first gate of each north input (record 'Run 29: a diode at each north input of the
 site, the top started on it'), SIGNOFF PASS with 28 checks; the top built again on it is not yet
 through sign-off.
-Run 30's row is the flow's own global-route figures (hold at ff) of the top rebuilt from synthesis
-on the mended ports and registers with 16 timing sets (record 'Run 30: the top rebuilt on the
-mended ports and registers, 16 sets'); its ECO rounds were running when the record was written,
-and it has not been through sign-off.
+Run 30's row is the sign-off command's in a ``make signoff`` on the top rebuilt from synthesis on
+the mended ports and registers with 16 timing sets, through ten ECO rounds, the clock stage and
+the closing round (record 'Run 30: the top rebuilt on the mended ports and registers, 16 sets'),
+SIGNOFF FAIL with 24 checks passed (slack -2.497 ns, electrical, routing, DRC and LVS failed on the
+timing-set table; 51 antenna nets open), with 0 gcells over after the global route; the site's
+row of the same run is SIGNOFF PASS with 28 checks.

@@ -14,32 +14,33 @@ the site, the top started on it'; run 19's layout with 169 input diodes), drawn 
 database as `make pictures` draws it: each channel's column, coloured by unit, stands above its
 slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
 band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 28 (record 'Run 28: the clock set once
-more on the tenth round, one more round').
+doc/images/mstg_top_final.png shows the routed top of run 30 (record 'Run 30: the top rebuilt on
+the mended ports and registers, 16 sets'), which is not signed off; the timing-set table is the
+block right of the centre of the core band.
 
 Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top; this README carries the later
 runs 28 to 30. **The design is not signed off.** Since commit 4c2c7cb the top's RTL has five
-mended faults at its ports and registers and the planned 16 timing sets, and the top is being
-built again on it (run 30, record 'Run 30: the top rebuilt on the mended ports and registers, 16
-sets'). That build has not been through sign-off, so every top figure below is of run 28's
-layout, built from the RTL before that commit with 8 timing sets.
+mended faults at its ports and registers and the planned 16 timing sets. The top was built again
+on it from synthesis (run 30, record 'Run 30: the top rebuilt on the mended ports and registers,
+16 sets'), and its `signoff run` in that run's `make signoff` ends **SIGNOFF FAIL** with 24
+checks passed: setup misses by 2.497 ns at ss on 210 endpoints, all into the timing-set table or
+through its set select; 242 pins are over the slew limit at ss and one log macro output over its
+capacitance limit; the closing route left 9 markers on met1 in the timing-set table (3 shorts,
+which LVS and DRC also fail); 51 antenna nets are open. Hold (+0.047 ns at ff), structure,
+equivalence, crossings, clocks, IR, parasitics, placement, bench, coverage and mutants pass. The
+project's own checks on it miss flat setup (the same paths), insertion (6.466 ns at ss, limit
+6.0) and core skew (1.173 ns at ss, limit 0.6), and pass the others. The top figures below are
+run 30's; the last top that met timing, run 28's (SIGNOFF OPEN with 29 checks, 10 antenna nets),
+was of the RTL before commit 4c2c7cb with 8 timing sets, and the hand-off views in build/handoff
+are still of that layout. No script or patch of an earlier layout is left out of the flow: every
+stage that built run 28 built run 30 too, and commit e516a94 changed the clock stage so that
+registers over the slew limit no longer set its window.
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
-placement utilization (run 19, commit defec95's flow; run again on the same layout in runs 24, 25
-and 26, and again in run 28, SIGNOFF PASS with 28 checks each time). In run 29 the site gained a
-diode at the first gate of each north input, declared in its abstract, and its `signoff run` ends
-SIGNOFF PASS with 28 checks again (52.8% utilization by the sign-off command). The top continues
-run 26's tenth ECO round in run 28 (commit a87c7c8's flow): a stage that sets the H-tree's leaf
-stubs and the padding below the taps once more, and one more closing round. Its `signoff run` in that run's
-`make signoff` ends SIGNOFF OPEN with 29 checks passed: setup and hold meet at every corner (+0.348
-ns at ss, +0.100 ns at ff), and the routing, DRC, structure, equivalence, LVS, parasitics, IR,
-clocks and electrical checks pass (port skew 61 ps at ss, clock slew 131.1 ps at tt). 10 antenna
-nets are open, in signoff/pending. The project's own checks all pass: tap spread 0.074 ns,
-insertion 5.883 ns and core skew 0.576 ns at ss, flat setup and hold, the boundary groups, hold
-buffers, utilization, scan shift and the four-state reset check (runs/index.rst). Run 28's top
-was built on run 19's site. Run 30 builds the top from synthesis on run 29's site and the new
-RTL; its global route had no overflow (setup -0.148 ns at ss), and its ECO rounds were running at
-this commit.
+placement utilization (run 19, commit defec95's flow). In run 29 the site gained a diode at the
+first gate of each north input, declared in its abstract; rebuilt from its committed files in run
+30, its `signoff run` ends SIGNOFF PASS with 28 checks again (52.8% utilization by the sign-off
+command).
 
 ## Targets and measured results
 
@@ -54,46 +55,50 @@ repeated by `make ci` on a clean checkout.
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.54% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (4 proved equivalent) | CI |
-| Timing sets | planned 16, accepted 8 to 24 | 16 in the RTL since 4c2c7cb; run 28's layout holds 8 | 30 |
-| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29 |
+| Timing sets | planned 16, accepted 8 to 24 | 16 in the RTL since 4c2c7cb and in run 30's layout, which is not signed off | 30 |
+| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29, 30 |
 | Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 29 |
 | Site DRC, LVS, antennas, router markers | clean | clean | 29 |
 | Site clock slew (tt), port skew | 150 ps, 300 ps | 146.9 ps, 119 ps | 29 |
 | Site IR drop | 1.0% | 0.012% | 29 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells, run 19); 52.8% by the sign-off command with the input diodes (275,442 um2) | 19, 29 |
-| Hold buffers | 8% of cell area (both levels) | 0.70% of the assembled area | 28 |
-| Top setup, sign-off (ss) | 0 | +0.348 ns; recovery met | 28 |
-| Top hold, sign-off (ff, tt) | 0 | +0.100 ns, +0.161 ns | 28 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 61 ps at ss (49 ps at tt), 131.1 ps at tt | 28 |
-| Top IR drop | 2.0% | 1.20% | 28 |
+| Hold buffers | 8% of cell area (both levels) | 0.65% of the assembled area | 30 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed; not met | 30 |
+| Top setup, sign-off (ss) | 0 | -2.497 ns, 210 endpoints, -141.1 ns in all; not met (run 28, 8 sets: +0.348 ns) | 30 |
+| Top hold, sign-off | 0 | +0.047 ns | 30 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 160 ps at ss (63 ps at tt), 128.0 ps at tt | 30 |
+| Top IR drop | 2.0% | 1.20% | 30 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.295 ns worst boundary group (u_site1, site to top) | 28 |
-| Flat timing, whole design | met | setup +0.159 ns at ss, hold +0.100 ns at ff | 28 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.074 ns at ss, 0.029 ns at ff (13 taps); run 26: 0.135 ns at ss, not met | 28 |
-| Insertion to any flop | 6.0 ns | 5.883 ns at ss, 2.134 ns at ff; run 26: 6.070 ns at ss, not met | 28 |
-| Skew across the core domain | 0.6 ns | 0.576 ns at ss, 0.212 ns at ff; run 26: 0.869 ns at ss, not met | 28 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 28 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 28 |
-| Top DRC, LVS, antennas | clean | DRC, router and LVS clean; 10 antenna nets; not met | 28 |
-| Top electrical | no pin over its limits | no pin over (worst slew 1.227 ns of 1.5 ns, worst macro output 26.95 fF of 27.56 fF, at ss) | 28 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.224 ns worst boundary group (u_site1, site to top) | 30 |
+| Flat timing, whole design | met | setup -2.497 ns at ss, not met; hold +0.047 ns at ff | 30 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.050 ns at ss, 0.046 ns at ff (12 taps) | 30 |
+| Insertion to any flop | 6.0 ns | 6.466 ns at ss (a timing-set register), not met; 2.330 ns at ff; run 28: 5.883 ns at ss | 30 |
+| Skew across the core domain | 0.6 ns | 1.173 ns at ss, not met; 0.398 ns at ff; run 28: 0.576 ns at ss | 30 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 30 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 30 |
+| Top DRC, LVS, antennas | clean | 3 m1.2 errors, 8 router markers, 3 LVS shorts, all on met1 in the timing-set table; 51 antenna nets; not met | 30 |
+| Top electrical | no pin over its limits | 242 pins over the slew limit at ss (worst 2.303 ns of 1.5 ns), one log macro output at 32.85 fF of 27.56 fF; not met | 30 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- 10 antenna nets: the diodes go in before each whole route, which makes new violators out of
-  nets far under the ratio on the old wires, and three met1 nets keep their miss through the
-  diodes that the round gives them; diodes judged on the final wires reach most of them, but the
-  router, routing their nets again among the kept wires, stalls on long nets in the core band
-  (78 to 316 markers in runs 26 and 28). The top's whole routes lay 1.37 m of its 3.70 m of wire
-  on met1, in runs along the rows (run 28). Diodes inside the site at its north inputs,
-  declared in its abstract, would clear four of the five that end at site pins (a trial on run
-  28's final); the site carries them since run 29, and the top built on it is yet to be signed
-  off.
-- The top on the RTL of commit 4c2c7cb (five port and register mends, 16 timing sets) is not
-  yet laid out and signed off: run 30 was in its sixth ECO round at this commit, with 48 antenna
-  nets after its fifth. The hand-off views in build/handoff are of run 28's layout.
+- The top on the RTL of commit 4c2c7cb (run 30) is not signed off. Every setup miss (-2.497 ns,
+  210 endpoints), the insertion and core-skew misses and the router's last markers are in or
+  through the 16-set timing-set table: its write strobe and set select reach 16 sets' clock-gate
+  clones spread over about 500 x 150 um from registers several long-wire buffers away, its
+  registers are the latest of the design below tap `3_core`, and the route detours nets in and
+  around it (a gated clock net of 0.281 pF for three loads about 100 um apart; 0.384 pF on one
+  net into the broadcast's central word). Setup did not converge over the ECO rounds: each round's repair
+  reached about 0 ns on its estimate and the route that followed gave back 0.4 to 1.4 ns. The
+  record lists the changes not yet tried (a registered per-set write decode in the table, a second
+  lookup cycle for the read-back, a fence for the table, a split of the tap's first buffer).
+- 51 antenna nets on run 30 (run 28: 10): the diodes go in before each whole route, which makes
+  new violators out of nets far under the ratio on the old wires; diodes judged on the final
+  wires stalled the router on long nets in the core band in runs 26 and 28.
+- The hand-off views in build/handoff are of run 28's layout (8 timing sets); `make handoff`
+  was not run on run 30.
 - An ABORT that drops a START still held for the previous pattern's results is stated in the
   interface specification but not tested: a START is held for at most about 40 core cycles,
   shorter than the two register writes that the bench needs to send START and then ABORT.
@@ -130,7 +135,7 @@ outlines they give are listed below.
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 190,080 um2 (13,567 cells with 16 timing sets, run 30) | 385,587 um2, 60.6% of the core with blocks and SRAMs (run 28, 8 timing sets) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 190,080 um2 (13,567 cells with 16 timing sets, run 30) | 426,504 um2, 61.2% of the core with blocks and SRAMs (run 30) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
@@ -177,6 +182,6 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site's run 19 and the top's run 28 databases, and `make check-handoff` passes 38
+`make handoff` was run on the site's run 19 and the top's run 28 databases (not on run 30), and `make check-handoff` passes 38
 checks on the 9 views; `make check-handoff-bad` rejects the damaged abstract and parasitics.
 Release 1.0 was made from the views of run 24's top, with the design not signed off (doc/release.rst).
