@@ -375,7 +375,9 @@ The figures of the hand-off builds are listed below against their limits: the si
 which is signed off, and the top of run 28 on its views, which is not (record 'Run 28: the clock
 set once more on the tenth round, one more round'). The previous builds (the site of run 11 and
 the top of run 24, from which release 1.0 was made) are given for comparison, with the run that
-measured each.
+measured each. Both tops are of the RTL before commit 4c2c7cb, with 8 timing sets. The top on the
+current RTL (run 30, record 'Run 30: the top rebuilt on the mended ports and registers, 16 sets')
+fails sign-off and has no hand-off build; its figures are in that record.
 
 .. list-table::
    :header-rows: 1
