@@ -36,3 +36,15 @@ foreach {layer ohms} $cut_resistance {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.[dict get $corner_rules $::env(CORNER)].calibre
 write_spef $::env(SPEF)
+
+# The header's date is replaced by a fixed one, so that the same layout gives the same file and
+# the keys of the stages that read it stay as they were when a new checkout runs this again.
+set spef_file [open $::env(SPEF) r]
+set spef_text [read $spef_file]
+close $spef_file
+if {![regsub {\*DATE "[^"]*"} $spef_text {*DATE "fixed by flow/extract.tcl"} spef_text]} {
+  utl::error FLW 199 "no *DATE line in $::env(SPEF)"
+}
+set spef_file [open $::env(SPEF) w]
+puts -nonewline $spef_file $spef_text
+close $spef_file
