@@ -138,3 +138,14 @@ result. What was not tried: moving the per-set write decode into the table behin
 lookup cycle for the read-back, a fence that keeps the table together beside its tap, and a
 split of tap ``3_core``'s first buffer. Each changes the top's RTL or placement and needs a new
 build from synthesis or placement.
+
+30.6 Build keys
+===============
+
+A probe checkout made for the next run showed that a new checkout ran every extraction again,
+since the SPEF rules go by the date of ``flow/extract.tcl``, and that each new SPEF differed from
+the old one in its header's date alone, which changed the keys of every ECO round that reads it:
+the whole chain from the first route would have run again. Commit aa414d6 writes a fixed date
+into the header; two extractions of the site's first route then gave the same file. The SPEF
+files in the build folder at this commit still carry their dates, so the next ``make`` there
+runs every extraction and every ECO round of both levels once more.
