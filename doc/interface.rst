@@ -211,7 +211,8 @@ once every result of the previous pattern has been handled (specification, secti
 earliest 32 ``core_clk`` cycles after its last vector was issued, so that its last fail records
 keep their counts. ABORT stops playback, empties the pattern buffer and its loop descriptors, and
 must be written with the link idle. It keeps ISSUED, DONE, the sticky flags and the masks, writes
-no loop record, and drops a START that has not yet begun playback. START written together with
+no loop record, and drops a START that has not yet begun playback. An ABORT that drops a START
+leaves DONE and ISSUED as they were before that START. START written together with
 ABORT is ignored. CLEAR_LOG empties the log and clears LOG_DROPPED. CLEAR_COUNTS clears FAIL_COUNT
 and DROPPED. Both act at the write, so records and counts of a previous pattern that are still in
 flight then land after the clear.
