@@ -59,9 +59,9 @@ set_false_path -hold -from $resets
 # ============================================================================
 
 # An access's address and direction are taken in IDLE and hold until the next
-# IDLE, and the response register loads from them in EXECUTE, one LOOKUP cycle
-# later, or later still in WAIT_READ: the paths between them have two core
-# cycles. The register file's assertions a_access_stable_at_execute and
+# IDLE, and the response register loads from them in EXECUTE, after a SELECT
+# and a LOOKUP cycle, or later still in WAIT_READ: the paths between them have
+# at least two core cycles, and are given two. The register file's assertions a_access_stable_at_execute and
 # a_access_stable_at_read hold every bench run to this. Synthesis names the
 # address register after the nets that it drives: bit 0 after the fail log's
 # read_high, bits 1 to 5 after access_offset, and bits 6 to 15 keep

@@ -373,11 +373,13 @@ domain performs the access once and answers with a level acknowledge. Site confi
 are reached through a configuration pipeline in each site interface.
 
 In the core domain the register file takes the access's address and direction in IDLE and holds
-them until the next IDLE. A LOOKUP cycle follows, in which the timing-set table registers its
-read-back word, and the response register loads in EXECUTE, or in WAIT_READ for the fail log and
-the site configuration. The paths from the address and direction registers to the response
-register therefore have two core cycles, and the constraints give them a multicycle of two for
-setup (hold stays on the launch edge). Two assertions in the register file fail any run in which
+them until the next IDLE. A SELECT cycle follows, in which each set of the timing-set table
+registers whether the access's index names it, then a LOOKUP cycle, in which the table registers
+its read-back word from those selects, and the response register loads in EXECUTE, or in
+WAIT_READ for the fail log and the site configuration. A TSET_HIGH write loads its set from the
+registered select, two cycles after EXECUTE. The paths from the address and direction registers
+to the response register therefore have at least two core cycles (three through EXECUTE), and the
+constraints give them a multicycle of two for setup (hold stays on the launch edge). Two assertions in the register file fail any run in which
 the address or direction changes on the edge that begins a cycle in which the response register
 loads, and ``make access-bad`` shows the bench stopping on them when the FSM skips LOOKUP.
 

@@ -259,10 +259,11 @@
     end
     note($sformatf("held reads acknowledged on reg_clk edges%s after the core reset's release", ack_edges));
 
-    // The core answers a held read on its seventh rising edge after the release (reset and
-    // request synchronizers, IDLE, LOOKUP, EXECUTE), which the earliest phase puts 6 to 6 1/3
-    // core cycles after it. rp_ack rises two reg_clk edges after the edge that samples the answer.
-    answer_edge = int'($ceil((6.0 + 1.0 / 3.0) * core_period_ns / REG_PERIOD_NS));
+    // The core answers a held read on its eighth rising edge after the release (reset and
+    // request synchronizers, IDLE, SELECT, LOOKUP, EXECUTE), which the earliest phase puts 7 to
+    // 7 1/3 core cycles after it. rp_ack rises two reg_clk edges after the edge that samples the
+    // answer.
+    answer_edge = int'($ceil((7.0 + 1.0 / 3.0) * core_period_ns / REG_PERIOD_NS));
     if (earliest_edge > answer_edge + 2)
       fail($sformatf("held reads acknowledged on reg_clk edge %0d after the core reset's release at the earliest, expected edge %0d: the acknowledge was held past its synchronizer's two edges (interface specification 6)",
                      earliest_edge, answer_edge + 2));

@@ -86,7 +86,8 @@ module mstg_reg_file (
     LOOKUP    = 3'd1,
     EXECUTE   = 3'd2,
     WAIT_READ = 3'd3,
-    COMPLETE  = 3'd4
+    COMPLETE  = 3'd4,
+    SELECT    = 3'd5
   } state_t;
 
   state_t      state;
@@ -180,8 +181,12 @@ module mstg_reg_file (
             access_write   <= request_write;
             access_address <= request_address;
             access_wdata   <= request_wdata;
-            state          <= LOOKUP;
+            state          <= SELECT;
           end
+        end
+        // The timing-set table registers which set the access's index names.
+        SELECT: begin
+          state <= LOOKUP;
         end
         // The timing-set table registers its read-back word, which spends
         // this cycle crossing the core band.
@@ -213,8 +218,9 @@ module mstg_reg_file (
   end
 
   // The address and direction of an access are taken in IDLE and hold until the next IDLE.
-  // The response register loads from them in EXECUTE, after LOOKUP, or later in WAIT_READ,
-  // so the paths from them into the response register have two core cycles. The sign-off
+  // The response register loads from them in EXECUTE, after SELECT and LOOKUP, or later in
+  // WAIT_READ, so the paths from them into the response register have at least two core
+  // cycles (three through EXECUTE). The sign-off
   // constraints give those paths a multicycle of two, and these assertions hold them to it:
   // neither may have changed on the edge that began a cycle in which the response loads.
   a_access_stable_at_execute: assert property (@(posedge clk) disable iff (!rst_n)

@@ -23,6 +23,7 @@ module mstg_tset_table #(
 );
 
   logic [TIMING_SETS-1:0][63:0] timing_set;
+  logic [TIMING_SETS-1:0]       set_selected;
   logic                         index_valid;
   logic [4:0]                   lookup_index;
   logic [63:0]                  read_set;
@@ -39,15 +40,39 @@ module mstg_tset_table #(
     end
   end
 
+  // set select
+  // The register file holds an access's index from IDLE until the next IDLE. Each set registers
+  // whether the index names it, so that the wide read-back and the set's load start from a
+  // register of their own rather than from the index's fanout across the table. The register
+  // file spends a SELECT cycle on this before its LOOKUP cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_selected <= '0;
+    end else begin
+      for (int t = 0; t < TIMING_SETS; t++) begin
+        set_selected[t] <= index == 5'(t);
+      end
+    end
+  end
+
   // set registers
-  // Each set is clocked only when it loads, and throughout reset.
+  // Each set is clocked only when it loads, and throughout reset. The load is registered, so a
+  // TSET_HIGH write changes its set one cycle after the write strobe; the write data hold until
+  // the register file's next access.
   for (genvar t = 0; t < TIMING_SETS; t++) begin : g_set
     logic        load;
     logic        gate_enable;
     logic        set_clk;
     logic [63:0] contents;
 
-    assign load        = write_high && index == 5'(t);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= write_high && set_selected[t];
+      end
+    end
+
     assign gate_enable = load || !rst_n;
 
     mstg_clock_gate u_clock_gate (
@@ -70,8 +95,9 @@ module mstg_tset_table #(
 
   // lookup and read-back
   // Both are written as AND-OR over decoded selects, which maps to fewer cells than an indexed
-  // multiplexer tree. A read-back index past the table selects nothing and reads 0. The
-  // read-back word is registered, so the register file waits one cycle for it.
+  // multiplexer tree. A read-back index past the table selects no set and reads 0. The
+  // read-back word is registered from the registered set select, so the register file waits
+  // a SELECT and a LOOKUP cycle for it.
   assign lookup_index = lookup_select < 5'(TIMING_SETS) ? lookup_select : 5'd0;
 
   always_comb begin
@@ -79,7 +105,7 @@ module mstg_tset_table #(
     read_set   = 64'd0;
     for (int t = 0; t < TIMING_SETS; t++) begin
       lookup_set = lookup_set | (timing_set[t] & {64{lookup_index == 5'(t)}});
-      read_set   = read_set | (timing_set[t] & {64{index == 5'(t)}});
+      read_set   = read_set | (timing_set[t] & {64{set_selected[t]}});
     end
   end
 

@@ -2,4 +2,4 @@
 # access_skip_lookup.sed: register file going from IDLE straight to EXECUTE
 # ----------------------------------------------------------------------------
 
-/^        IDLE: begin/,/^        end/s/state          <= LOOKUP;/state          <= EXECUTE;/
+/^        IDLE: begin/,/^        end/s/state          <= SELECT;/state          <= EXECUTE;/
