@@ -273,7 +273,7 @@ two-stage reset synchronizer in their own domain, with the clock of the domain r
 ==============  =====================  ====================================  =====================
 Reset           Kind                   Resets                                Minimum length
 ==============  =====================  ====================================  =====================
-``core_rst_n``  top input, active low  every ``core_clk`` register of the    4 ``core_clk`` cycles
+``core_rst_n``  top input, active low  every ``core_clk`` register of the    8 ``core_clk`` cycles
                                        top and the sites
 ``reg_rst_n``   top input, active low  the ``reg_clk`` side of the register  4 ``reg_clk`` cycles
                                        port

@@ -244,7 +244,7 @@ register and the handshake between the domains, with the clock of the domain run
 ==============  =========================  ============================================================
 Reset           Minimum length             What it resets
 ==============  =========================  ============================================================
-``core_rst_n``  4 ``core_clk`` cycles      every ``core_clk`` register of the top and the sites
+``core_rst_n``  8 ``core_clk`` cycles      every ``core_clk`` register of the top and the sites
 ``reg_rst_n``   4 ``reg_clk`` cycles       the ``reg_clk`` side of the register port
 ==============  =========================  ============================================================
 
@@ -265,6 +265,14 @@ port acknowledges within two ``reg_clk`` cycles of the reset's assertion complet
 reset clears its effect. Every other access that is outstanding when the core reset is asserted is
 held and completes once, after the reset ends, so a write then lands in the freshly reset
 registers. An access raised during a core reset is acknowledged only after it ends.
+
+The port lowers its request level for an access that it acknowledges this way up to two
+``reg_clk`` cycles (80 ns) after the assertion. The core's request synchronizer samples the
+request level again from the third ``core_clk`` edge after ``core_rst_n`` rises, at the earliest
+two cycles after it. With the minimum core reset of 8 cycles (96 ns), that first sample comes at
+least 40 ns after the request level has fallen, so the core does not take the completed access
+a second time. A shorter core reset can let the core perform such an access again after the
+reset.
 
 6.2 Register reset alone
 ------------------------

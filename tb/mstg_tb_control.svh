@@ -316,25 +316,34 @@
   // Core reset inside the reg_clk cycles of a completing access
   // ==========================================================================
 
-  // Raises one access to MATCH_TIMEOUT at a fixed phase of the two clocks. With reset_edge of
-  // 0 or more, a minimum-length core reset falls reset_fraction of a cycle after the rising edge
-  // reset_edge cycles after the one before the raise. ack_edge counts the cycles to rp_ack.
-  task timed_access(bit we, logic [31:0] wdata, int reset_edge, real reset_fraction,
-                    output logic [31:0] rdata, output int ack_edge, output access_result_t result);
-    realtime raise_edge;
-    reg_edge_before_core_edge(4.0, 8.0);
+  // Raises one access 1 ns after a rising edge of reg_clk that leads one of core_clk by lead_from
+  // to lead_to ns, the raise edge. A reset_delay of 1 ns or more asserts a minimum-length core
+  // reset that long after the raise edge; 0 leaves the core running.
+  task phased_access(real lead_from, real lead_to, bit we, logic [15:0] address, logic [31:0] wdata,
+                     real reset_delay, output logic [31:0] rdata, output realtime raise_edge,
+                     output access_result_t result);
+    reg_edge_before_core_edge(lead_from, lead_to);
     raise_edge = $realtime;
     #1;
     fork
-      reg_access(we, REG_MATCH_TIMEOUT, wdata, rdata, result, 1);
-      if (reset_edge >= 0) begin
-        #((real'(reset_edge) + reset_fraction) * REG_PERIOD_NS - 1.0);
+      reg_access(we, address, wdata, rdata, result, 1);
+      if (reset_delay >= 1.0) begin
+        #(reset_delay - 1.0);
         core_reset_assert();
-        repeat (CORE_RESET_CYCLES) @(posedge bus.core_clk);
-        #1;
-        core_reset_release();
+        core_reset_hold();
       end
     join
+  endtask
+
+  // Raises one access to MATCH_TIMEOUT at a fixed phase of the two clocks. With reset_edge of 0
+  // or more, the core reset falls reset_fraction of a cycle after the rising edge reset_edge
+  // cycles after the raise edge. ack_edge counts the cycles to rp_ack.
+  task timed_access(bit we, logic [31:0] wdata, int reset_edge, real reset_fraction,
+                    output logic [31:0] rdata, output int ack_edge, output access_result_t result);
+    realtime raise_edge;
+    phased_access(4.0, 8.0, we, REG_MATCH_TIMEOUT, wdata,
+                  reset_edge >= 0 ? (real'(reset_edge) + reset_fraction) * REG_PERIOD_NS : 0.0,
+                  rdata, raise_edge, result);
     ack_edge = $rtoi((ack_rise_time - raise_edge) / REG_PERIOD_NS + 0.5);
   endtask
 
@@ -406,10 +415,169 @@
           reg_expect(REG_CONFIG, 32'h1F, $sformatf("CONFIG after %s", point), "interface specification 6.1");
         end
 
+    sweep_acknowledge_reset();
+
     step("after the sweep");
     write_timeout(0);
     check_reset_values("after the sweep");
     playback_after_reset("after core resets during register accesses");
+  endtask
+
+  // ==========================================================================
+  // Minimum-length core reset swept across a write's acknowledge
+  // ==========================================================================
+
+  localparam real ACK_SWEEP_STEP_NS = 1.5;
+
+  function real grid_distance(real value, real spacing);
+    real remainder;
+    remainder = value - $floor(value / spacing) * spacing;
+    return remainder < spacing - remainder ? remainder : spacing - remainder;
+  endfunction
+
+  // Closest approach of a clock edge to the sweep's core reset assertions and releases, with
+  // delays and lead counted from the raise edge
+  function real sweep_clearance(real first_delay, int phases, real lead);
+    real clearance;
+    real delay;
+    real distance;
+    clearance = core_period_ns;
+    for (int phase = 0; phase < phases; phase++)
+      for (int released = 0; released < 2; released++) begin
+        delay    = first_delay + real'(phase) * ACK_SWEEP_STEP_NS + real'(released * CORE_RESET_CYCLES) * core_period_ns;
+        distance = grid_distance(delay, REG_PERIOD_NS / 2.0);
+        if (distance < clearance)
+          clearance = distance;
+        distance = grid_distance(delay - lead, core_period_ns / 2.0);
+        if (distance < clearance)
+          clearance = distance;
+      end
+    return clearance;
+  endfunction
+
+  // Each phase of core_clk at the raise edge is swept from three and a half reg_clk cycles before
+  // rp_ack, ahead of the core's write, to half a cycle after it. The port lowers its request level
+  // as rp_ack rises, and that phase decides how close before the fall a core edge can sample the
+  // level, so all three phases are swept.
+  task sweep_acknowledge_reset();
+    logic [15:0]    addresses    [2];
+    logic [31:0]    values       [2];
+    logic [31:0]    reset_values [2];
+    string          names        [2];
+    int             cleared      [3][2];
+    int             held         [3][2];
+    real            leads        [3];
+    logic [31:0]    data;
+    logic [31:0]    expected;
+    access_result_t result;
+    realtime        raise_edge;
+    real            lead_from;
+    real            lead_to;
+    real            since_core_edge;
+    real            ack_delay;
+    real            grid_start;
+    real            first_delay;
+    real            clearance;
+    real            best_clearance;
+    real            reset_delay;
+    real            ack_after_reset;
+    longint         rises;
+    int             phases;
+    bit             taken_first;
+    string          point;
+    addresses    = '{REG_CONFIG, REG_FAIL_LIMIT};
+    values       = '{32'h13, 32'h5924};
+    reset_values = '{32'h1F, 32'h0};
+    names        = '{"CONFIG", "FAIL_LIMIT"};
+    phases       = int'($floor(4.0 * REG_PERIOD_NS / ACK_SWEEP_STEP_NS)) + 1;
+
+    for (int third = 0; third < 3; third++) begin
+      lead_from      = real'(third) * core_period_ns / 3.0;
+      lead_to        = lead_from + core_period_ns / 3.0;
+      leads[third]   = 0.0;
+      cleared[third] = '{0, 0};
+      held[third]    = '{0, 0};
+
+      // calibration read at this phase
+      step($sformatf("acknowledge sweep calibration, core_clk %0.1f to %0.1f ns after the raise edge",
+                     lead_from, lead_to));
+      phased_access(lead_from, lead_to, 1'b0, REG_CONFIG, '0, 0.0, data, raise_edge, result);
+      if (result != ACCESS_DONE) begin
+        fail("bench: the calibration read of the acknowledge sweep did not complete");
+        continue;
+      end
+      check_value("CONFIG read without a reset", data, expected_register(REG_CONFIG), "interface specification 5");
+      since_core_edge = raise_edge - core_edge_time;
+      leads[third]    = core_period_ns - (since_core_edge - $floor(since_core_edge / core_period_ns) * core_period_ns);
+      ack_delay       = ack_rise_time - raise_edge;
+
+      // Of three grids 0.5 ns apart, take the one furthest from every clock edge, so that no
+      // assertion or release races an edge.
+      grid_start     = $floor((ack_delay - 3.5 * REG_PERIOD_NS) / ACK_SWEEP_STEP_NS) * ACK_SWEEP_STEP_NS;
+      best_clearance = -1.0;
+      first_delay    = grid_start;
+      for (int grid = 0; grid < 3; grid++) begin
+        clearance = sweep_clearance(grid_start + 0.25 + 0.5 * real'(grid), phases, leads[third]);
+        if (clearance > best_clearance) begin
+          best_clearance = clearance;
+          first_delay    = grid_start + 0.25 + 0.5 * real'(grid);
+        end
+      end
+      note($sformatf("core_clk rises %0.1f ns and rp_ack %0.1f ns after the raise edge; core resets from %0.2f ns to %0.2f ns in %0.1f ns steps, each edge %0.2f ns or more from a clock edge",
+                     leads[third], ack_delay, first_delay, first_delay + real'(phases - 1) * ACK_SWEEP_STEP_NS,
+                     ACK_SWEEP_STEP_NS, best_clearance));
+
+      // one write of each register per phase
+      for (int phase = 0; phase < phases; phase++) begin
+        reset_delay = first_delay + real'(phase) * ACK_SWEEP_STEP_NS;
+        foreach (addresses[r]) begin
+          point = $sformatf("%s write, core_clk %0.1f ns and core reset %0.2f ns after the raise edge", names[r],
+                            leads[third], reset_delay);
+          step(point);
+          rises = ack_rises;
+          phased_access(lead_from, lead_to, 1'b1, addresses[r], values[r], reset_delay, data, raise_edge, result);
+          if (result != ACCESS_DONE || ack_rises - rises != 1) begin
+            fail($sformatf("%s: the write did not complete with one rise of rp_ack, %0d seen (interface specification 1.2, 6.1)",
+                           point, ack_rises - rises));
+            continue;
+          end
+
+          // read back against the class
+          ack_after_reset = ack_rise_time - core_assert_time;
+          taken_first     = ack_after_reset <= 2.0 * REG_PERIOD_NS;
+          expected        = taken_first ? reset_values[r] : values[r];
+          reg_read(addresses[r], data);
+          if (data != expected && taken_first)
+            fail($sformatf("%s: read 0x%0h, expected the reset value 0x%0h: rp_ack rose %0.1f ns after core_rst_n fell, so the core had performed the write before the reset, which clears it, and must not perform it again (interface specification 6, 6.1)",
+                           point, data, expected, ack_after_reset));
+          if (data != expected && !taken_first)
+            fail($sformatf("%s: read 0x%0h, expected the written 0x%0h: rp_ack rose %0.1f ns after core_rst_n fell, so the write was held over the reset and performed once after it (interface specification 6.1)",
+                           point, data, expected, ack_after_reset));
+          if (taken_first)
+            cleared[third][r]++;
+          else
+            held[third][r]++;
+
+          // An acknowledge carried over the reset reaches on_complete after the model's reset, so
+          // the model takes the value read back instead.
+          on_complete(1'b1, addresses[r], data, '0);
+        end
+      end
+    end
+
+    step("acknowledge sweep classes");
+    for (int third = 0; third < 3; third++)
+      foreach (addresses[r]) begin
+        note($sformatf("%s writes, core_clk %0.1f ns after the raise edge: %0d of %0d phases acknowledged within two reg_clk cycles of the reset read the reset value, %0d held over it read the written value",
+                       names[r], leads[third], cleared[third][r], phases, held[third][r]));
+        if (cleared[third][r] == 0 || held[third][r] == 0)
+          fail($sformatf("bench: the %s sweep with core_clk %0.1f ns after the raise edge did not straddle the acknowledge, %0d phases read the reset value and %0d the written value",
+                         names[r], leads[third], cleared[third][r], held[third][r]));
+      end
+
+    // reset values again
+    configure(4'hF, 1);
+    reg_write(REG_FAIL_LIMIT, 0);
   endtask
 
   // ==========================================================================

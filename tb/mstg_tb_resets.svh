@@ -2,7 +2,7 @@
 // mstg_tb_resets.svh: reset scenarios, alone, together and swept
 // ----------------------------------------------------------------------------
 
-  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES  = 4;
 
   realtime core_assert_time = 0.0;
@@ -24,13 +24,20 @@
     bus.core_rst_n = 1'b1;
   endfunction
 
+  // The length is counted in time from the assertion rather than in core_clk edges, so that a
+  // reset asserted between edges still lasts the minimum.
+  task core_reset_hold();
+    #(core_assert_time + real'(CORE_RESET_CYCLES) * core_period_ns - $realtime);
+    core_reset_release();
+  endtask
+
   function void reg_reset_assert();
     bus.reg_rst_n = 1'b0;
     reg_reset_epoch++;
     bus.rp_req = 1'b0;
   endfunction
 
-  // Minimum length, asserted after one rising edge and released after the fourth
+  // Asserted and released just after rising edges of core_clk, cycles apart
   task core_reset_pulse(int cycles = CORE_RESET_CYCLES);
     @(posedge bus.core_clk);
     #1;
@@ -180,9 +187,7 @@
         add_plain(5);
         add_compare_block(20, 4, 4'hF);
         void'(add_halt());
-        repeat (CORE_RESET_CYCLES) @(posedge bus.core_clk);
-        #1;
-        core_reset_release();
+        core_reset_hold();
       end
     join
     if (ack_rise_time < core_assert_time)
@@ -211,16 +216,14 @@
         @(posedge bus.core_clk);
         #1;
         core_reset_assert();
-        repeat (CORE_RESET_CYCLES) @(posedge bus.core_clk);
-        #1;
-        core_reset_release();
+        core_reset_hold();
       end
       begin
         @(negedge bus.core_rst_n);
         reg_access(1'b1, REG_FAIL_LIMIT, 32'h0000_0007, data, result);
       end
     join
-    if (ack_rise_time * 1.0 < core_assert_time + 4.0 * core_period_ns)
+    if (ack_rise_time < core_assert_time + real'(CORE_RESET_CYCLES) * core_period_ns)
       fail("an access raised during the core reset was acknowledged before the reset ended (interface specification 6.1)");
     reg_expect(REG_FAIL_LIMIT, 32'h7, "FAIL_LIMIT written during the core reset", "interface specification 6.1");
     stream.fail_limit = 7;
@@ -375,9 +378,7 @@
         #1;
         acked_first = bus.rp_ack === 1'b1 || !bus.rp_req;
         core_reset_assert();
-        repeat (CORE_RESET_CYCLES) @(posedge bus.core_clk);
-        #1;
-        core_reset_release();
+        core_reset_hold();
       end
     join
     if (result != ACCESS_DONE)
@@ -444,11 +445,7 @@
         reg_reset_assert();
         core_reset_assert();
         fork
-          begin
-            repeat (CORE_RESET_CYCLES) @(posedge bus.core_clk);
-            #1;
-            core_reset_release();
-          end
+          core_reset_hold();
           begin
             repeat (REG_RESET_CYCLES) @(posedge bus.reg_clk);
             #1;
