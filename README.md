@@ -34,7 +34,10 @@ run 30's; the last top that met timing, run 28's (SIGNOFF OPEN with 29 checks, 1
 was of the RTL before commit 4c2c7cb with 8 timing sets, and the hand-off views in build/handoff
 are still of that layout. No script or patch of an earlier layout is left out of the flow: every
 stage that built run 28 built run 30 too, and commit e516a94 changed the clock stage so that
-registers over the slew limit no longer set its window.
+registers over the slew limit no longer set its window. Since commit 61cb3a9 the table registers its set
+selects and loads. The top on that RTL (run 31, record 'Run 31: the top rebuilt on registered
+timing-set selects') read +0.035 ns of setup at its global route against run 30's -0.148 ns, and
+is not yet through its ECO rounds or sign-off.
 The site is signed off: rebuilt from synthesis on the port budgets set from flat timing, its
 `signoff run` ends SIGNOFF PASS with 28 checks passed, on the 738.76 x 739.84 um outline at 52.7%
 placement utilization (run 19, commit defec95's flow). In run 29 the site gained a diode at the
@@ -91,9 +94,10 @@ Every miss stands in signoff/pending with its figure. The main ones:
   registers are the latest of the design below tap `3_core`, and the route detours nets in and
   around it (a gated clock net of 0.281 pF for three loads about 100 um apart; 0.384 pF on one
   net into the broadcast's central word). Setup did not converge over the ECO rounds: each round's repair
-  reached about 0 ns on its estimate and the route that followed gave back 0.4 to 1.4 ns. The
-  record lists the changes not yet tried (a registered per-set write decode in the table, a second
-  lookup cycle for the read-back, a fence for the table, a split of the tap's first buffer).
+  reached about 0 ns on its estimate and the route that followed gave back 0.4 to 1.4 ns. Since
+  commit 61cb3a9 each set registers its select and its load, and the register file spends a
+  SELECT cycle before LOOKUP; the top on that RTL (run 31) is being built and is not through
+  sign-off. A fence for the table and a split of the tap's first buffer were not tried.
 - 51 antenna nets on run 30 (run 28: 10): the diodes go in before each whole route, which makes
   new violators out of nets far under the ratio on the old wires; diodes judged on the final
   wires stalled the router on long nets in the core band in runs 26 and 28.
@@ -104,8 +108,9 @@ Every miss stands in signoff/pending with its figure. The main ones:
   shorter than the two register writes that the bench needs to send START and then ABORT.
 - Four surviving top mutants (21, 104, 109 and 113: reset values and one ABORT address constant)
   were read as equivalent at the ports, and none was shown so in simulation.
-- The register read-back paths, which the access FSM gives two cycles, carry a multicycle of two,
-  held by two assertions in the register file that `make access-bad` shows failing.
+- The register read-back paths, which the access FSM gives three cycles (SELECT, LOOKUP and
+  EXECUTE), carry a multicycle of two, held by two assertions in the register file that `make
+  access-bad` shows failing.
 
 ## RTL freeze
 
@@ -129,13 +134,17 @@ after a LOG_LOW read of an empty log now returns 0, a START waits for the previo
 results so that they keep their counts, an ABORT that meets the HALT sets DONE, the fail-limit
 masks clear only on a START that is taken, and the core reset reaches the register port only
 through its acknowledge synchronizer. It also sets the planned 16 timing sets. Each mend has a
-bench check that fails on the RTL before it (commit ac902af). The measured areas and the
-outlines they give are listed below.
+bench check that fails on the RTL before it (commit ac902af). Commit 61cb3a9 gives each timing
+set a registered select and a registered load, with one more core cycle (SELECT) in each register
+access, from run 30's setup misses in the table. The core reset's minimum length is 8 core_clk
+cycles (commit 7d4b11e, no RTL change), so that an access that the port acknowledges as the reset
+begins is not performed again after it; the bench sweeps a reset of that length across a write's
+acknowledge. The measured areas and the outlines they give are listed below.
 
 | Level | Synthesized cell area | Placed cell area | Outline |
 |---|---|---|---|
 | `mstg_site` | 201,565 um2 (19,314 cells) | 275,020 um2, 52.7% (run 19) | 738.76 x 739.84 um at 52% placement utilization |
-| `mstg_top` | 190,080 um2 (13,567 cells with 16 timing sets, run 30) | 426,504 um2, 61.2% of the core with blocks and SRAMs (run 30) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
+| `mstg_top` | 190,249 um2 (13,509 cells with 16 timing sets, run 31) | 426,504 um2, 61.2% of the core with blocks and SRAMs (run 30) | 3,456.76 x 2,010.08 um: bands of 20, 740, 240, 500, 417 and 80 um |
 
 The design is described in doc/spec.rst (function, formats, latency, floorplan, clocking),
 doc/interface.rst (ports, registers, resets) and doc/design_review.rst (review findings).
