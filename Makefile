@@ -380,16 +380,17 @@ $(TOP)/8_clock.odb: $(TOP)/8_clock.key
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_clock,8_close,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 
 # A trial, outside the flow: the last misses of the closing round's route
-# mended on its wires (flow/final_eco.tcl: clock-gate splits, macro output
-# buffers, slew repair, and the marker nets routed again among the other
-# wires, with no whole route). The final database is not written from it: on
-# run 31 its router went from 14 markers to 1,789 (make build/mstg_top/8_fix.odb
-# builds it).
+# mended on its wires (flow/final_eco.tcl: a register moved to another clone
+# of its clock gate, a macro output buffer, slew repair and diodes, routed
+# with every other net held by a special copy of its wires, with no whole
+# route). The final database is not written from it: on run 31 its router
+# ended at 432 markers in the timing-set table and stopped before writing
+# its wires (make build/mstg_top/8_fix.odb builds it).
 $(TOP)/8_close_%.spef: $(TOP)/8_close.odb flow/extract.tcl
 	LEVEL=mstg_top DB=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl > $(TOP)/8_close_extract_$*.log
 
 $(TOP)/8_fix.key: FORCE $(TOP)/8_close.odb $(TOP)/8_close_ss.spef $(TOP)/8_close_ff.spef flow/final_eco.tcl \
-                  flow/incremental.tcl flow/gate_split.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_ROUTE_INPUTS)
+                  flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_ROUTE_INPUTS)
 	@$(KEY) $@ -- $^
 
 $(TOP)/8_fix.odb: $(TOP)/8_fix.key

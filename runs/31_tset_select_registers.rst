@@ -216,14 +216,46 @@ check-handoff`` passed 38 checks on the 9 views, and ``make check-handoff-bad`` 
 damaged abstract and parasitics. ``make pictures`` drew doc/images/mstg_top_final.png from the
 final database.
 
-31.8 Left open
+31.8 A repair with the other wires held, not kept
+=================================================
+
+``flow/final_eco.tcl`` was rewritten (``make build/mstg_top/8_fix.odb``, outside the flow, 8
+threads, 2026-12-31) so that the router would route only what the stage changed: every other
+routed signal net got a special copy of its wiring and lost its guides, as the drawn H-tree nets
+are held, and the copies were removed after the route. In place of a gate split, which had
+rerouted the table's 60- to 70-pin scan-enable nets in section 31.6, the gate over the clock slew
+limit (``u_tset_table.g_set[14].u_clock_gate.u_cell_clone17``, 0.266 ns at ss) gave its farthest
+register (``contents[46]``, 50.1 um away) to the clone ``u_cell_clone19`` of the same enable, 31.5
+um from it. The stage also buffered ``dout0[0]`` of the log macro (31.0 fF of 27.6 fF), resized
+one cell for slew, and put 206 diodes on 90 nets with a 10% margin on the ratio.
+
+- With the marker nets and every net with a wire within 3 um of a marker left free (124 nets),
+  25,821 nets were held (516,918 shapes, 97 nets changed). The router went from 4,866 markers
+  after its first pass to 432 after its twelfth, most on the table's read-back select nets
+  (net1889, net2634, net1878, net1877, net1866: 20 to 28 each), and then stopped with
+  ``DRT-0300`` (preferred access point not found) before writing its wires.
+- With ``FIX_MARKER_NETS=0`` (output ``8_fixc``) and the 30 diodes that had gone on nets of more
+  than 12 pins taken out again, 25,940 nets were held (535,492 shapes, 77 changed). The table's
+  read-back selects were still among the nets routed again (net1877 32 markers, net2653 26,
+  net2640 21); why they had lost their wires was not read. The router went from 3,278 markers to 191 after its twelfth
+  pass and then crashed (signal 11).
+
+Neither wrote a database, and the final is still written from the closing round. The help of
+the sign-off command (``signoff help closing``, ECOs) reports this crash when the held copies are
+made from the database and makes them in a scratch session read from the DEF, splicing the
+routed nets back into the DEF; that was not tried. Both runs also show that the table's read-back
+nets do not fit again among the others' wires, however few cells change.
+
+31.9 Left open
 ==============
 
 - The top's sign-off: clocks (4 registers at 153.76 ps), electrical (one net, one macro output),
   routing, DRC and LVS (14 met1 markers, 3 shorts, 12 of the markers in the timing-set table) and
-  70 antenna nets. Both repairs on the final wires tried here stalled the router in the table.
+  70 antenna nets. Every repair on the final wires tried here (sections 31.6 and 31.8) stalled
+  the router in the table.
   Not tried: room for the table (a fence with a lower density, or its read-back nets kept off
-  met1) before the closing round's whole route, and a closing round with a wider slew and clock
-  slew margin on the table's nets.
+  met1) before the closing round's whole route; a closing round with a wider slew and clock
+  slew margin on the table's nets; the held-wire repair from a session read from the DEF, with
+  diodes only on nets outside the table.
 - Rounds 3 to 10 were not run; a run with more rounds would take about 80 minutes a round at 8
   threads.

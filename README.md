@@ -30,9 +30,9 @@ registers of timing set 14 at 153.76 ps of clock slew at tt, limit 150 ps), elec
 one net at 1.56 ns of slew at ss, limit 1.5 ns; one log macro output at 31.01 fF, limit 27.56 fF)
 and levels (the site's own run had been written to another folder; run again in the standard one
 afterwards, see the run record). Open on signoff/pending: routing, DRC and LVS on the closing
-route's 14 met1 markers, 3 of them shorts, 12 in the timing-set table; 70 antenna nets. A repair
-on the final wires (flow/final_eco.tcl, not in the flow) took the marker region from 14 markers to
-1,789 and was not kept. The project's own checks on run 31 pass: flat setup +0.159 ns at ss,
+route's 14 met1 markers, 3 of them shorts, 12 in the timing-set table; 70 antenna nets. Repairs
+on the final wires (flow/final_eco.tcl, not in the flow) ended at 1,789 markers, and with every
+other net held at 432 and 191 before the router stopped; none was kept. The project's own checks on run 31 pass: flat setup +0.159 ns at ss,
 insertion 5.559 ns, core skew 0.474 ns, tap spread 0.070 ns, site budgets, H-tree layers, scan
 shift, four-state reset, and every faulty-input case is rejected. `make handoff` built the views
 from the run 31 site and top, and `make check-handoff` passes 38 checks on them.
@@ -93,7 +93,8 @@ Every miss stands in signoff/pending with its figure. The main ones:
   registers of timing set 14 over the clock slew limit at tt, behind a clock-gate clone that the
   route lengthened after the last split; one net over the slew limit and one log macro output
   over its capacitance limit. Routing the marker nets again among the other wires made 1,789
-  markers (flow/final_eco.tcl, a trial). A fence or more room for the table, and its read-back
+  markers, and a repair with every other net held 432 or 191 before the router stopped
+  (flow/final_eco.tcl, a trial; run record, sections 31.6 and 31.8). A fence or more room for the table, and its read-back
   nets kept off met1, were not tried.
 - 70 antenna nets on run 31 (run 30: 51, run 28: 10): the diodes go in before each whole route,
   which makes new violators out of nets far under the ratio on the old wires, and run 31 had two
