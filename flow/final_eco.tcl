@@ -35,7 +35,8 @@
 # table's read-back nets, and then stopped (DRT-0300, preferred access point
 # not found) before writing its wires. As it stands, with FIX_MARKER_NETS=0
 # (30 diodes on wide nets taken out), the table's read-back nets were still
-# among those routed again; it went from 3,278 to 191 markers and the router
+# among those routed again, since repair_antennas takes the wires off every
+# net that it repairs (90 nets on that database, 40 of over 12 pins); it went from 3,278 to 191 markers and the router
 # then crashed (signal 11). 'signoff help closing' (ECOs) reports a crash
 # when the held copies are made from the database, and makes them in a
 # session read from the DEF instead: not tried here.

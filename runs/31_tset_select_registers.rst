@@ -237,14 +237,17 @@ one cell for slew, and put 206 diodes on 90 nets with a 10% margin on the ratio.
 - With ``FIX_MARKER_NETS=0`` (output ``8_fixc``) and the 30 diodes that had gone on nets of more
   than 12 pins taken out again, 25,940 nets were held (535,492 shapes, 77 changed). The table's
   read-back selects were still among the nets routed again (net1877 32 markers, net2653 26,
-  net2640 21); why they had lost their wires was not read. The router went from 3,278 markers to 191 after its twelfth
+  net2640 21): a probe on the closing round's database (fillers out, every other cell locked,
+  ``repair_antennas -ratio_margin 10``) showed that the repair takes the wires off every net it
+  gives a diode, 90 nets, 40 of them of more than 12 pins, so taking a diode out again leaves
+  its net to be routed anew. The router went from 3,278 markers to 191 after its twelfth
   pass and then crashed (signal 11).
 
 Neither wrote a database, and the final is still written from the closing round. The help of
 the sign-off command (``signoff help closing``, ECOs) reports this crash when the held copies are
 made from the database and makes them in a scratch session read from the DEF, splicing the
 routed nets back into the DEF; that was not tried. Both runs also show that the table's read-back
-nets do not fit again among the others' wires, however few cells change.
+nets, once routed again, do not fit among the others' wires.
 
 31.9 Left open
 ==============
@@ -256,6 +259,7 @@ nets do not fit again among the others' wires, however few cells change.
   Not tried: room for the table (a fence with a lower density, or its read-back nets kept off
   met1) before the closing round's whole route; a closing round with a wider slew and clock
   slew margin on the table's nets; the held-wire repair from a session read from the DEF, with
-  diodes only on nets outside the table.
+  diodes placed by the project's own script only on nets outside the table, since OpenROAD's
+  ``repair_antennas`` takes the wires off every net it repairs.
 - Rounds 3 to 10 were not run; a run with more rounds would take about 80 minutes a round at 8
   threads.
