@@ -385,7 +385,8 @@ $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_
 # with every other net held by a special copy of its wires, with no whole
 # route). The final database is not written from it: on run 31 its router
 # ended at 432 markers in the timing-set table and stopped before writing
-# its wires (make build/mstg_top/8_fix.odb builds it).
+# its wires, and without diodes, with pin access set first, at 76 markers
+# (make build/mstg_top/8_fix.odb builds it; record of run 31, section 31.8).
 $(TOP)/8_close_%.spef: $(TOP)/8_close.odb flow/extract.tcl
 	LEVEL=mstg_top DB=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl > $(TOP)/8_close_extract_$*.log
 

@@ -33,13 +33,16 @@
 # 90 nets and held 25,821 nets (516,918 shapes). The router went from 4,866
 # markers after its first pass to 432 after its twelfth, on the timing-set
 # table's read-back nets, and then stopped (DRT-0300, preferred access point
-# not found) before writing its wires. As it stands, with FIX_MARKER_NETS=0
-# (30 diodes on wide nets taken out), the table's read-back nets were still
-# among those routed again, since repair_antennas takes the wires off every
-# net that it repairs (90 nets on that database, 40 of over 12 pins); it went from 3,278 to 191 markers and the router
-# then crashed (signal 11). 'signoff help closing' (ECOs) reports a crash
-# when the held copies are made from the database, and makes them in a
-# session read from the DEF instead: not tried here.
+# not found) before writing its wires. With FIX_MARKER_NETS=0 (30 diodes on
+# wide nets taken out) the table's read-back nets were still among those
+# routed again, since repair_antennas takes the wires off every net that it
+# repairs (90 nets on that database, 40 of over 12 pins); the router went
+# from 3,278 to 191 markers and then crashed (signal 11). With FIX_DIODES=0
+# as well (7 nets changed) it reached 0 markers and crashed as it wrote the
+# pin access back; with FIX_PIN_ACCESS=1 too it wrote its database, at 76
+# markers. 'signoff help closing' (ECOs) reports a crash when the held
+# copies are made from the database, and makes them in a session read from
+# the DEF instead: not tried here.
 #   FIX_INPUT   the routed stage (its .odb, _drc.rpt and extractions)
 #   FIX_OUTPUT  the stage written
 
@@ -79,7 +82,14 @@ set fix_marker_reach    3.0
 # table) did not fit again among the held wires.
 set fix_antenna_max_pins 12
 set antenna_cell        sky130_fd_sc_hd__diode_2
-# FIX_MARKER_NETS=0 holds the marker nets and their neighbours as well.
+# FIX_MARKER_NETS=0 holds the marker nets and their neighbours as well;
+# FIX_DIODES=0 leaves the antenna repair out; FIX_PIN_ACCESS=1 sets pin
+# access before the nets are held.
+set fix_diodes [expr {![info exists ::env(FIX_DIODES)] || $::env(FIX_DIODES)}]
+if {!$fix_diodes} {
+  set fix_antenna_rounds 1
+}
+set fix_pin_access [expr {[info exists ::env(FIX_PIN_ACCESS)] && $::env(FIX_PIN_ACCESS)}]
 set fix_marker_nets [expr {![info exists ::env(FIX_MARKER_NETS)] || $::env(FIX_MARKER_NETS)}]
 
 # The timing setup repeats flow/eco.tcl's and flow/clock_close.tcl's: moving it
@@ -421,8 +431,9 @@ remove_fillers
 set cells [cell_places]
 set pins  [net_pins]
 check_antennas -report_file $out/${fix_output}_antennas_before.rpt
-set before_diodes [locked_diodes $fix_antenna_margin]
-drop_wide_diodes $before_diodes $fix_antenna_max_pins
+if {$fix_diodes} {
+  drop_wide_diodes [locked_diodes $fix_antenna_margin] $fix_antenna_max_pins
+}
 
 global_route -start_incremental
 # The nets that the diodes changed are joined again inside the incremental
@@ -458,6 +469,12 @@ set drc_report $out/${fix_output}_drc.rpt
 set round 0
 while 1 {
   incr round
+  # Pin access is set while every net is still regular: the router's own,
+  # with the held nets special, stopped on run 31 as it wrote the access
+  # points back (DRT-0300, or signal 11 in dbITerm::setAccessPoint).
+  if {$fix_pin_access} {
+    pin_access
+  }
   set held [hold_wires $free]
   require_guides
   route_held $drc_report $route_rounds held

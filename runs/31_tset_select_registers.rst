@@ -243,7 +243,22 @@ one cell for slew, and put 206 diodes on 90 nets with a 10% margin on the ratio.
   its net to be routed anew. The router went from 3,278 markers to 191 after its twelfth
   pass and then crashed (signal 11).
 
-Neither wrote a database, and the final is still written from the closing round. The help of
+- With ``FIX_DIODES=0`` as well (output ``8_fixd``, 6 threads): the register move, the macro
+  output buffer and the resize changed 7 nets, and 26,030 nets were held (546,585 shapes). The
+  router went from 37 markers after its first pass to 0 after its sixth, and then crashed
+  (signal 11) in ``dbITerm::setAccessPoint``, under ``io::Writer::updateDbAccessPoints``, as it
+  wrote its pin access points back to the database.
+- With ``FIX_PIN_ACCESS=1`` as well (output ``8_fixe``, 8 threads), pin access was set while every
+  net was still regular. The router then stopped twice on a reset pin without an access point
+  (``DRT-1231``, the same two pins as in section 31.6), and their nets (net1995, net1998) were
+  released and routed again. It ran to its end and wrote the database, with 76 markers (50
+  shorts, 26 spacing) stuck from the tenth pass on. They included the closing round's own markers
+  in the table (net2653, net1916, ``g_set[12].contents[58]``), which it now reported, and new
+  ones on ``_05295_`` (21), the moved register's gated net ``set_clk_clone19`` (8) and the macro
+  output's new net ``u_log_low.p0_dout[0]`` (4). Its antenna check read 70 nets, as before, since
+  this run put in no diodes.
+
+Only the last wrote a database, and the final is still written from the closing round. The help of
 the sign-off command (``signoff help closing``, ECOs) reports this crash when the held copies are
 made from the database and makes them in a scratch session read from the DEF, splicing the
 routed nets back into the DEF; that was not tried. Both runs also show that the table's read-back

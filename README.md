@@ -32,7 +32,7 @@ and levels (the site's own run had been written to another folder; run again in 
 afterwards, see the run record). Open on signoff/pending: routing, DRC and LVS on the closing
 route's 14 met1 markers, 3 of them shorts, 12 in the timing-set table; 70 antenna nets. Repairs
 on the final wires (flow/final_eco.tcl, not in the flow) ended at 1,789 markers, and with every
-other net held at 432 and 191 before the router stopped; none was kept. The project's own checks on run 31 pass: flat setup +0.159 ns at ss,
+other net held at 432 and 191 before the router stopped, and at 76 without diodes; none was kept. The project's own checks on run 31 pass: flat setup +0.159 ns at ss,
 insertion 5.559 ns, core skew 0.474 ns, tap spread 0.070 ns, site budgets, H-tree layers, scan
 shift, four-state reset, and every faulty-input case is rejected. `make handoff` built the views
 from the run 31 site and top, and `make check-handoff` passes 38 checks on them.
