@@ -231,7 +231,7 @@ $(SITE)/4_global.odb: $(SITE)/4_global.key
 
 $(SITE)/scan_chains.txt: $(SITE)/4_global.odb
 
-$(SITE)/5_placed.key: FORCE $(SITE)/4_global.odb flow/resize.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
+$(SITE)/5_placed.key: FORCE $(SITE)/4_global.odb flow/resize.tcl flow/port_buffers.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
 	@$(KEY) $@ -- $^
 
 $(SITE)/5_placed.odb: $(SITE)/5_placed.key

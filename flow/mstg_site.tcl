@@ -89,6 +89,14 @@ set repair_gain_buffering   1
 # on met1 to met4 the detailed router is not expected to finish clean.
 set max_placed_utilization  0.70
 
+# Port buffers farther than this from their pins (um) are moved to them
+# before repair, at placement and in each ECO round (flow/port_buffers.tcl).
+# The wire between a pin and its buffer lies inside the site, where the
+# top's antenna check does not see it, and the abstract gives the pin only
+# the buffer's gate or diffusion area: that wire is kept short, and the
+# wires beyond the buffer are judged by the site's own antenna check.
+set port_buffer_reach       20.0
+
 # ============================================================================
 # Scan
 # ============================================================================
