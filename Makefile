@@ -40,8 +40,9 @@ top: $(TOP)/5_timing.rpt $(TOP)/9_timing.rpt
 
 # CI: bench and mutants at both levels, the site through placement with its
 # views, the early sign-off of both levels, the pin order against its table,
-# and the floorplan check, also seen to reject a faulty floorplan
-ci: ci-signoff check-pin-order check-floorplan check-floorplan-bad ci-early
+# the floorplan check, also seen to reject a faulty floorplan, and the bench
+# seen to reject a fail capture without its reset
+ci: ci-signoff check-pin-order check-floorplan check-floorplan-bad ci-early fail-reset-bad
 
 check-floorplan: $(SITE)/4_global.odb
 	LEVEL=mstg_site DB=$< $(OPENROAD) tests/check_floorplan.tcl | tee $(SITE)/check_floorplan.log
@@ -457,25 +458,37 @@ bench-long:
 	$(BENCH_LONG)/obj/bench +test=long +period_ns=12 | tee $(BENCH_LONG)/run.log | grep -E '^(BENCH|FIGURE)'
 	tail -n 5 $(BENCH_LONG)/run.log | grep -q '^BENCH PASS'
 
-# The bench must fail the register file's access assertions when the FSM
-# skips LOOKUP, which would give the read-back paths one cycle instead of the
-# two that the sign-off SDC allows.
-ACCESS_BAD := $(BUILD_DIR)/access_bad
-
-.PHONY: access-bad
-access-bad:
-	@mkdir -p $(ACCESS_BAD)/kit $(ACCESS_BAD)/rtl
-	for master in $(SRAM_MASTERS); do sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(KIT_REF)/sky130_sram_macros/verilog/$$master.v > $(ACCESS_BAD)/kit/$$master.v; done
-	sed -f tests/cases/access_skip_lookup.sed rtl/top/mstg_reg_file.sv > $(ACCESS_BAD)/rtl/mstg_reg_file.sv
-	! cmp -s rtl/top/mstg_reg_file.sv $(ACCESS_BAD)/rtl/mstg_reg_file.sv
+# The bench built on RTL with one file changed by a sed script must not pass
+# the given run, and its log must hold the given text.
+# $(1): folder, $(2): RTL file, $(3): sed script, $(4): run, $(5): text
+define bench_reject
+	@mkdir -p $(1)/kit $(1)/rtl
+	for master in $(SRAM_MASTERS); do sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(KIT_REF)/sky130_sram_macros/verilog/$$master.v > $(1)/kit/$$master.v; done
+	sed -f $(3) $(2) > $(1)/rtl/$(notdir $(2))
+	! cmp -s $(2) $(1)/rtl/$(notdir $(2))
 	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) --top-module mstg_tb -Itb \
 	  $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv)) \
-	  $(patsubst rtl/top/mstg_reg_file.sv,$(ACCESS_BAD)/rtl/mstg_reg_file.sv,$(TOP_RTL)) $(ACCESS_BAD)/kit/*.v \
+	  $(patsubst $(2),$(1)/rtl/$(notdir $(2)),$(TOP_RTL)) $(1)/kit/*.v \
 	  $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-	  -Mdir $(ACCESS_BAD)/obj -o bench > $(ACCESS_BAD)/build.log
-	! $(ACCESS_BAD)/obj/bench +test=registers +period_ns=12 > $(ACCESS_BAD)/run.log 2>&1
-	grep -q 'a_access_stable_at_execute' $(ACCESS_BAD)/run.log
-	@echo "rejected: access_skip_lookup, a_access_stable_at_execute failed"
+	  -Mdir $(1)/obj -o bench > $(1)/build.log
+	$(1)/obj/bench $(4) +period_ns=12 > $(1)/run.log 2>&1 || true
+	! grep -q '^BENCH PASS' $(1)/run.log
+	grep -q '$(5)' $(1)/run.log
+	@echo "rejected: $(notdir $(basename $(3))), $(5)"
+endef
+
+.PHONY: access-bad fail-reset-bad
+
+# The register file's access assertions must fail when the FSM skips LOOKUP,
+# which would give the read-back paths one cycle instead of the two that the
+# sign-off SDC allows.
+access-bad:
+	$(call bench_reject,$(BUILD_DIR)/access_bad,rtl/top/mstg_reg_file.sv,tests/cases/access_skip_lookup.sed,+test=registers,a_access_stable_at_execute)
+
+# A site's fail capture that keeps its value through a core reset counts a
+# fail after the reset, which the core reset run must see in FAIL_COUNT.
+fail-reset-bad:
+	$(call bench_reject,$(BUILD_DIR)/fail_reset_bad,rtl/top/mstg_site_if.sv,tests/cases/fail_capture_no_reset.sed,+test=core_reset,FAIL_COUNT site 0 after a core reset in a fail stream)
 
 # ============================================================================
 # Scan shift simulation
@@ -702,7 +715,7 @@ signoff: site top
 	@status=0; \
 	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad targets targets-bad site-budgets site-budgets-bad \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad fail-reset-bad targets targets-bad site-budgets site-budgets-bad \
 	              check-htree check-htree-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -145,6 +145,61 @@
   endtask
 
   // ==========================================================================
+  // Core reset in a sustained fail stream
+  // ==========================================================================
+
+  localparam int STREAM_FAILS  = 400;
+  localparam int STREAM_WINDOW = 10;
+
+  // Fails the model took at one site with own-slot returns from first to last
+  function int fails_between(int site, longint first, longint last);
+    int count;
+    count = 0;
+    foreach (stream.fail_events[i])
+      if (stream.fail_events[i].site == site && stream.fail_events[i].cycle >= first
+          && stream.fail_events[i].cycle <= last)
+        count++;
+    return count;
+  endfunction
+
+  task core_reset_in_fail_stream();
+    logic [31:0] count;
+    step("core reset while every site fails on every vector");
+    add_plain(4);
+    for (int n = 0; n < STREAM_FAILS; n++)
+      plan_fail(pattern_add(strobe_codes(pattern_next_address()), 0), 4'hF, random_channels());
+    void'(add_halt());
+    link_wait_idle(8, 20_000, 1);
+    clear_statistics();
+    control(CONTROL_START);
+    core_cycles(100);
+    reg_read(REG_FAIL_COUNT + 16'(SITES - 1), count);
+    if (count == 0)
+      fail("bench: no fail counted before the core reset");
+    core_cycles(1);
+
+    // The reset falls just after the next edge, where the result capture holds the returns of
+    // five cycles before it, so every site must have failed on each of the last cycles modelled.
+    for (int s = 0; s < SITES; s++)
+      if (fails_between(s, bus.cycle - 1 - STREAM_WINDOW, bus.cycle - 2) != STREAM_WINDOW)
+        fail($sformatf("bench: site %0d did not fail on each of the %0d cycles before the core reset", s, STREAM_WINDOW));
+    core_reset_pulse();
+
+    // results read before anything is started
+    for (int s = 0; s < SITES; s++) begin
+      reg_expect(REG_FAIL_COUNT + 16'(s), 0, $sformatf("FAIL_COUNT site %0d after a core reset in a fail stream", s),
+                 "interface specification 5, 6.1");
+      reg_expect(REG_DROPPED + 16'(s), 0, $sformatf("DROPPED site %0d after a core reset in a fail stream", s),
+                 "interface specification 5, 6.1");
+    end
+    reg_expect(REG_LOG_LEVEL, 0, "LOG_LEVEL after a core reset in a fail stream", "interface specification 5, 6.1");
+    reg_expect(REG_LOG_DROPPED, 0, "LOG_DROPPED after a core reset in a fail stream", "interface specification 5, 6.1");
+    reg_expect(REG_LOG_LOW, 0, "LOG_LOW after a core reset in a fail stream", "interface specification 5.4, 6.1");
+    reg_expect(REG_LOG_HIGH, 0, "LOG_HIGH after a core reset in a fail stream", "interface specification 5.4, 6.1");
+    check_reset_values("after a core reset in a fail stream", 0);
+  endtask
+
+  // ==========================================================================
   // Core reset alone
   // ==========================================================================
 
@@ -276,6 +331,8 @@
     core_reset_pulse();
     check_reset_values("after a minimum-length core reset");
     playback_after_reset("after a minimum-length core reset");
+
+    core_reset_in_fail_stream();
 
     test_core_reset_port();
   endtask
