@@ -244,11 +244,17 @@ $(SITE)/5_timing.rpt: $(SITE)/5_placed.odb flow/timing.tcl $(SITE_SDC)
 
 # The site's second round left 13 slew and 4 capacitance pins over their
 # limits (run 17), so it takes a third. Its north inputs then get a diode at
-# their first gate (flow/input_diodes.tcl), and the final database is written
+# their first gate, with a last repair of slew and capacitance on the third
+# round's extraction and diodes at the pins that its route leaves over the
+# antenna ratio (flow/input_diodes.tcl), and the final database is written
 # from that stage.
 $(eval $(call route_stages,SITE,mstg_site,$(SITE_SDC),8_diodes))
 
-$(SITE)/8_diodes.key: FORCE $(SITE)/8_eco3.odb flow/input_diodes.tcl flow/incremental.tcl flow/mstg_site.tcl $(PLATFORM)
+$(SITE)/8_eco3_%.spef: $(SITE)/8_eco3.odb flow/extract.tcl
+	LEVEL=mstg_site DB=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl > $(SITE)/8_eco3_extract_$*.log
+
+$(SITE)/8_diodes.key: FORCE $(SITE)/8_eco3.odb $(SITE)/8_eco3_ss.spef $(SITE)/8_eco3_ff.spef flow/input_diodes.tcl \
+                      flow/finish.tcl flow/incremental.tcl flow/mstg_site.tcl $(PLATFORM) $(SITE_SDC)
 	@$(KEY) $@ -- $^
 
 $(SITE)/8_diodes.odb: $(SITE)/8_diodes.key

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Sourced by flow/eco.tcl in the closing round only, after its database and
 # constraints are read. It is an input of that round alone, so that a change
-# here routes no earlier round again.
+# here routes no earlier round again. The site's last stage
+# (flow/input_diodes.tcl) also takes finish_routed from it.
 
 # Clock gates are split over this register clock slew at ss, below the
 # rounds' limit: run 31's closing round read clone

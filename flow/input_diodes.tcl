@@ -30,7 +30,14 @@ set diode_output $::env(DIODE_OUTPUT)
 set diode_master sky130_fd_sc_hd__diode_2
 
 read_physical
+read_corners
 read_db $out/$diode_input.odb
+read_spef -corner ss $out/${diode_input}_ss.spef
+read_spef -corner ff $out/${diode_input}_ff.spef
+set ::clock_tree_built 1
+read_sdc constraints/${design_name}_flow.sdc
+set_layer_parasitics
+set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $filler_cells} {
@@ -41,6 +48,11 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 set_level_routing_layers
 set nets   [net_pins]
 set before [cell_places]
+
+# Slew and capacitance on the last round's wires, which no round repaired:
+# the third round's route of run 33 left one net at 89.97 fF and 1.706 ns at
+# ss, behind an a21oi_2 183 um from its load.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set master [[ord::get_db] findMaster $diode_master]
 if {$master eq "NULL"} {
   utl::error FLW 200 "no $diode_master in the libraries"
@@ -92,6 +104,13 @@ legalize_changed $before
 global_route -end_incremental -allow_congestion
 clear_changed_wires $nets
 route_changed $out/${diode_output}_drc.rpt $route_rounds
+
+# The route among the other wires can make a net over the antenna ratio (run
+# 33: the buffered scan_in[3], 3,867 against 2,778 on met3), so the closing
+# round's last diodes follow (flow/finish.tcl).
+source flow/finish.tcl
+set eco_output $diode_output
+finish_routed $out/${diode_output}_drc.rpt
 set over [check_antennas -report_file $out/${diode_output}_antennas.rpt]
 utl::info FLW 205 "$count diodes at the north inputs' gates; $over nets over the antenna ratio"
 
