@@ -40,9 +40,10 @@ top: $(TOP)/5_timing.rpt $(TOP)/9_timing.rpt
 
 # CI: bench and mutants at both levels, the site through placement with its
 # views, the early sign-off of both levels, the pin order against its table,
-# the floorplan check, also seen to reject a faulty floorplan, and the bench
-# seen to reject a fail capture without its reset
-ci: ci-signoff check-pin-order check-floorplan check-floorplan-bad ci-early fail-reset-bad
+# the floorplan check, also seen to reject a faulty floorplan, the bench
+# seen to reject a fail capture without its reset, and the GDS antenna check
+# seen to reject its bad cases
+ci: ci-signoff check-pin-order check-floorplan check-floorplan-bad ci-early fail-reset-bad antenna-gds-bad
 
 check-floorplan: $(SITE)/4_global.odb
 	LEVEL=mstg_site DB=$< $(OPENROAD) tests/check_floorplan.tcl | tee $(SITE)/check_floorplan.log
@@ -497,6 +498,31 @@ fail-reset-bad:
 	$(call bench_reject,$(BUILD_DIR)/fail_reset_bad,rtl/top/mstg_site_if.sv,tests/cases/fail_capture_no_reset.sed,+test=core_reset,FAIL_COUNT site 0 after a core reset in a fail stream)
 
 # ============================================================================
+# Antennas on the GDS
+# ============================================================================
+
+# Sign-off's antenna check sees a macro only through its LEF, and OpenROAD
+# reads no ANTENNAPARTIALMETALSIDEAREA of a pin nor the layer of its
+# ANTENNADIFFAREA, so the metal inside the site and the SRAMs, and a driver
+# that joins a pin only above it, are judged on the GDS (tests/antenna_gds.drc).
+ANTENNA_GDS := klayout -b -r tests/antenna_gds.drc -rd threads=4
+
+.PHONY: antenna-gds-site antenna-gds-top antenna-gds-bad
+antenna-gds-site: $(SITE)/final.gds
+	$(ANTENNA_GDS) -rd input=$< -rd topcell=mstg_site -rd report=$(SITE)/antenna_gds.lyrdb | tee $(SITE)/antenna_gds.log
+
+antenna-gds-top: $(TOP)/final.gds
+	$(ANTENNA_GDS) -rd input=$< -rd topcell=mstg_top -rd report=$(TOP)/antenna_gds.lyrdb | tee $(TOP)/antenna_gds.log
+
+# The check must fail the drawn cases of tests/cases/antenna_bad_gds.py (a
+# gate on a long met3 wire, a diode joined only on met4 above it, a diode too
+# small for its wire) with their ratios, pass the good ones, and stop on
+# inputs that it cannot judge.
+antenna-gds-bad:
+	@mkdir -p $(BUILD_DIR)/antenna_gds_cases
+	python3 tests/antenna_gds.py --folder $(BUILD_DIR)/antenna_gds_cases --threads 2 | tee $(BUILD_DIR)/antenna_gds_cases/run.log
+
+# ============================================================================
 # Scan shift simulation
 # ============================================================================
 
@@ -721,7 +747,7 @@ signoff: site top
 	@status=0; \
 	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad fail-reset-bad targets targets-bad site-budgets site-budgets-bad \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad fail-reset-bad antenna-gds-site antenna-gds-top antenna-gds-bad targets targets-bad site-budgets site-budgets-bad \
 	              check-htree check-htree-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
