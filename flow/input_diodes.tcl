@@ -110,6 +110,11 @@ route_changed $out/${diode_output}_drc.rpt $route_rounds
 # round's last diodes follow (flow/finish.tcl).
 source flow/finish.tcl
 set eco_output $diode_output
+
+# Wide nets take diodes as well: run 33's 19-pin net730 was left at 800 against
+# 400 on met3, and the site's nets, unlike the top's table, have room to be
+# routed again.
+set finish_diode_max_pins 64
 finish_routed $out/${diode_output}_drc.rpt
 set over [check_antennas -report_file $out/${diode_output}_antennas.rpt]
 utl::info FLW 205 "$count diodes at the north inputs' gates; $over nets over the antenna ratio"
