@@ -50,6 +50,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 31    mstg_site rebuilt again    signed off    +0.159      0.000       +0.051     0            0      275,442 placed
 31    mstg_top set registers     signed off    +0.247      0.000       +0.101     0            8      406,202 placed
 32    mstg_top closing steps     ECO round 2   -0.428      --          +0.101     0            32     --
+33    mstg_site port buffers     signed off    +0.314      0.000       +0.057     0            0      275,323 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -137,3 +138,7 @@ Run 32's row is the flow's own extraction of its second ECO round (read by the c
 at ff, DRC as router markers), on the top rebuilt from committed files with the closing
 round's own steps (record 'Run 32: the top rebuilt with the closing round's own steps'); the build
 had not finished when the record was written, and every figure so far equals run 31's.
+Run 33's row is the sign-off command's on the site rebuilt with its port buffers at its pins and
+a last repair of slew, capacitance and antennas after its diodes (record 'Run 33: the site's port
+buffers at its pins'), SIGNOFF PASS with 28 checks; the GDS antenna check passed on its final.
+Run 32's top was not finished, and no top was built on run 33's site.

@@ -6,18 +6,18 @@ mstg_site,bench_link_vectors_per_cycle,1
 mstg_site,bench_vectors_per_cycle,1
 mstg_site,bench_workload_end_ns,89832
 mstg_site,bench_workload_start_ns,17832
-mstg_site,cell_area_um2,275442
+mstg_site,cell_area_um2,275323
 mstg_site,core_area_um2,538491
 mstg_site,die_area_um2,546564
 mstg_site,excepted_endpoints,0
 mstg_site,exceptions,4
-mstg_site,hold_slack_ns,0.051008
+mstg_site,hold_slack_ns,0.056739
 mstg_site,period_ns,12
-mstg_site,power_mw,25.4148
-mstg_site,setup_slack_ns,0.158861
+mstg_site,power_mw,25.4888
+mstg_site,setup_slack_ns,0.313752
 mstg_site,synth_cells,19314
 mstg_site,timed_endpoints,23790
-mstg_site,wire_length_um,1.22692e+06
+mstg_site,wire_length_um,1.22862e+06
 mstg_top,bench_cycles,16669
 mstg_top,bench_edge_fires_per_cycle,112.08
 mstg_top,bench_edges_per_cycle,192

@@ -9,11 +9,10 @@ port. The site (`mstg_site`) is hardened once and placed four times in the top (
 
 ![Site layout](doc/images/mstg_site_final.png)
 
-The picture shows the signed-off site of run 29 (record 'Run 29: a diode at each north input of
-the site, the top started on it'; run 19's layout with 169 input diodes), drawn from its final
-database as `make pictures` draws it: each channel's column, coloured by unit, stands above its
-slice of the south edge, and the broadcast, accumulator, configuration and match logic take the
-band along the north edge.
+The picture shows the signed-off site of run 33 (record 'Run 33: the site's port buffers at its
+pins'), drawn from its final database as `make pictures` draws it: each channel's column,
+coloured by unit, stands above its slice of the south edge, and the broadcast, accumulator,
+configuration and match logic take the band along the north edge.
 doc/images/mstg_top_final.png shows the routed top of run 31 (record 'Run 31: the top rebuilt on
 registered timing-set selects'), which is not signed off; the timing-set table is the block right
 of the centre of the core band.
@@ -33,21 +32,21 @@ checks on run 31 pass (flat setup +0.159 ns at ss, insertion 5.559 ns, core skew
 spread 0.070 ns, site budgets, H-tree layers, scan shift, four-state reset), and `make handoff`
 built the views from it.
 
-Run 32 builds the top again with the closing round's own steps (flow/finish.tcl: lower clock-gate
-split and macro-output limits, the router's 64 passes, jumpers and diodes on the new guides, and
-diodes at the violated pins of narrow nets after the route). It has not finished: its build had reached the
-closing round, each stage before it reading as run 31's (record 'Run 32: the top rebuilt with the
-closing round's own steps'). A probe of that closing round on the site's global-routed views
-routed to 0 markers and left 41 antenna nets, 34 of them of more than 12 pins, which the
-closing round does not repair.
+The site is signed off on run 33 (record 'Run 33: the site's port buffers at its pins'): its
+`signoff run` ends SIGNOFF PASS with 28 checks (+0.314 ns at ss, +0.057 ns at ff, 25.489 mW) on
+the 738.76 x 739.84 um outline at 52.8% utilization by the sign-off command. Its port buffers
+stand within 20 um of their pins, so that no long wire inside the site hangs on a pin, where the
+top's antenna check would not see it. The top has not been built on that site yet. Run 32's
+top, which had reached its closing round on the site before it, was not finished.
+
+Sign-off's antenna check sees a macro only through its LEF, and OpenROAD reads neither a pin's
+inner metal (ANTENNAPARTIALMETALSIDEAREA) nor the layer on which its diffusion joins, so the
+metal inside the site and the SRAMs is judged by the project's own check on the GDS (`make
+antenna-gds-top`, KLayout). It passes the run 33 site and has not run on a top.
 
 flow/final_eco.tcl, a repair of the final wires with every other net held, is a trial outside the
 build and CI that no layout uses; it runs on a closing round's database at commit 7cde5e8 (`make
-build/mstg_top/8_fix.odb`). The site is signed off: its `signoff run` ends SIGNOFF PASS with 28
-checks on the 738.76 x 739.84 um outline at 52.8% utilization by the sign-off command (run 29's
-layout with a diode at the first gate of each north input, rebuilt from its committed files and
-signed off again in runs 30 and 31). Run 32 rebuilt it once more, and its `signoff run` ends SIGNOFF
-PASS with 29 checks, with the same figures.
+build/mstg_top/8_fix.odb`).
 
 ## Targets and measured results
 
@@ -63,13 +62,13 @@ repeated by `make ci` on a clean checkout.
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (4 proved equivalent) | CI |
 | Timing sets | planned 16, accepted 8 to 24 | 16 in the RTL and in no signed-off top; not met | 31 |
-| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 29, 30, 31 |
-| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.159 ns, +0.051 ns | 29 |
-| Site DRC, LVS, antennas, router markers | clean | clean | 29 |
-| Site clock slew (tt), port skew | 150 ps, 300 ps | 146.9 ps, 119 ps | 29 |
-| Site IR drop | 1.0% | 0.012% | 29 |
+| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 33 |
+| Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.314 ns, +0.057 ns | 33 |
+| Site DRC, LVS, antennas, router markers | clean | clean; antennas on the GDS clean (`make antenna-gds-site`) | 33 |
+| Site clock slew (tt), port skew | 150 ps, 300 ps | 149.37 ps, 126 ps at ss | 33 |
+| Site IR drop | 1.0% | 0.012% | 33 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
-| Site utilization | 52% placed, within 2 points | 52.7% (275,020 um2 of cells, run 19); 52.8% by the sign-off command with the input diodes (275,442 um2) | 19, 29 |
+| Site utilization | 52% placed, within 2 points | 52.8% by the sign-off command (275,323 um2 of cells with the input diodes) | 33 |
 | Hold buffers | 8% of cell area (both levels) | 0.28% of the assembled area | 31 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (clocks, electrical, levels failed; routing, DRC, LVS, antenna open); not met | 31 |
 | Top setup, sign-off (ss) | 0 | +0.247 ns (run 30: -2.497 ns) | 31 |
@@ -84,7 +83,7 @@ repeated by `make ci` on a clean checkout.
 | Skew across the core domain | 0.6 ns | 0.474 ns at ss over 26,489 flops, 0.211 ns at ff | 31 |
 | H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 31 |
 | Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 31 |
-| Top DRC, LVS, antennas | clean | 8 m1.2 errors, 14 router markers, 3 LVS shorts on met1 (12 markers in the timing-set table, 2 signal nets shorted to a rail); 70 antenna nets; not met | 31 |
+| Top DRC, LVS, antennas | clean | 8 m1.2 errors, 14 router markers, 3 LVS shorts on met1 (12 markers in the timing-set table, 2 signal nets shorted to a rail); 70 antenna nets by sign-off, the GDS check not run; not met | 31 |
 | Top electrical | no pin over its limits | 6 pins of one net at 1.56 ns of slew at ss (limit 1.5 ns), one log macro output at 31.01 fF of 27.56 fF; not met | 31 |
 
 ## Known misses and open items
@@ -96,6 +95,9 @@ Every miss stands in signoff/pending with its figure. The main ones:
   14 met1 markers (3 shorts), 12 of them among the timing-set table's read-back nets; 4 registers
   of timing set 14 are over the clock slew limit at tt; one net is over the slew limit and one
   log macro output over its capacitance limit.
+- The top's antennas on the GDS, with the metal inside the site and the SRAMs, are not measured:
+  no top has been built since the check was written. The top's nets into the SRAMs are judged
+  in the flow on the LEF copies' gate area of 0.06 um2 alone.
 - 70 antenna nets on run 31. The closing round's diodes at the violated pins after its route
   (run 32) mend nets of up to 12 pins only; routed again, the wider nets (the table's read-back
   nets among them) do not fit among the other wires, and diodes given to them before the route
@@ -158,7 +160,7 @@ with its SRAM macros in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the site through placement with its placed views, early sign-off of both levels, pin-order and floorplan checks |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the site through placement with its placed views, early sign-off of both levels, pin-order and floorplan checks, and the two rejection checks marked below |
 | `make site`, `make top` | each level to GDS with its final timing; the site also writes its LEF and per-corner Liberty views |
 | `make signoff` | both levels to GDS, `signoff run` on each (`SIGNOFF_ARGS=--record` records them), then the scan shift simulation, the four-state reset check, the target scripts and the site budgets at the four placements, each with its faulty-input check |
 | `make scan-sim`, `make xcheck`, `make targets` | the project's own checks alone, and `*-bad` the same on faulty inputs |
@@ -168,6 +170,8 @@ with its SRAM macros in `$PDK_ROOT`.
 | `make check-htree`, `make check-htree-bad` | the H-tree nets held to met4 and met5 in the top's final DEF, and the same check seen to fail with the trunk on met3 |
 | `make site-budgets`, `make site-budgets-bad` | each site port group's flat arrival at the four placements against the site's SDC, scan groups in shift mode and the others in func mode, and the same check seen to fail on a slowed pin of u_site2 |
 | `make access-bad` | the bench built on a register file that skips LOOKUP, which must stop on its access assertion |
+| `make fail-reset-bad` | the bench built on a site interface whose fail capture keeps its value through a core reset, whose `core_reset` run must fail (in CI) |
+| `make antenna-gds-site`, `make antenna-gds-top`, `make antenna-gds-bad` | antenna ratios on each level's GDS by the technology LEF's rules, with the metal inside the macros, and the same check seen to fail on drawn cases (in CI) |
 | `make handoff` | the hand-off views of both levels in build/handoff |
 | `make check-handoff`, `make check-handoff-bad` | the views read back, and the same check seen to fail on a damaged copy |
 
