@@ -261,9 +261,14 @@ $(SITE)/8_diodes.key: FORCE $(SITE)/8_eco3.odb $(SITE)/8_eco3_ss.spef $(SITE)/8_
 $(SITE)/8_diodes.odb: $(SITE)/8_diodes.key
 	LEVEL=mstg_site DIODE_INPUT=8_eco3 DIODE_OUTPUT=8_diodes $(OPENROAD) flow/input_diodes.tcl > $(SITE)/8_diodes.log
 
+# The layer on which each pin's diode or driver joins it, read from the final
+# route for the abstract's antenna areas.
+$(SITE)/pin_joins.txt: $(SITE)/final.odb scripts/pin_joins.py
+	python3 scripts/pin_joins.py $(SITE)/final.def $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $@
+
 # One session for each corner's timing view; the slow one also writes the LEF.
-$(SITE)/mstg_site.lef: $(SITE)/final.odb $(foreach view,ss tt ff,$(SITE)/final_$(view).spef) flow/abstract.tcl $(SITE_SDC)
-	for view in ss tt ff; do LEVEL=mstg_site VIEW=$$view $(OPENROAD) flow/abstract.tcl > $(SITE)/abstract_$$view.log; done
+$(SITE)/mstg_site.lef: $(SITE)/final.odb $(foreach view,ss tt ff,$(SITE)/final_$(view).spef) $(SITE)/pin_joins.txt flow/abstract.tcl $(SITE_SDC)
+	for view in ss tt ff; do LEVEL=mstg_site VIEW=$$view PIN_JOINS=$(SITE)/pin_joins.txt $(OPENROAD) flow/abstract.tcl > $(SITE)/abstract_$$view.log; done
 
 $(SITE)/mstg_site_ss.lib $(SITE)/mstg_site_tt.lib $(SITE)/mstg_site_ff.lib: $(SITE)/mstg_site.lef
 

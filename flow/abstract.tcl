@@ -346,7 +346,25 @@ close $file
 
 # An input carries the gate area that it reaches inside the site, and the
 # diffusion area of the diodes on its net (flow/input_diodes.tcl), an output
-# the diffusion area of the cells that drive it.
+# the diffusion area of the cells that drive it. The top's check counts a
+# pin's diffusion on every layer, so a pin whose diode or driver the site's
+# route joins only above the pin's layer gets none (scripts/pin_joins.py on
+# the final DEF, in PIN_JOINS): run 33's top read 530.86 against 400 on met2
+# on GDS at bcast[97], whose diode joined it on met3.
+set joined_above {}
+if {[info exists ::env(PIN_JOINS)]} {
+  set file [open $::env(PIN_JOINS)]
+  while {[gets $file line] >= 0} {
+    lassign $line name direction layer join
+    if {$join eq "above"} {
+      dict set joined_above $name $direction
+    } elseif {$join ne "joined"} {
+      utl::error FLW 34 "unreadable line in $::env(PIN_JOINS): $line"
+    }
+  }
+  close $file
+  utl::info FLW 35 "[dict size $joined_above] pins whose diffusion joins them only above their layer: [dict keys $joined_above]"
+}
 set pin_areas {}
 set missing {}
 set protected 0
@@ -369,12 +387,15 @@ foreach bterm [$block getBTerms] {
       set diode_area [expr {$diode_area + [dict get $cell_areas $key DIFF]}]
     }
   }
+  if {$kind eq "DIFF" && [dict exists $joined_above [$bterm getName]]} {
+    continue
+  }
   if {$found} {
     dict set pin_areas [$bterm getName] [list [list ANTENNA${kind}AREA [format %.6f $total]]]
   } else {
     lappend missing [$bterm getName]
   }
-  if {$diode_area > 0} {
+  if {$diode_area > 0 && ![dict exists $joined_above [$bterm getName]]} {
     dict lappend pin_areas [$bterm getName] [list ANTENNADIFFAREA [format %.6f $diode_area]]
     incr protected
   }
