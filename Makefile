@@ -266,6 +266,22 @@ $(SITE)/8_diodes.odb: $(SITE)/8_diodes.key
 $(SITE)/pin_joins.txt: $(SITE)/final.odb scripts/pin_joins.py
 	python3 scripts/pin_joins.py $(SITE)/final.def $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $@
 
+# The join must read as above the pin's layer once the met1 wires of a joined
+# input's net are moved to met3 in a copy of the final DEF.
+PIN_JOINS_BAD := $(BUILD_DIR)/pin_joins_bad
+
+.PHONY: pin-joins-bad
+pin-joins-bad: $(SITE)/pin_joins.txt
+	@mkdir -p $(PIN_JOINS_BAD)
+	pin=$$(awk '$$2 == "INPUT" && $$4 == "joined" { print $$1; exit }' $<); \
+	awk -v head="    - $$pin ( PIN $$pin )" 'index($$0, head) == 1 { inside = 1 } \
+	  inside { sub(/NEW met1 /, "NEW met3 "); sub(/ROUTED met1 /, "ROUTED met3 ") } \
+	  inside && /;[ ]*$$/ { inside = 0 } { print }' $(SITE)/final.def > $(PIN_JOINS_BAD)/final.def; \
+	! cmp -s $(SITE)/final.def $(PIN_JOINS_BAD)/final.def; \
+	python3 scripts/pin_joins.py $(PIN_JOINS_BAD)/final.def $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(PIN_JOINS_BAD)/pin_joins.txt; \
+	grep -qxF "$$pin INPUT met2 above" $(PIN_JOINS_BAD)/pin_joins.txt; \
+	echo "rejected: $$pin with its met1 wires on met3"
+
 # One session for each corner's timing view; the slow one also writes the LEF.
 $(SITE)/mstg_site.lef: $(SITE)/final.odb $(foreach view,ss tt ff,$(SITE)/final_$(view).spef) $(SITE)/pin_joins.txt flow/abstract.tcl $(SITE_SDC)
 	for view in ss tt ff; do LEVEL=mstg_site VIEW=$$view PIN_JOINS=$(SITE)/pin_joins.txt $(OPENROAD) flow/abstract.tcl > $(SITE)/abstract_$$view.log; done
@@ -752,7 +768,7 @@ signoff: site top
 	@status=0; \
 	signoff run signoff/mstg_site.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_site $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mstg_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mstg_top $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad fail-reset-bad antenna-gds-site antenna-gds-top antenna-gds-bad targets targets-bad site-budgets site-budgets-bad \
+	for target in scan-sim scan-sim-bad xcheck xcheck-bad access-bad fail-reset-bad antenna-gds-site antenna-gds-top antenna-gds-bad pin-joins-bad targets targets-bad site-budgets site-budgets-bad \
 	              check-htree check-htree-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
