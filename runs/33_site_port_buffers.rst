@@ -58,6 +58,8 @@ all 1,760 signal pins of the kit's cells equal their LEF values.
   capacitance repaired on the third round's extraction, and after the diodes' route a diode at
   each gate pin left over the antenna ratio (``finish_routed`` of ``flow/finish.tcl``), on nets
   of any width.
+- ``flow/abstract.tcl`` and ``scripts/pin_joins.py`` (commit 2a36841): no diffusion area on a pin
+  whose diode or driver joins it only above the pin's layer (section 33.5).
 
 33.3 Results
 ============
@@ -111,11 +113,70 @@ power                   25.415 mW              25.489 mW
 The site's clock slew read 149.37 ps at tt (limit 150 ps) and its port skew 0.126 ns at ss
 (limit 0.3 ns), IR drop 0.012% on VSS.
 
-33.4 Left open
+33.4 The GDS check on the top's first route
+===========================================
+
+The top was started on this site (``make THREADS=8 top``, 8 threads). Its first route ended at
+15 router markers and 791 nets over the ratio by check_antennas (run 31: 7 and 784). Its
+database was streamed to a GDS with the site's final and the SRAMs (120 MB) and judged by
+``tests/antenna_gds.drc``: 778 nets over the ratio, in 1,119 s at 2.1 GB.
+
+.. code-block:: text
+
+   met1: 19 nets over the limit (112.7 s)
+   met2: 16 nets over the limit (149.2 s)
+   met3: 586 nets over the limit (154.5 s)
+   met4: 147 nets over the limit (170.2 s)
+   via4: 14 nets over the limit (30.8 s)
+   met5: 58 nets over the limit (176.8 s)
+   ANTENNA_GDS FAIL 778 nets
+
+Every one of them with its gates in top cells lies on an instance that check_antennas reports.
+24 have their gates inside a macro: 5 at SRAM inputs and 19 at site inputs, each found through
+the site instance that holds the gate (a hold delay cell or port buffer at the pin) and the top
+net on that pin. All but one are on nets that check_antennas reports:
+
+=====================  =========  =====  ===================
+Site pin               Top net    Layer  GDS ratio, limit
+=====================  =========  =====  ===================
+u_site3 ``bcast[97]``  net3014    met2   530.86, 400
+=====================  =========  =====  ===================
+
+Inside the site, ``bcast[97]``'s route runs from its pin on met2 to its buffer's input on met1
+and met2, and joins the input diode only through met3:
+
+.. code-block:: text
+
+   - bcast[97] ( PIN bcast[97] ) ( input133 A ) ( input_diode_133 DIODE ) + USE SIGNAL
+     + ROUTED met2 ( 413310 732870 ) ( * 733890 )
+     ...
+     NEW met2 ( 411010 730830 ) ( * 732700 )
+     NEW met3 ( 411010 732700 ) ( 413310 * )
+
+The abstract gave the pin the diode's area, which check_antennas counts on every layer, so the
+met2 wire of the top and the site that the gate saw alone passed there.
+
+33.5 The abstract's diffusion by join layer
+===========================================
+
+``scripts/pin_joins.py`` reads the site's final DEF and, for each pin with a diode or driver on
+its net, whether the route joins that diode or driver to the pin through the pin's layer and
+those below; ``flow/abstract.tcl`` gives a pin whose join lies above no diffusion area (commit
+2a36841). On this site 612 pins have a diode or driver, and 2 join only above met2:
+``bcast[57]`` and ``bcast[97]``, which lose their 0.4347 um2. ``make pin-joins-bad`` moves one
+joined input's met1 wires to met3 in a copy of the DEF and requires the join to read as above
+(``bcast[0]``). The top was started again on that abstract.
+
+33.6 Left open
 ==============
 
-- The top was not built on this site in this run, so the GDS check has not run on a top, and
-  the 22 nets named above are not measured again.
+- No top has been finished on this site. The GDS check has run on the first route of the top
+  begun before section 33.5 only, so the 22 nets named above are not measured again on a final.
+- The wire between a pin and its first gate inside the site (up to about 8 um) is in no LEF
+  value, so a top net just under the ratio in check_antennas can be over it on the GDS.
+- ``scripts/pin_joins.py`` judges a join by the route's centre lines and vias, and a cell's pin
+  by its li1 shapes; it was checked against the GDS check on ``bcast[97]`` and on one moved
+  route only.
 - The top's own nets into the SRAMs are judged by check_antennas on the SRAM LEF copies' gate
-  area of 0.06 um2 alone, with the metal inside the SRAMs unseen; only the GDS check of a top can
-  show whether that is enough.
+  area of 0.06 um2 alone. On the GDS the SRAMs' inputs hold 0.6 um2 of gate, and the 5 SRAM nets
+  over the ratio there were all reported by check_antennas too.

@@ -141,4 +141,6 @@ had not finished when the record was written, and every figure so far equals run
 Run 33's row is the sign-off command's on the site rebuilt with its port buffers at its pins and
 a last repair of slew, capacitance and antennas after its diodes (record 'Run 33: the site's port
 buffers at its pins'), SIGNOFF PASS with 28 checks; the GDS antenna check passed on its final.
-Run 32's top was not finished, and no top was built on run 33's site.
+Run 32's top was not finished; the top begun on run 33's site reached its first route (15 router
+markers, 791 antenna nets by check_antennas, 778 by the GDS check) and was started again on the
+site's abstract with diffusion by join layer.

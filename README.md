@@ -36,13 +36,17 @@ The site is signed off on run 33 (record 'Run 33: the site's port buffers at its
 `signoff run` ends SIGNOFF PASS with 28 checks (+0.314 ns at ss, +0.057 ns at ff, 25.489 mW) on
 the 738.76 x 739.84 um outline at 52.8% utilization by the sign-off command. Its port buffers
 stand within 20 um of their pins, so that no long wire inside the site hangs on a pin, where the
-top's antenna check would not see it. The top has not been built on that site yet. Run 32's
-top, which had reached its closing round on the site before it, was not finished.
+top's antenna check would not see it, and its abstract gives a pin a diode's or driver's
+diffusion only where the site's route joins it on the pin's layer or below. No top has been
+finished on that site: the build on it had reached its first ECO round when the abstract changed
+and was started again. Run 32's top, on the site before it, was not finished either.
 
 Sign-off's antenna check sees a macro only through its LEF, and OpenROAD reads neither a pin's
 inner metal (ANTENNAPARTIALMETALSIDEAREA) nor the layer on which its diffusion joins, so the
 metal inside the site and the SRAMs is judged by the project's own check on the GDS (`make
-antenna-gds-top`, KLayout). It passes the run 33 site and has not run on a top.
+antenna-gds-top`, KLayout). It passes the run 33 site. On the first route of the top begun on
+that site it found 778 nets (check_antennas 791 on the same database), all but one on nets that
+check_antennas also reports; it has not run on a finished top.
 
 flow/final_eco.tcl, a repair of the final wires with every other net held, is a trial outside the
 build and CI that no layout uses; it runs on a closing round's database at commit 7cde5e8 (`make
@@ -172,6 +176,7 @@ with its SRAM macros in `$PDK_ROOT`.
 | `make access-bad` | the bench built on a register file that skips LOOKUP, which must stop on its access assertion |
 | `make fail-reset-bad` | the bench built on a site interface whose fail capture keeps its value through a core reset, whose `core_reset` run must fail (in CI) |
 | `make antenna-gds-site`, `make antenna-gds-top`, `make antenna-gds-bad` | antenna ratios on each level's GDS by the technology LEF's rules, with the metal inside the macros, and the same check seen to fail on drawn cases (in CI) |
+| `make pin-joins-bad` | the layer on which each site pin's diode or driver joins it (read for the abstract), seen to come out above the pin's layer on a DEF copy whose input wires were moved up |
 | `make handoff` | the hand-off views of both levels in build/handoff |
 | `make check-handoff`, `make check-handoff-bad` | the views read back, and the same check seen to fail on a damaged copy |
 
