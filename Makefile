@@ -334,9 +334,9 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 	for mode in func shift; do LEVEL=mstg_top MODE=$$mode $(OPENROAD) flow/timing.tcl > $(TOP)/5_timing_$$mode.log; done
 	cat $(TOP)/5_timing_func.summary $(TOP)/5_timing_shift.summary > $@
 
-# The top's final database is written from its last closing round, after
-# the clock is set once more on the last round (TOP_LAST_ROUND, 8_clock and
-# 8_close below).
+# The top's final database is written from the antenna repair on its last
+# closing round, after the clock is set once more on the last round
+# (TOP_LAST_ROUND, 8_clock, 8_close and 8_antenna below).
 # With the guides kept from round to round (run 21) each round routes the
 # top as its first detailed route did. In run 25 the
 # ten rounds left 0, 19, 0, 0, 10, 0, 0, 15, 0 and 0 router markers and 252,
@@ -360,7 +360,7 @@ TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # On run 25's ninth round's database, its tenth round with the clock wires
 # kept (1,158 nets) ended at 0 router markers, as it had without them.
 TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1 ECO_KEEP_CLOCK_WIRES=1
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_close,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_antenna,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
@@ -408,6 +408,17 @@ $(TOP)/8_clock.odb: $(TOP)/8_clock.key
 	LEVEL=mstg_top CLOCK_INPUT=$(TOP_LAST_ROUND) CLOCK_OUTPUT=8_clock $(OPENROAD) flow/clock_close.tcl > $(TOP)/8_clock.log
 
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_clock,8_close,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
+
+# The antenna misses that the closing round's route left, mended on its wires
+# (flow/antenna_eco.tcl): diodes in free sites under each net's own wires,
+# joined by a via stack, with no route. The final database is written from
+# it. On the top's first route of run 34 (783 nets over the ratio) it put in
+# 1,912 diodes and left 123 nets over (record of run 34).
+$(TOP)/8_antenna.key: FORCE $(TOP)/8_close.odb flow/antenna_eco.tcl flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM)
+	@$(KEY) $@ -- $^
+
+$(TOP)/8_antenna.odb: $(TOP)/8_antenna.key
+	LEVEL=mstg_top ANTENNA_INPUT=8_close ANTENNA_OUTPUT=8_antenna $(OPENROAD) flow/antenna_eco.tcl > $(TOP)/8_antenna.log
 
 # A trial, outside the flow: the last misses of the closing round's route
 # mended on its wires (flow/final_eco.tcl: a register moved to another clone
