@@ -413,7 +413,7 @@ $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_
 # (flow/antenna_eco.tcl): diodes in free sites under each net's own wires,
 # joined by a via stack, with no route. The final database is written from
 # it. On the top's first route of run 34 (783 nets over the ratio) it put in
-# 1,912 diodes and left 123 nets over (record of run 34).
+# 2,187 diodes and left 74 nets over (record of run 34).
 $(TOP)/8_antenna.key: FORCE $(TOP)/8_close.odb flow/antenna_eco.tcl flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM)
 	@$(KEY) $@ -- $^
 
@@ -545,6 +545,13 @@ antenna-gds-site: $(SITE)/final.gds
 
 antenna-gds-top: $(TOP)/final.gds
 	$(ANTENNA_GDS) -rd input=$< -rd topcell=mstg_top -rd report=$(TOP)/antenna_gds.lyrdb | tee $(TOP)/antenna_gds.log
+
+# What the installed check_antennas reads of a macro pin's antenna values,
+# on a two-pin case (tests/antenna_tool_probe.sh); a probe of the tool for
+# the pending row antenna_gds_top, run again when the tool changes.
+.PHONY: antenna-tool-probe
+antenna-tool-probe:
+	sh tests/antenna_tool_probe.sh $(BUILD_DIR)/antenna_tool
 
 # The check must fail the drawn cases of tests/cases/antenna_bad_gds.py (a
 # gate on a long met3 wire, a diode joined only on met4 above it, a diode too

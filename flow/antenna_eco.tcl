@@ -20,7 +20,7 @@
 # table (record of run 31, sections 31.6 and 31.8).
 #
 # A site is free where only filler and decap cells stand and no via of the
-# routing reaches li1 within li1's spacing of the diode. Each new shape
+# routing reaches li1 inside it. Each new shape
 # keeps its layer's spacing from every shape of the routing (special wiring
 # too) that it does not touch and from the met1 and mcon of the cells on
 # either side, and a micron from every macro's outline; each
@@ -248,8 +248,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 248 "antenna_eco: $removed filler and decap cells removed"
 
-# Rows by their base; each row's used sites, by the instance on them
+# Row segments (the macros cut the rows) by "base,x": each with its used
+# sites, by the instance on them; and each base's segments {x0 x1 key}
 set rows [dict create]
+set segments [dict create]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_start {}
 foreach row [$block getRows] {
@@ -258,8 +260,10 @@ foreach row [$block getRows] {
   if {[$site getHeight] != $row_height} {
     utl::error FLW 249 "antenna_eco: rows of more than one height"
   }
-  dict set rows $y [dict create x $x width [$site getWidth] count [$row getSiteCount] \
+  set x1 [expr {$x + [$row getSiteCount] * [$site getWidth]}]
+  dict set rows $y,$x [dict create y $y x $x width [$site getWidth] count [$row getSiteCount] \
     orient [$row getOrient] used [dict create]]
+  dict lappend segments $y [list $x $x1 $y,$x]
   if {$row_start eq "" || $y < $row_start} {
     set row_start $y
   }
@@ -268,16 +272,33 @@ proc row_base {y} {
   global row_start row_height
   return [expr {$y - (($y - $row_start) % $row_height)}]
 }
+# The segments of a base that overlap x0 to x1, and the one holding x
+proc segments_over {base x0 x1} {
+  set keys {}
+  if {[dict exists $::segments $base]} {
+    foreach segment [dict get $::segments $base] {
+      lassign $segment a b key
+      if {$a < $x1 && $b > $x0} {
+        lappend keys $key
+      }
+    }
+  }
+  return $keys
+}
+proc segment_at {base x} {
+  return [lindex [segments_over $base $x [expr {$x + 1}]] 0]
+}
 proc mark_used {x0 y0 x1 y1 owner} {
   global rows row_height
   for {set y [row_base $y0]} {$y < $y1} {incr y $row_height} {
-    if {![dict exists $rows $y]} continue
-    set row [dict get $rows $y]
-    set site [dict get $row width]
-    set first [expr {max(0, ($x0 - [dict get $row x]) / $site)}]
-    set last  [expr {min([dict get $row count], ($x1 - [dict get $row x] + $site - 1) / $site)}]
-    for {set k $first} {$k < $last} {incr k} {
-      dict set rows $y used $k $owner
+    foreach key [segments_over $y $x0 $x1] {
+      set row [dict get $rows $key]
+      set site [dict get $row width]
+      set first [expr {max(0, ($x0 - [dict get $row x]) / $site)}]
+      set last  [expr {min([dict get $row count], ($x1 - [dict get $row x] + $site - 1) / $site)}]
+      for {set k $first} {$k < $last} {incr k} {
+        dict set rows $key used $k $owner
+      }
     }
   }
 }
@@ -469,11 +490,12 @@ proc shapes_clear {net_id shapes} {
 }
 
 # True where the diode's sites in the row are free of cells and of the
-# routing's li1 within li1's spacing, and the new met1 and mcon keep their
+# routing's li1, and the new met1 and mcon keep their
 # spacing from the met1 and mcon of the cells on either side
-proc sites_free {base k shapes} {
+proc sites_free {key k shapes} {
   global rows diode_width row_height spacing block
-  set row [dict get $rows $base]
+  set row [dict get $rows $key]
+  set base [dict get $row y]
   set count [expr {$diode_width / [dict get $row width]}]
   if {$k < 0 || $k + $count > [dict get $row count]} {
     return 0
@@ -489,8 +511,9 @@ proc sites_free {base k shapes} {
   if {[under_tall $x0 $base $x1 $y1]} {
     return 0
   }
-  set s [dict get $spacing li1]
-  if {[shape_in li1 [expr {$x0 - $s}] [expr {$base - $s}] [expr {$x1 + $s}] [expr {$y1 + $s}]]} {
+  # a via of the routing on li1 inside the cell (at the cells on either
+  # side, the vias stand on those cells' own pins)
+  if {[shape_in li1 $x0 $base $x1 $y1]} {
     return 0
   }
   # the macros' views are not read: every new shape stays a micron clear
@@ -597,7 +620,7 @@ proc foot_sites {row x} {
 }
 
 # The place for a diode on the given wires of a net nearest the point,
-# {distance base k stack}, or empty if none
+# {distance segment site stack}, or empty if none
 proc diode_places {net wires point} {
   global rows row_height via_dx via_x_low via_x_high foot_low foot_high via_boxes pitch
   set id [$net getId]
@@ -612,33 +635,36 @@ proc diode_places {net wires point} {
       # along a row at the wire's y, the foot at each pair of sites
       set y [expr {($y0 + $y1) / 2}]
       set base [row_base $y]
-      if {![dict exists $rows $base] || $y - $base < $foot_low || $y - $base > $foot_high} continue
-      set row [dict get $rows $base]
-      set site [dict get $row width]
-      set rx [dict get $row x]
+      if {$y - $base < $foot_low || $y - $base > $foot_high} continue
       set lo [expr {$x0 - $p0}]
       set hi [expr {$x1 - $p1}]
-      for {set k [expr {int(ceil(double($lo - $rx - $via_x_high) / $site))}]} {$rx + $k * $site + $via_x_low <= $hi} {incr k} {
-        set origin [expr {$rx + $k * $site}]
-        set a [expr {max($lo, $origin + $via_x_low)}]
-        set b [expr {min($hi, $origin + $via_x_high)}]
-        set x [expr {min(max($origin + $via_dx, $a), $b)}]
-        set x [expr {$x - $x % 5}]
-        if {$x < $a} {
-          incr x 5
+      foreach key [segments_over $base $lo [expr {$hi + 1}]] {
+        set row [dict get $rows $key]
+        set site [dict get $row width]
+        set rx [dict get $row x]
+        for {set k [expr {int(ceil(double($lo - $rx - $via_x_high) / $site))}]} {$rx + $k * $site + $via_x_low <= $hi} {incr k} {
+          set origin [expr {$rx + $k * $site}]
+          set a [expr {max($lo, $origin + $via_x_low)}]
+          set b [expr {min($hi, $origin + $via_x_high)}]
+          set x [expr {min(max($origin + $via_dx, $a), $b)}]
+          set x [expr {$x - $x % 5}]
+          if {$x < $a} {
+            incr x 5
+          }
+          if {$x > $b} continue
+          lappend options [list $key $k [stack_down $metal $x $y] $x $y]
         }
-        if {$x > $b} continue
-        lappend options [list $base $k [stack_down $metal $x $y] $x $y]
       }
     } elseif {$metal in {met1 met2} && $along eq "y"} {
       # across rows at the wire's x, the foot on each met1 track
       set x [expr {($x0 + $x1) / 2}]
       for {set base [row_base $y0]} {$base < $y1} {incr base $row_height} {
-        if {![dict exists $rows $base]} continue
+        set key [segment_at $base $x]
+        if {$key eq ""} continue
         foreach y [foot_tracks $base] {
           if {$y + $q0 < $y0 || $y + $q1 > $y1} continue
-          foreach k [foot_sites [dict get $rows $base] $x] {
-            lappend options [list $base $k [stack_down $metal $x $y] $x $y]
+          foreach k [foot_sites [dict get $rows $key] $x] {
+            lappend options [list $key $k [stack_down $metal $x $y] $x $y]
           }
         }
       }
@@ -647,7 +673,6 @@ proc diode_places {net wires point} {
       # track of the row on either side
       set y3 [expr {($y0 + $y1) / 2}]
       set base [row_base $y3]
-      if {![dict exists $rows $base]} continue
       set feet [foot_tracks $base]
       set near {}
       foreach y $feet {
@@ -664,9 +689,11 @@ proc diode_places {net wires point} {
       }
       unset -nocomplain below above
       foreach x [tracks met2 [expr {$x0 - $p0}] [expr {$x1 - $p1}]] {
+        set key [segment_at $base $x]
+        if {$key eq ""} continue
         foreach y1 $near {
-          foreach k [foot_sites [dict get $rows $base] $x] {
-            lappend options [list $base $k [stack_met3 $x $y3 $y1] $x $y1]
+          foreach k [foot_sites [dict get $rows $key] $x] {
+            lappend options [list $key $k [stack_met3 $x $y3 $y1] $x $y1]
           }
         }
       }
@@ -676,7 +703,6 @@ proc diode_places {net wires point} {
       set x4 [expr {($x0 + $x1) / 2}]
       foreach y3 [tracks met3 [expr {$y0 - $q0}] [expr {$y1 - $q1}]] {
         set base [row_base $y3]
-        if {![dict exists $rows $base]} continue
         set best ""
         foreach y [foot_tracks $base] {
           if {$best eq "" || abs($y - $y3) < abs($best - $y3)} {
@@ -686,21 +712,23 @@ proc diode_places {net wires point} {
         if {$best eq ""} continue
         set p2 [dict get $pitch met2]
         foreach x2 [tracks met2 [expr {$x4 - $p2 + 1}] [expr {$x4 + $p2 - 1}]] {
-          foreach k [foot_sites [dict get $rows $base] $x2] {
-            lappend options [list $base $k [stack_met4 $x4 $y3 $x2 $best] $x2 $best]
+          set key [segment_at $base $x2]
+          if {$key eq ""} continue
+          foreach k [foot_sites [dict get $rows $key] $x2] {
+            lappend options [list $key $k [stack_met4 $x4 $y3 $x2 $best] $x2 $best]
           }
         }
       }
     }
     foreach option $options {
-      lassign $option base k stack x y
-      lappend places [list [expr {abs($px - $x) + abs($py - $y)}] $base $k $stack]
+      lassign $option key k stack x y
+      lappend places [list [expr {abs($px - $x) + abs($py - $y)}] $key $k $stack]
     }
   }
   foreach place [lsort -integer -index 0 $places] {
-    lassign $place distance base k stack
+    lassign $place distance key k stack
     set shapes [lindex $stack 1]
-    if {[sites_free $base $k $shapes] && [shapes_clear $id $shapes]} {
+    if {[sites_free $key $k $shapes] && [shapes_clear $id $shapes]} {
       return $place
     }
   }
@@ -710,9 +738,9 @@ proc diode_places {net wires point} {
 # A diode at a place, joined to the net by its stack
 proc place_diode {net place} {
   global block master rows layers down count
-  lassign $place distance base k stack
+  lassign $place distance key k stack
   lassign $stack steps shapes
-  set row [dict get $rows $base]
+  set row [dict get $rows $key]
   incr count
   set name antenna_eco_diode_$count
   while {[$block findInst $name] ne "NULL"} {
@@ -720,7 +748,7 @@ proc place_diode {net place} {
   }
   set diode [odb::dbInst_create $block $master $name]
   $diode setOrient [dict get $row orient]
-  $diode setLocation [expr {[dict get $row x] + $k * [dict get $row width]}] $base
+  $diode setLocation [expr {[dict get $row x] + $k * [dict get $row width]}] [dict get $row y]
   $diode setPlacementStatus PLACED
   foreach term [$diode getITerms] {
     if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
