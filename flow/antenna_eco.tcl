@@ -436,6 +436,41 @@ foreach net [$block getNets] {
   }
 }
 
+# The router's patches (RECT in a net's routing: met3 ends of up to 0.62 um
+# along a track) are not given by the wire's path iterator, whose shapes
+# left a patch 0.125 um from a stack's met3 on the probe of run 34: they
+# are read from a DEF of the input.
+set def_file $out/${output}_input.def
+write_def $def_file
+set file [open $def_file]
+set in_nets 0
+set net_id -1
+set patches 0
+while {[gets $file line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set net [$block findNet $name]
+    set net_id [expr {$net eq "NULL" ? -1 : [$net getId]}]
+  }
+  if {[regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> name x y a0 b0 a1 b1]} {
+    if {[dict exists $order $name] && $name ni {met5 via4}} {
+      add_shape $name $net_id [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]
+      incr patches
+    }
+  } elseif {[string match "* RECT *" $line]} {
+    utl::error FLW 261 "antenna_eco: patch not read in $def_file: $line"
+  }
+}
+close $file
+if {!$in_nets} {
+  utl::error FLW 262 "antenna_eco: no NETS section in $def_file"
+}
+utl::info FLW 263 "antenna_eco: $patches router patches read from $def_file"
+
 # The routing's li1 is its vias' (mcon) at the cells' pins; a wire on li1
 # would not be seen over a free site.
 if {$li1_wires} {
