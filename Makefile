@@ -409,16 +409,31 @@ $(TOP)/8_clock.odb: $(TOP)/8_clock.key
 
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_clock,8_close,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1 ECO_FREEZE_CLOCK=1))
 
-# The antenna misses that the closing round's route left, mended on its wires
-# (flow/antenna_eco.tcl): diodes in free sites under each net's own wires,
-# joined by a via stack, with no route. The final database is written from
-# it. On the top's first route of run 34 (783 nets over the ratio) it put in
-# 2,187 diodes and left 74 nets over (record of run 34).
+# The antenna misses that the closing round's route left, mended on its
+# wires (flow/antenna_eco.tcl): diodes in free sites under each net's own
+# wires, joined by a via stack, with no route. The final database is written
+# from it. On a copy of the top's first route of run 34 (783 nets over the
+# ratio) it put in 2,291 diodes and left 66 nets over; on run 34's closing
+# round, 36 diodes on 17 of 19 nets (record of run 34).
 $(TOP)/8_antenna.key: FORCE $(TOP)/8_close.odb flow/antenna_eco.tcl flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM)
 	@$(KEY) $@ -- $^
 
 $(TOP)/8_antenna.odb: $(TOP)/8_antenna.key
 	LEVEL=mstg_top ANTENNA_INPUT=8_close ANTENNA_OUTPUT=8_antenna $(OPENROAD) flow/antenna_eco.tcl > $(TOP)/8_antenna.log
+
+# A trial, outside the flow: the drivers that the closing round's extraction
+# shows over a slew or capacitance limit, buffered at their outputs, with
+# only the changed nets routed again (flow/electrical_eco.tcl). No layout
+# uses it: on run 34 its router ended at 103 markers (97 on the new net of
+# the slow driver, along met5), and a second try with met5 closed to the
+# new nets had not finished its route after 80 minutes and was stopped
+# (record of run 34, section 34.4).
+$(TOP)/8_electrical.key: FORCE $(TOP)/8_close.odb $(TOP)/8_close_ss.spef $(TOP)/8_close_ff.spef flow/electrical_eco.tcl \
+                         flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_ROUTE_INPUTS)
+	@$(KEY) $@ -- $^
+
+$(TOP)/8_electrical.odb: $(TOP)/8_electrical.key
+	LEVEL=mstg_top ELECTRICAL_INPUT=8_close ELECTRICAL_OUTPUT=8_electrical $(OPENROAD) flow/electrical_eco.tcl > $(TOP)/8_electrical.log
 
 # A trial, outside the flow: the last misses of the closing round's route
 # mended on its wires (flow/final_eco.tcl: a register moved to another clone

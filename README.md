@@ -13,40 +13,38 @@ The picture shows the signed-off site of run 33 (record 'Run 33: the site's port
 pins'), drawn from its final database as `make pictures` draws it: each channel's column,
 coloured by unit, stands above its slice of the south edge, and the broadcast, accumulator,
 configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 31 (record 'Run 31: the top rebuilt on
-registered timing-set selects'), which is not signed off; the timing-set table is the block right
-of the centre of the core band.
+doc/images/mstg_top_final.png shows the routed top of run 34 (record 'Run 34: the top finished on
+run 33's site, with diodes on its wires'), which is not signed off; the timing-set table is the
+block right of the centre of the core band.
 
 Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top. **The design is not signed
 off.** The top's RTL has five mended faults at its ports and registers and the planned 16 timing
 sets (commit 4c2c7cb), and registered timing-set selects and loads (commit 61cb3a9). The last
-layout of the top that finished is run 31's (RTL of commit 61cb3a9, flow of commit c696730): its
-`signoff run` ends **SIGNOFF FAIL** with 23 checks passed. Setup (+0.247 ns at ss) and hold
-(+0.101 ns) pass, as do structure, equivalence, crossings, IR, parasitics, placement, power,
-bench, coverage and mutants. Failed: clocks (4 registers of timing set 14 at 153.76 ps of clock
-slew at tt, limit 150 ps), electrical (6 pins of one net at 1.56 ns of slew at ss, limit 1.5 ns;
-one log macro output at 31.01 fF, limit 27.56 fF) and levels (the site's own run had been
-written to another folder). Open on signoff/pending: routing, DRC and LVS on the closing route's
-14 met1 markers, 3 of them shorts, 12 in the timing-set table; 70 antenna nets. The project's own
-checks on run 31 pass (flat setup +0.159 ns at ss, insertion 5.559 ns, core skew 0.474 ns, tap
-spread 0.070 ns, site budgets, H-tree layers, scan shift, four-state reset), and `make handoff`
-built the views from it.
+layout of the top is run 34's (RTL of commit 61cb3a9, on run 33's site): its `signoff run` ends
+**SIGNOFF FAIL** with 24 checks passed. Setup (+0.416 ns at ss) and hold (+0.096 ns) pass, as do
+routing, DRC, LVS, clocks, structure, equivalence, crossings, IR, parasitics, placement, power,
+bench, coverage and mutants (routing, DRC, LVS and clocks failed only on run 31's pending rows,
+now removed). Open on signoff/pending: electrical (one net at 1.588 ns of slew at ss, limit 1.5
+ns; one log macro output at 31.54 fF, limit 27.56 fF) and 2 antenna nets. The top's final
+database is written from an antenna stage on the closing round's wires (flow/antenna_eco.tcl):
+diodes in free sites under each net's own wires, joined by via stacks, with no route; it took
+the closing round's 19 antenna nets to 2. The project's own checks were last run on run 31.
 
 The site is signed off on run 33 (record 'Run 33: the site's port buffers at its pins'): its
 `signoff run` ends SIGNOFF PASS with 28 checks (+0.314 ns at ss, +0.057 ns at ff, 25.489 mW) on
 the 738.76 x 739.84 um outline at 52.8% utilization by the sign-off command. Its port buffers
 stand within 20 um of their pins, so that no long wire inside the site hangs on a pin, where the
 top's antenna check would not see it, and its abstract gives a pin a diode's or driver's
-diffusion only where the site's route joins it on the pin's layer or below. No top has been
-finished on that site: the build on it had reached its first ECO round when the abstract changed
-and was started again. Run 32's top, on the site before it, was not finished either.
+diffusion only where the site's route joins it on the pin's layer or below. Run 34's top was
+finished on that site.
 
 Sign-off's antenna check sees a macro only through its LEF, and OpenROAD reads neither a pin's
 inner metal (ANTENNAPARTIALMETALSIDEAREA) nor the layer on which its diffusion joins, so the
 metal inside the site and the SRAMs is judged by the project's own check on the GDS (`make
-antenna-gds-top`, KLayout). It passes the run 33 site. On the first route of the top begun on
-that site it found 778 nets (check_antennas 791 on the same database), all but one on nets that
-check_antennas also reports; it has not run on a finished top.
+antenna-gds-top`, KLayout). It passes the run 33 site. On run 34's final top it fails 1 net
+(net7058, 465.50 against 400 on met3), which check_antennas also reports; no net is over on the
+GDS that check_antennas passes. `make antenna-tool-probe` shows the tool's reading on a two-pin
+case.
 
 flow/final_eco.tcl, a repair of the final wires with every other net held, is a trial outside the
 build and CI that no layout uses; it runs on a closing round's database at commit 7cde5e8 (`make
@@ -74,10 +72,10 @@ repeated by `make ci` on a clean checkout.
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.8% by the sign-off command (275,323 um2 of cells with the input diodes) | 33 |
 | Hold buffers | 8% of cell area (both levels) | 0.28% of the assembled area | 31 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (clocks, electrical, levels failed; routing, DRC, LVS, antenna open); not met | 31 |
-| Top setup, sign-off (ss) | 0 | +0.247 ns (run 30: -2.497 ns) | 31 |
-| Top hold, sign-off | 0 | +0.101 ns | 31 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | port skew passed; clock slew 153.76 ps at tt at 4 registers of timing set 14, not met | 31 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (electrical and antenna open; routing, DRC, LVS and clocks clean on the layout, failed on stale pending rows); not met | 34 |
+| Top setup, sign-off (ss) | 0 | +0.416 ns (run 31: +0.247 ns) | 34 |
+| Top hold, sign-off | 0 | +0.096 ns | 34 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | both passed (clocks check) | 34 |
 | Top IR drop | 2.0% | passed (1.20% in run 30) | 31 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
 | Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.250 ns worst boundary group (u_site2, top to site) | 31 |
@@ -87,25 +85,24 @@ repeated by `make ci` on a clean checkout.
 | Skew across the core domain | 0.6 ns | 0.474 ns at ss over 26,489 flops, 0.211 ns at ff | 31 |
 | H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 31 |
 | Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 31 |
-| Top DRC, LVS, antennas | clean | 8 m1.2 errors, 14 router markers, 3 LVS shorts on met1 (12 markers in the timing-set table, 2 signal nets shorted to a rail); 70 antenna nets by sign-off, the GDS check not run; not met | 31 |
-| Top electrical | no pin over its limits | 6 pins of one net at 1.56 ns of slew at ss (limit 1.5 ns), one log macro output at 31.01 fF of 27.56 fF; not met | 31 |
+| Top DRC, LVS, antennas | clean | DRC, LVS and router markers clean; 2 antenna nets by sign-off, 1 by the GDS check (`make antenna-gds-top`); not met | 34 |
+| Top electrical | no pin over its limits | 11 pins of one net at up to 1.588 ns of slew at ss (limit 1.5 ns), one log macro output at 31.54 fF of 27.56 fF; not met | 34 |
 
 ## Known misses and open items
 
 Every miss stands in signoff/pending with its figure. The main ones:
 
-- The top on the RTL of commit 61cb3a9 is not signed off. On run 31, the last layout that
-  finished, its setup (+0.247 ns) and hold (+0.101 ns) pass; the closing round's whole route left
-  14 met1 markers (3 shorts), 12 of them among the timing-set table's read-back nets; 4 registers
-  of timing set 14 are over the clock slew limit at tt; one net is over the slew limit and one
-  log macro output over its capacitance limit.
-- The top's antennas on the GDS, with the metal inside the site and the SRAMs, are not measured:
-  no top has been built since the check was written. The top's nets into the SRAMs are judged
-  in the flow on the LEF copies' gate area of 0.06 um2 alone.
-- 70 antenna nets on run 31. The closing round's diodes at the violated pins after its route
-  (run 32) mend nets of up to 12 pins only; routed again, the wider nets (the table's read-back
-  nets among them) do not fit among the other wires, and diodes given to them before the route
-  do not keep them under the ratio on the new route.
+- The top on the RTL of commit 61cb3a9 is not signed off. On run 34 its setup (+0.416 ns) and
+  hold (+0.096 ns) pass, and its routing, DRC, LVS and clocks are clean; one net (net9318) is
+  over the slew limit and one log macro output over its capacitance limit after the closing
+  round's route. A repair of both on the final wires (flow/electrical_eco.tcl, a trial) ended
+  at 103 router markers and is not used.
+- 2 antenna nets on run 34 after the antenna stage: net5143 at an SRAM's csb0 on met5 (26,292.80
+  against 10,624.40 with the LEF copy's gate area of 0.06 um2; it passes on the GDS, with the
+  drawn gates) and net7058 on met3 (465.50 against 400), whose wires lie in the broadcast
+  repeaters' full rows. The stage has no jumper, and leaves a net whose part has no free site.
+- The project's own checks (make targets, site-budgets, check-htree, scan-sim, xcheck) were not
+  run on run 34's top; their figures above are run 31's.
 - The hand-off views were last built (`make handoff`) from run 31's layout, which is not signed
   off (its sign-off misses are those above).
 - An ABORT that drops a START still held for the previous pattern's results is stated in the
