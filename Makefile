@@ -336,7 +336,7 @@ $(TOP)/5_timing.rpt: $(TOP)/5_placed.odb flow/timing.tcl $(TOP_SDC)
 
 # The top's final database is written from the antenna repair on its last
 # closing round, after the clock is set once more on the last round
-# (TOP_LAST_ROUND, 8_clock, 8_close and 8_antenna below).
+# (TOP_LAST_ROUND, 8_clock, 8_close, 8_antenna, 8_mend and 8_antenna2 below).
 # With the guides kept from round to round (run 21) each round routes the
 # top as its first detailed route did. In run 25 the
 # ten rounds left 0, 19, 0, 0, 10, 0, 0, 15, 0 and 0 router markers and 252,
@@ -360,7 +360,7 @@ TOP_ECO_INPUTS   := flow/htree_trim.tcl flow/pad_trim.tcl
 # On run 25's ninth round's database, its tenth round with the clock wires
 # kept (1,158 nets) ended at 0 router markers, as it had without them.
 TOP_ECO_SETTINGS := ECO_TRIM_OUTPUTS=1 ECO_SKIP_PIN_SWAP=1 ECO_MACRO_OUTPUTS=1 ECO_KEEP_CLOCK_WIRES=1
-$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_antenna,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
+$(eval $(call route_stages,TOP,mstg_top,$(TOP_ROUTE_INPUTS),8_antenna2,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS)))
 # The closing rounds also remove buffers from failing paths (ECO_UNBUFFER), for
 # the delay cells that an earlier round's hold repair put there (run 24).
 $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_eco3,8_eco4,$(TOP_ECO_SETTINGS) ECO_UNBUFFER=1))
@@ -411,15 +411,47 @@ $(eval $(call finish_round,TOP,mstg_top,$(TOP_ROUTE_INPUTS) $(TOP_ECO_INPUTS),8_
 
 # The antenna misses that the closing round's route left, mended on its
 # wires (flow/antenna_eco.tcl): diodes in free sites under each net's own
-# wires, joined by a via stack, with no route. The final database is written
-# from it. On a copy of the top's first route of run 34 (783 nets over the
-# ratio) it put in 2,291 diodes and left 66 nets over; on run 34's closing
-# round, 36 diodes on 17 of 19 nets (record of run 34).
-$(TOP)/8_antenna.key: FORCE $(TOP)/8_close.odb flow/antenna_eco.tcl flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM)
+# wires, joined by a via stack, with no route. On a copy of the top's first
+# route of run 34 (783 nets over the ratio) it put in 2,291 diodes and left
+# 66 nets over; on run 34's closing round, 36 diodes on 17 of 19 nets
+# (record of run 34).
+$(TOP)/8_antenna.key: FORCE $(TOP)/8_close.odb flow/antenna_eco.tcl flow/antenna_report.tcl flow/incremental.tcl \
+                      flow/mstg_top.tcl $(PLATFORM)
 	@$(KEY) $@ -- $^
 
 $(TOP)/8_antenna.odb: $(TOP)/8_antenna.key
 	LEVEL=mstg_top ANTENNA_INPUT=8_close ANTENNA_OUTPUT=8_antenna $(OPENROAD) flow/antenna_eco.tcl > $(TOP)/8_antenna.log
+
+# What the closing round and the antenna stage leave over a slew,
+# capacitance or antenna limit, mended on the routed database with the
+# changed nets alone routed again (flow/mend_eco.tcl): stronger buffers in
+# place, the least input capacitance at a macro output, a buffer at a macro
+# input over the antenna ratio, other antenna nets routed again. It ends
+# with exit code 3 when the router stops on a pin without an access point,
+# and runs again with that pin's net routed again too.
+$(TOP)/8_antenna_%.spef: $(TOP)/8_antenna.odb flow/extract.tcl
+	LEVEL=mstg_top DB=$< CORNER=$* SPEF=$@ $(OPENROAD) flow/extract.tcl > $(TOP)/8_antenna_extract_$*.log
+
+$(TOP)/8_mend.key: FORCE $(TOP)/8_antenna.odb $(TOP)/8_antenna_ss.spef $(TOP)/8_antenna_ff.spef flow/mend_eco.tcl \
+                   flow/antenna_report.tcl flow/incremental.tcl flow/mstg_top.tcl $(PLATFORM) $(TOP_ROUTE_INPUTS)
+	@$(KEY) $@ -- $^
+
+$(TOP)/8_mend.odb: $(TOP)/8_mend.key
+	rm -f $(TOP)/8_mend_reroute.txt $(TOP)/8_mend.log
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  echo "== attempt $$attempt" >> $(TOP)/8_mend.log; \
+	  rc=0; LEVEL=mstg_top MEND_INPUT=8_antenna MEND_OUTPUT=8_mend $(OPENROAD) flow/mend_eco.tcl >> $(TOP)/8_mend.log || rc=$$?; \
+	  [ $$rc -eq 3 ] || exit $$rc; \
+	done; echo "8_mend: the router stopped on pins without access points 8 times" >&2; exit 1
+
+# The antenna stage once more, on the nets that the mend routed again. The
+# final database is written from it.
+$(TOP)/8_antenna2.key: FORCE $(TOP)/8_mend.odb flow/antenna_eco.tcl flow/antenna_report.tcl flow/incremental.tcl \
+                     flow/mstg_top.tcl $(PLATFORM)
+	@$(KEY) $@ -- $^
+
+$(TOP)/8_antenna2.odb: $(TOP)/8_antenna2.key
+	LEVEL=mstg_top ANTENNA_INPUT=8_mend ANTENNA_OUTPUT=8_antenna2 $(OPENROAD) flow/antenna_eco.tcl > $(TOP)/8_antenna2.log
 
 # A trial, outside the flow: the drivers that the closing round's extraction
 # shows over a slew or capacitance limit, buffered at their outputs, with
