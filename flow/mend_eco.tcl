@@ -34,6 +34,13 @@
 # repeaters' full rows; routed again with its pins unchanged, it took the
 # same wires (run 35).
 #
+# The antenna stage's via stacks are not the router's own wires: given
+# them, the router dropped six met4 stacks of a net that it touched (net156)
+# and left their diodes open, with no marker (run 35). So every net that
+# carries a diode of that stage (named antenna_eco_diode_*) is routed again
+# here as a whole, and the antenna stage that follows puts its stacks on
+# the new wires.
+#
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not changed. The stage then writes that net's name to
 # MEND_OUTPUT_reroute.txt and ends with exit code 3; the make rule runs it
@@ -242,15 +249,26 @@ dict for {name pins} $violations {
   }
 }
 
-# The nets of the resized cells and those of the router's earlier stops are
-# made dirty, so that the global route gives
+# The nets of the resized cells, those with the antenna stage's diodes and
+# those of the router's earlier stops are made dirty, so that the global route gives
 # them new guides, and lose their wires below.
 set cleared {}
+set stacked 0
 foreach inst $swapped {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $cleared} {
       lappend cleared $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match antenna_eco_diode_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $cleared} {
+      lappend cleared $net
+      incr stacked
     }
   }
 }
@@ -278,7 +296,7 @@ foreach net $cleared {
   }
 }
 utl::info FLW 275 "mend_eco: [llength $swapped] cells resized, [llength $buffered] gate pins buffered,\
-  [llength $retry_nets] nets routed again after router stops"
+  $stacked nets with the antenna stage's diodes and [llength $retry_nets] nets after router stops routed again"
 foreach item $left {
   utl::warn FLW 276 "mend_eco: left $item"
 }
