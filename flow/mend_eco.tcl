@@ -19,6 +19,16 @@
 #   the rounds had put 76 um from it (the rows nearer are full).
 # Any other kind is listed and left.
 #
+# Clock skew, from the extraction: a clock gate whose registers arrive more
+# than the specification's skew (mend_skew_limit, less mend_skew_margin)
+# before the latest register of the core clock at ss takes the first weaker
+# master of its family that brings them inside, judged by the timer on the
+# same parasitics, and none that would make them the latest. On run 35's
+# sign-off extraction the flat skew over 26,489 flops was 0.630 ns at ss
+# (limit 0.6), from 22 flops behind five lightly loaded sdlclkp_4 gates of
+# the sequencer (4.832 to 4.855 ns) to its latest flop at 5.462 ns
+# (tests/clock_targets.tcl).
+#
 # Antenna, from check_antennas on the input (the nets that the antenna stage
 # could not mend with diodes): each gate pin over the ratio moves to a
 # buffer (mend_gate_buffer) of its own, and the long net ends at that
@@ -62,6 +72,10 @@ set mend_buffers        {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd
                          sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set mend_small_buffer   sky130_fd_sc_hd__buf_2
 set mend_gate_buffer    sky130_fd_sc_hd__buf_8
+set mend_clock_gates    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set mend_skew_clock     core_clk
+set mend_skew_limit     0.6
+set mend_skew_margin    0.02
 # The router's passes, as the closing round's (flow/finish.tcl)
 set route_rounds 64
 
@@ -214,6 +228,103 @@ foreach net $electrical {
     lappend left "$name (driver [$master getName])"
   }
 }
+
+# The latest arrival (ns) of the skew clock's rising edge at a register's
+# clock pin, propagated and derated, over both corners (the slow one is the
+# later), as tests/clock_targets.tcl reads it
+proc clock_arrival {pin} {
+  set clock  [sta::find_clock $::mend_skew_clock]
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $::mend_skew_clock} {
+        continue
+      }
+      set time [sta::time_sta_ui [expr {[$path arrival] - [$clock time rise]}]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# The earliest and latest arrival at the given clock pins, with the timer
+# brought up to date first
+proc arrival_range {pins} {
+  # the worst slack brings the timer up to date after a change of master
+  worst_slack -max
+  set times [lmap pin $pins {clock_arrival $pin}]
+  set times [lsort -real [lmap time $times {expr {$time eq "" ? [continue] : $time}}]]
+  return [list [lindex $times 0] [lindex $times end]]
+}
+
+set flop_pins {}
+set flop_by_name [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match sky130_fd_sc_hd__* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins $pin
+    dict set flop_by_name [get_full_name $pin] $pin
+  }
+}
+lassign [arrival_range $flop_pins] earliest latest
+set lower [expr {$latest - $mend_skew_limit + $mend_skew_margin}]
+utl::info FLW 283 [format "mend_eco: %d registers of %s from %.3f to %.3f ns at ss; window from %.3f ns" \
+  [llength $flop_pins] $mend_skew_clock $earliest $latest $lower]
+set early_gates [dict create]
+foreach pin $flop_pins {
+  set time [clock_arrival $pin]
+  if {$time eq "" || $time >= $lower} continue
+  set inst [find_inst_named [get_full_name [get_cells -of_objects $pin]]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $mend_clock_gates} {
+      dict set early_gates [$iterm getInst] 1
+    }
+  }
+  if {![llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] && \
+      [[[$iterm getInst] getMaster] getName] in $mend_clock_gates ? 1 : [continue]}}]]} {
+    lappend left "[get_full_name $pin] (at [format %.3f $time] ns, not behind a clock gate)"
+  }
+}
+foreach gate [dict keys $early_gates] {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    if {[dict exists $flop_by_name $name]} {
+      lappend pins [dict get $flop_by_name $name]
+    }
+  }
+  set old [[$gate getMaster] getName]
+  lassign [arrival_range $pins] first last
+  set chosen $old
+  foreach candidate [lrange $mend_clock_gates [expr {[lsearch $mend_clock_gates $old] + 1}] end] {
+    swap_in_place $gate [$db findMaster $candidate]
+    lassign [arrival_range $pins] new_first new_last
+    if {$new_last > $latest} {
+      swap_in_place $gate [$db findMaster $chosen]
+      break
+    }
+    set chosen $candidate
+    if {$new_first >= $lower} break
+  }
+  if {$chosen ne $old} {
+    lappend swapped $gate
+  }
+  lassign [arrival_range $pins] new_first new_last
+  utl::info FLW 284 [format "mend_eco: clock gate %s %s -> %s: %d registers from %.3f-%.3f to %.3f-%.3f ns" \
+    [$gate getName] $old $chosen [llength $pins] $first $last $new_first $new_last]
+  if {$new_first < $lower} {
+    lappend left "[$gate getName] (its registers from [format %.3f $new_first] ns)"
+  }
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 set reach  [expr {round(($macro_halo + 1.0) * $dbu)}]
 set buffer_master [$db findMaster $mend_gate_buffer]
