@@ -21,13 +21,16 @@
 #
 # Clock skew, from the extraction: a clock gate whose registers arrive more
 # than the specification's skew (mend_skew_limit, less mend_skew_margin)
-# before the latest register of the core clock at ss takes the first weaker
-# master of its family that brings them inside, judged by the timer on the
-# same parasitics, and none that would make them the latest. On run 35's
-# sign-off extraction the flat skew over 26,489 flops was 0.630 ns at ss
-# (limit 0.6), from 22 flops behind five lightly loaded sdlclkp_4 gates of
-# the sequencer (4.832 to 4.855 ns) to its latest flop at 5.462 ns
-# (tests/clock_targets.tcl).
+# before the latest register of the core clock at ss gets a clock buffer
+# on its clock input (of mend_clock_buffers, the one that brings them
+# inside with the least delay, judged by the timer on the same parasitics;
+# none if no buffer does), so that the gate keeps its drive and its
+# registers their clock slew. On run 35's sign-off extraction the flat skew
+# over 26,489 flops was 0.630 ns at ss (limit 0.6), from 22 flops behind
+# five lightly loaded sdlclkp_4 gates of the sequencer (4.832 to 4.855 ns)
+# to its latest flop at 5.462 ns (tests/clock_targets.tcl); weaker gates in
+# their place met the skew and gave 19 of those flops 269.49 ps of clock
+# slew at tt (limit 150 ps).
 #
 # Antenna, from check_antennas on the input (the nets that the antenna stage
 # could not mend with diodes): each gate pin over the ratio moves to a
@@ -72,7 +75,8 @@ set mend_buffers        {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd
                          sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set mend_small_buffer   sky130_fd_sc_hd__buf_2
 set mend_gate_buffer    sky130_fd_sc_hd__buf_8
-set mend_clock_gates    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set mend_clock_gates    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set mend_clock_buffers  {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set mend_skew_clock     core_clk
 set mend_skew_limit     0.6
 set mend_skew_margin    0.02
@@ -275,6 +279,7 @@ lassign [arrival_range $flop_pins] earliest latest
 set lower [expr {$latest - $mend_skew_limit + $mend_skew_margin}]
 utl::info FLW 283 [format "mend_eco: %d registers of %s from %.3f to %.3f ns at ss; window from %.3f ns" \
   [llength $flop_pins] $mend_skew_clock $earliest $latest $lower]
+set buffered {}
 set early_gates [dict create]
 foreach pin $flop_pins {
   set time [clock_arrival $pin]
@@ -299,28 +304,33 @@ foreach gate [dict keys $early_gates] {
       lappend pins [dict get $flop_by_name $name]
     }
   }
-  set old [[$gate getMaster] getName]
   lassign [arrival_range $pins] first last
-  set chosen $old
-  foreach candidate [lrange $mend_clock_gates [expr {[lsearch $mend_clock_gates $old] + 1}] end] {
-    swap_in_place $gate [$db findMaster $candidate]
+  set clock_in [$gate findITerm CLK]
+  set source [$clock_in getNet]
+  set buffer [buffer_pins $source [$db findMaster [lindex $mend_clock_buffers 0]] skew [$gate getLocation] [list $clock_in]]
+  [[$buffer findITerm X] getNet] setSigType [$source getSigType]
+  set chosen ""
+  foreach candidate $mend_clock_buffers {
+    swap_in_place $buffer [$db findMaster $candidate]
     lassign [arrival_range $pins] new_first new_last
-    if {$new_last > $latest} {
-      swap_in_place $gate [$db findMaster $chosen]
-      break
+    if {$new_first >= $lower && $new_last <= $latest && ($chosen eq "" || $new_last < [lindex $chosen 2])} {
+      set chosen [list $candidate $new_first $new_last]
     }
-    set chosen $candidate
-    if {$new_first >= $lower} break
   }
-  if {$chosen ne $old} {
-    lappend swapped $gate
+  if {$chosen eq ""} {
+    set output [[$buffer findITerm X] getNet]
+    $clock_in disconnect
+    $clock_in connect $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend left "[$gate getName] (its registers from [format %.3f $first] ns; no delay buffer brings them inside)"
+    continue
   }
-  lassign [arrival_range $pins] new_first new_last
-  utl::info FLW 284 [format "mend_eco: clock gate %s %s -> %s: %d registers from %.3f-%.3f to %.3f-%.3f ns" \
-    [$gate getName] $old $chosen [llength $pins] $first $last $new_first $new_last]
-  if {$new_first < $lower} {
-    lappend left "[$gate getName] (its registers from [format %.3f $new_first] ns)"
-  }
+  lassign $chosen candidate new_first new_last
+  swap_in_place $buffer [$db findMaster $candidate]
+  lappend buffered $buffer
+  utl::info FLW 284 [format "mend_eco: clock gate %s: %s %s on its clock input, %d registers from %.3f-%.3f to %.3f-%.3f ns" \
+    [$gate getName] $candidate [$buffer getName] [llength $pins] $first $last $new_first $new_last]
 }
 
 report_worst_slack -max -digits 3
@@ -328,7 +338,6 @@ report_worst_slack -min -digits 3
 
 set reach  [expr {round(($macro_halo + 1.0) * $dbu)}]
 set buffer_master [$db findMaster $mend_gate_buffer]
-set buffered {}
 dict for {name pins} $violations {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -406,7 +415,7 @@ foreach net $cleared {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 275 "mend_eco: [llength $swapped] cells resized, [llength $buffered] gate pins buffered,\
+utl::info FLW 275 "mend_eco: [llength $swapped] cells resized, [llength $buffered] buffers added,\
   $stacked nets with the antenna stage's diodes and [llength $retry_nets] nets after router stops routed again"
 foreach item $left {
   utl::warn FLW 276 "mend_eco: left $item"
