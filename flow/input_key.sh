@@ -9,7 +9,9 @@
 set -e
 key=$1
 shift
-new=$key.new
+# A name of this run's own, so that two makes on one build folder do not
+# write into one file (run 35: a site key came out with 3 of its 13 lines).
+new=$key.new.$$
 : > "$new"
 while [ $# -gt 0 ]; do
   case $1 in
