@@ -52,6 +52,7 @@ Run   Level and stage            Reached       WNS (ns)    TNS (ns)    Hold (ns)
 32    mstg_top closing steps     ECO round 2   -0.428      --          +0.101     0            32     --
 33    mstg_site port buffers     signed off    +0.314      0.000       +0.057     0            0      275,323 placed
 34    mstg_top antenna stage     signed off    +0.416      0.000       +0.096     --           0      405,290 placed
+35    mstg_top mend stage        signed off    +0.416      0.000       +0.096     --           0      405,368 placed
 ====  =========================  ============  ==========  ==========  =========  ===========  =====  =============
 
 Run 01's WNS is after setup repair (-0.116 ns and -0.201 ns before it). Run 05's WNS and TNS
@@ -150,3 +151,7 @@ stage on the closing round's wires (record 'Run 34: the top finished on run 33's
 diodes on its wires'), SIGNOFF FAIL with 24 checks passed: routing, DRC, LVS and clocks clean on
 the layout and failed only on stale pending rows; electrical (one net, one macro output) and 2
 antenna nets open; the GDS antenna check failed 1 net.
+Run 35's row is the sign-off command's on the top finished from run 34's closing round with the
+mend stage and the antenna stage once more (record 'Run 35: the top's last misses mended on its
+routed wires'), SIGNOFF PASS with 30 checks; the GDS antenna check and the project's own
+checks passed on it.

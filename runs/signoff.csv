@@ -25,17 +25,17 @@ mstg_top,bench_link_vectors_per_cycle,1
 mstg_top,bench_vectors_per_cycle,1
 mstg_top,bench_workload_end_ns,89832
 mstg_top,bench_workload_start_ns,17832
-mstg_top,cell_area_um2,405330
+mstg_top,cell_area_um2,405368
 mstg_top,core_area_um2,6.83103e+06
 mstg_top,die_area_um2,6.94836e+06
 mstg_top,excepted_endpoints,11434
 mstg_top,exceptions,12
-mstg_top,hold_slack_ns,0.096326
+mstg_top,hold_slack_ns,0.09632
 mstg_top,max_delays_ns,12
 mstg_top,multicycles,3
 mstg_top,period_ns,12
-mstg_top,power_mw,197.483
-mstg_top,setup_slack_ns,0.416007
+mstg_top,power_mw,197.508
+mstg_top,setup_slack_ns,0.416131
 mstg_top,synth_cells,13499
 mstg_top,timed_endpoints,38094
-mstg_top,wire_length_um,3.75994e+06
+mstg_top,wire_length_um,3.75995e+06

@@ -13,42 +13,41 @@ The picture shows the signed-off site of run 33 (record 'Run 33: the site's port
 pins'), drawn from its final database as `make pictures` draws it: each channel's column,
 coloured by unit, stands above its slice of the south edge, and the broadcast, accumulator,
 configuration and match logic take the band along the north edge.
-doc/images/mstg_top_final.png shows the routed top of run 34 (record 'Run 34: the top finished on
-run 33's site, with diodes on its wires'), which is not signed off; the timing-set table is the
-block right of the centre of the core band.
+doc/images/mstg_top_final.png shows the signed-off top of run 35 (record 'Run 35: the top's last
+misses mended on its routed wires'); the timing-set table is the block right of the centre of
+the core band.
 
-Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top. **The design is not signed
-off.** The top's RTL has five mended faults at its ports and registers and the planned 16 timing
-sets (commit 4c2c7cb), and registered timing-set selects and loads (commit 61cb3a9). The last
-layout of the top is run 34's (RTL of commit 61cb3a9, on run 33's site): its `signoff run` ends
-**SIGNOFF FAIL** with 24 checks passed. Setup (+0.416 ns at ss) and hold (+0.096 ns) pass, as do
-routing, DRC, LVS, clocks, structure, equivalence, crossings, IR, parasitics, placement, power,
-bench, coverage and mutants (routing, DRC, LVS and clocks failed only on run 31's pending rows,
-now removed). Open on signoff/pending: electrical (one net at 1.588 ns of slew at ss, limit 1.5
-ns; one log macro output at 31.54 fF, limit 27.56 fF) and 2 antenna nets. The top's final
-database is written from an antenna stage on the closing round's wires (flow/antenna_eco.tcl):
-diodes in free sites under each net's own wires, joined by via stacks, with no route; it took
-the closing round's 19 antenna nets to 2. The project's own checks were last run on run 31.
+Release 1.0 (tag v1.0, doc/release.rst) was made from run 24's top, which was not signed off. The
+top's RTL has five mended faults at its ports and registers and the planned 16 timing sets
+(commit 4c2c7cb), and registered timing-set selects and loads (commit 61cb3a9). The top on that
+RTL is signed off on run 35, on run 33's site: its `signoff run` ends **SIGNOFF PASS** with
+30 checks, with setup at +0.416 ns at ss and hold at +0.096 ns at ff, and no row of the top
+in signoff/pending; the project's own checks pass on it. The site is signed off on run 33
+(record 'Run 33: the site's port buffers at its pins'): SIGNOFF PASS with 28 checks (+0.314 ns
+at ss, +0.057 ns at ff, 25.489 mW) on the 738.76 x 739.84 um outline at 52.8% utilization by the
+sign-off command; run again on the same database in run 35's session, it ends SIGNOFF PASS with
+29 checks, its recorded figures unchanged.
 
-The site is signed off on run 33 (record 'Run 33: the site's port buffers at its pins'): its
-`signoff run` ends SIGNOFF PASS with 28 checks (+0.314 ns at ss, +0.057 ns at ff, 25.489 mW) on
-the 738.76 x 739.84 um outline at 52.8% utilization by the sign-off command. Its port buffers
-stand within 20 um of their pins, so that no long wire inside the site hangs on a pin, where the
-top's antenna check would not see it, and its abstract gives a pin a diode's or driver's
-diffusion only where the site's route joins it on the pin's layer or below. Run 34's top was
-finished on that site.
+The top's final database is written after three stages on its closing round's wires, none of
+which routes the top again as a whole: the antenna stage (flow/antenna_eco.tcl: diodes in free
+sites under each net's own wires, joined by via stacks), the mend stage (flow/mend_eco.tcl:
+stronger buffers in place for nets over the slew limit, the least input capacitance at a macro
+output over its limit, a clock buffer ahead of each clock gate whose flops arrive too early for
+the skew target, a buffer of its own for each gate pin that the diodes could not bring under
+the antenna ratio, and only the changed nets and those that carry the antenna stage's diodes
+routed again) and the antenna stage once more.
 
 Sign-off's antenna check sees a macro only through its LEF, and OpenROAD reads neither a pin's
 inner metal (ANTENNAPARTIALMETALSIDEAREA) nor the layer on which its diffusion joins, so the
 metal inside the site and the SRAMs is judged by the project's own check on the GDS (`make
-antenna-gds-top`, KLayout). It passes the run 33 site. On run 34's final top it fails 1 net
-(net7058, 465.50 against 400 on met3), which check_antennas also reports; no net is over on the
-GDS that check_antennas passes. `make antenna-tool-probe` shows the tool's reading on a two-pin
-case.
+antenna-gds-top`, KLayout). It passes the run 33 site and run 35's top (0 nets over the limit on
+any layer). `make antenna-tool-probe` shows the tool's reading on a two-pin case; the item stays
+as a 'tool:' row in signoff/pending.
 
-flow/final_eco.tcl, a repair of the final wires with every other net held, is a trial outside the
-build and CI that no layout uses; it runs on a closing round's database at commit 7cde5e8 (`make
-build/mstg_top/8_fix.odb`).
+Two repairs of a closing round's final wires are trials outside the build and CI that no layout
+uses: flow/final_eco.tcl (every other net held; it runs at commit 7cde5e8, `make
+build/mstg_top/8_fix.odb`) and flow/electrical_eco.tcl (a buffer at each overloaded driver; it
+runs at commit 03af2f0, `make build/mstg_top/8_electrical.odb`).
 
 ## Targets and measured results
 
@@ -63,48 +62,48 @@ repeated by `make ci` on a clean checkout.
 | Coverage, both levels | 90% of lines and branches | site 100% and 98.9%, top 100% and 99.54% | CI |
 | Mutants, site | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | CI |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 (4 proved equivalent) | CI |
-| Timing sets | planned 16, accepted 8 to 24 | 16 in the RTL and in no signed-off top; not met | 31 |
-| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 33 |
+| Timing sets | planned 16, accepted 8 to 24 | 16, in the RTL and in the signed-off top | 35 |
+| Site sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29, its figures equal, run again in run 35's session) | 33 |
 | Site setup and hold, sign-off (ss and ff, extracted, 5% OCV) | 0 | +0.314 ns, +0.057 ns | 33 |
 | Site DRC, LVS, antennas, router markers | clean | clean; antennas on the GDS clean (`make antenna-gds-site`) | 33 |
 | Site clock slew (tt), port skew | 150 ps, 300 ps | 149.37 ps, 126 ps at ss | 33 |
 | Site IR drop | 1.0% | 0.012% | 33 |
 | Site outline | 525,000 to 580,000 um2 | 738.76 x 739.84 um, 546,564 um2 | 19 |
 | Site utilization | 52% placed, within 2 points | 52.8% by the sign-off command (275,323 um2 of cells with the input diodes) | 33 |
-| Hold buffers | 8% of cell area (both levels) | 0.28% of the assembled area | 31 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (electrical and antenna open; routing, DRC, LVS and clocks clean on the layout, failed on stale pending rows); not met | 34 |
-| Top setup, sign-off (ss) | 0 | +0.416 ns (run 31: +0.247 ns) | 34 |
-| Top hold, sign-off | 0 | +0.096 ns | 34 |
-| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | both passed (clocks check) | 34 |
-| Top IR drop | 2.0% | passed (1.20% in run 30) | 31 |
+| Hold buffers | 8% of cell area (both levels) | 0.28% of the assembled area | 35 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 35 |
+| Top setup, sign-off (ss) | 0 | +0.416 ns | 35 |
+| Top hold, sign-off | 0 | +0.096 ns (ff) | 35 |
+| Top port skew, clock slew (sign-off) | 500 ps, 150 ps | 0.094 ns (core_clk, ss), 121.69 ps at tt | 35 |
+| Top IR drop | 2.0% | 1.20% (VDD), 1.06% (VSS) | 35 |
 | Top outline | at most 7,000,000 um2 | 3,456.76 x 2,010.08 um, 6,948,364 um2 | 20 |
-| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.250 ns worst boundary group (u_site2, top to site) | 31 |
-| Flat timing, whole design | met | setup +0.159 ns at ss (inside a site), hold +0.101 ns at ff | 31 |
-| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.070 ns at ss, 0.029 ns at ff (13 taps) | 31 |
-| Insertion to any flop | 6.0 ns | 5.559 ns at ss, 2.056 ns at ff | 31 |
-| Skew across the core domain | 0.6 ns | 0.474 ns at ss over 26,489 flops, 0.211 ns at ff | 31 |
-| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 31 |
-| Scan shift, both levels | every chain flushed | top 21 chains, site chains among them | 31 |
-| Top DRC, LVS, antennas | clean | DRC, LVS and router markers clean; 2 antenna nets by sign-off, 1 by the GDS check (`make antenna-gds-top`); not met | 34 |
-| Top electrical | no pin over its limits | 11 pins of one net at up to 1.588 ns of slew at ss (limit 1.5 ns), one log macro output at 31.54 fF of 27.56 fF; not met | 34 |
+| Top-to-site and site-to-top hold, flat (ff) | met under OCV | +0.215 ns worst boundary group (u_site2, top to site) | 35 |
+| Flat timing, whole design | met | setup +0.314 ns at ss (inside a site), hold +0.096 ns at ff | 35 |
+| Tap-to-tap spread | 100 ps, extracted, ss and ff | 0.069 ns at ss, 0.035 ns at ff (13 taps) | 35 |
+| Insertion to any flop | 6.0 ns | 5.462 ns at ss, 2.030 ns at ff | 35 |
+| Skew across the core domain | 0.6 ns | 0.596 ns at ss over 26,489 flops, 0.243 ns at ff | 35 |
+| H-tree nets on met4 and met5 | every net | 11 of 11 (`make check-htree`) | 35 |
+| Scan shift, both levels | every chain flushed | top 21 chains, site 4 chains, each flushed (`make scan-sim`) | 35 |
+| Top DRC, LVS, antennas | clean | clean; antennas on the GDS clean (`make antenna-gds-top`, 0 nets) | 35 |
+| Top electrical | no pin over its limits | 0 pins over; worst slew 1.223 ns at ss, worst capacitance 27.32 fF of 27.56 fF (log macro dout0[2]) | 35 |
 
 ## Known misses and open items
 
-Every miss stands in signoff/pending with its figure. The main ones:
+Every miss stands in signoff/pending with its figure; the top has none there. Open items and
+weaknesses:
 
-- The top on the RTL of commit 61cb3a9 is not signed off. On run 34 its setup (+0.416 ns) and
-  hold (+0.096 ns) pass, and its routing, DRC, LVS and clocks are clean; one net (net9318) is
-  over the slew limit and one log macro output over its capacitance limit after the closing
-  round's route. A repair of both on the final wires (flow/electrical_eco.tcl, a trial) ended
-  at 103 router markers and is not used.
-- 2 antenna nets on run 34 after the antenna stage: net5143 at an SRAM's csb0 on met5 (26,292.80
-  against 10,624.40 with the LEF copy's gate area of 0.06 um2; it passes on the GDS, with the
-  drawn gates) and net7058 on met3 (465.50 against 400), whose wires lie in the broadcast
-  repeaters' full rows. The stage has no jumper, and leaves a net whose part has no free site.
-- The project's own checks (make targets, site-budgets, check-htree, scan-sim, xcheck) were not
-  run on run 34's top; their figures above are run 31's.
-- The hand-off views were last built (`make handoff`) from run 31's layout, which is not signed
-  off (its sign-off misses are those above).
+- The top passes with thin margins in two places: the log macro output `dout0[2]` drives
+  27.32 fF of its 27.56 fF limit at ss (sign-off), and the flat skew of the core clock is
+  0.596 ns of 0.6 ns at ss (`make targets`), from a flop of the sequencer's queue that the mend
+  stage's clock buffers on its neighbours' gates moved earlier (run 35).
+- In every run of the mend stage the router stopped once on a pin without an access point
+  (`u_playback.u_pbuf.write_addr[1]_reg/RESET_B`, DRT-1231) on a net that the stage had not
+  changed; the stage's second session, with that net routed again, routed clean. The cause in
+  the router was not found.
+- The router, given the antenna stage's via stacks as wires of a net that it touched, dropped
+  six of them and left their diodes open with no marker (run 35, second version); the mend
+  stage therefore routes every net with such diodes again as a whole. Only sign-off's routing
+  and LVS checks showed that open.
 - An ABORT that drops a START still held for the previous pattern's results is stated in the
   interface specification but not tested: a START is held for at most about 40 core cycles,
   shorter than the two register writes that the bench needs to send START and then ABORT.
@@ -196,6 +195,7 @@ that command is installed. The integration notes are in doc/integration.rst.
 | clock | `mstg_top` | H-tree scripts and the tap report of the top's clock-tree stage |
 | flat_timing | both | flat timing, boundary and clock-target reports at ss and ff |
 
-`make handoff` was run on the site and top databases of run 31, and `make check-handoff` passes 38
-checks on the 9 views; `make check-handoff-bad` rejects the damaged abstract and parasitics.
-Release 1.0 was made from the views of run 24's top, with the design not signed off (doc/release.rst).
+`make handoff` was run on the site database of run 33 and the top database of run 35, and `make
+check-handoff` passes 38 checks on the 9 views; `make check-handoff-bad` rejects the damaged
+abstract and parasitics. Release 1.0 was made from the views of run 24's top, with the design not
+signed off (doc/release.rst).
